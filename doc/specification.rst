@@ -1,0 +1,401 @@
+Danville-RCFE specification
+===========================
+
+Danville-RCFE (``rcfe``) is the servo-and-data read front end of a hard disk
+drive SoC. It takes 7-bit ADC samples from both readers of a two-reader head,
+two samples per reader per clock, equalizes them with one adaptive FIR per
+reader, sums the readers into one stream of two 10-bit samples per clock,
+recovers timing, gain and DC offset, detects servo wedges, and swaps the filter
+and loop state between a data and a servo context on the formatter's gates.
+It is one flat block in ASAP7 at 1.35 GHz. Ports, registers and the address
+map are in :doc:`interface`, and the rules for the SoC around the block are in
+:doc:`integration`.
+
+This document is the reference for the RTL, the reference model
+(``model/rcfe_model.py``) and the testbench. Where it gives a number or an
+equation, the three must agree with it exactly.
+
+Conventions
+-----------
+
+A clock cycle is named by the rising edge of ``clk`` that ends it. A signal
+driven onto an input pin in cycle *n* is captured by its port register at edge
+*n*. A latency of *L* clocks from an input pin to an output pin means that
+the value captured at edge *n* first shows on the output pin after edge
+*n* + *L* − 1, that is, in cycle *n* + *L*. Every port is registered at the
+boundary, so the shortest possible latency is 2.
+
+Samples are signed two's complement. ``x_r[m]`` is sample *m* of reader *r*.
+In clock *n* the ADC delivers ``x_r[2n]`` on ``adc_rdR_even`` and
+``x_r[2n+1]`` on ``adc_rdR_odd``, so the even sample is the earlier one.
+``sat_w(v)`` clamps *v* to the range of a *w*-bit signed number, ``>>>`` is an
+arithmetic shift right (a floor division by a power of two), and ``sgn(v)`` is
++1, 0 or −1.
+
+Equalizer
+---------
+
+Each reader has a ``TAPS``-tap FIR (``TAPS`` even, 8 to 18, set to 16). Tap *k*
+of reader *r* holds a 21-bit signed word ``w_r[k]``. The filter uses its top
+ten bits as the coefficient ``c_r[k] = w_r[k] >>> 11`` (a value of 256 is a
+gain of one). The readers' outputs are
+
+.. math::
+
+   f_r[m] = \sum_{k=0}^{TAPS-1} c_r[k]\, x_r[m-k]
+
+and the equalized sample is
+
+.. math::
+
+   eq[m] = sat_{10}\big((f_0[m] + f_1[m] + 64) >>> 7\big)
+
+so an output LSB is half an ADC LSB. ``f_r`` needs 22 bits at 18 taps and is
+computed exactly. ``eq_sample_even`` carries ``eq[2n]`` and ``eq_sample_odd``
+carries ``eq[2n+1]`` of the same clock.
+
+The filter is the two-phase deinterleaved transposed form of *A 550-MSample/s
+8-Tap FIR Digital Filter for Magnetic Recording Read Channels*, section II.
+The chain of each output phase holds one carry-save pair per tap pair, and the
+only carry-propagate adder of a reader is the merge adder after tap 0. The
+products use radix-8 recoding of the sample (section III of the same paper):
+a 7-bit sample is recoded once per reader into three signed digits
+(−4 to 4) as one-hot selects, broadcast to every tap through replicated
+registers, and each tap selects among its premultiplied coefficients 0, c, 2c,
+3c and 4c. Only 3c is stored; it is recomputed whenever the tap changes.
+
+Pipeline
+~~~~~~~~
+
+The stages below are fixed, because the latencies, the swap and the loops
+depend on them. Stage *s* is the register that takes a sample captured at
+edge *n* at edge *n* + *s* − 1.
+
+===== =================================================== ==============
+stage register                                              place
+===== =================================================== ==============
+1     ADC port registers                                   west edge
+2     radix-8 digit selects, one set per reader             west
+3     broadcast copies of the selects, one set per tap group along the band
+4     chain register of each tap pair (carry-save)          along the band
+5     merge adder output ``f_r``, one per reader            east
+6     reader sum, rounding and saturation (``eq``)          east
+7     ``eq_`` port registers                                east edge
+7     phase detector register                               east
+8     loop filter (phase and frequency accumulators)        east
+9     transport register halfway back                       centre
+10    ``phy_phase_code`` port register                     west edge
+===== =================================================== ==============
+
+The figures that the testbench prints from these are
+``adc_to_eq_clocks`` = 7 and ``adc_to_phase_clocks`` = 10 (limits 8 and 11).
+
+The tap *k* products of a sample captured at edge *n* enter the chain at edge
+*n* + 3 and reach the merge adder ⌊k/2⌋ edges later. A product therefore uses
+the tap value that was in the tap registers before the edge at which it enters
+the chain.
+
+Tap loads and updates
+~~~~~~~~~~~~~~~~~~~~~
+
+Every tap register of both readers, with its premultiple, changes on one edge:
+either a context load (see `Context engine`_) or an LMS update. A load has
+priority, and any LMS update in flight at a load is dropped.
+
+After a load at edge *E*, a chain output taken at edges *E* + 1 to
+*E* + ``TAPS``/2 − 1 mixes products of the old and the new taps. Such samples
+are invalid: ``eq_valid`` is low for the matching ``TAPS``/2 − 1 clocks at the
+port (edges *E* + 4 to *E* + ``TAPS``/2 + 2). This is the swap gap, the only
+gap in the output stream.
+
+Valid and loop-valid flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample pair carries two flags down the pipeline:
+
+- *valid*: the engine was running when the pair was captured, and the pair's
+  chain output mixes no taps. It drives ``eq_valid``.
+- *loop-valid*: valid, and in data mode ``fmt_read_gate`` was high at the pin
+  in the pair's capture cycle. At a load edge the loop-valid flags of the
+  pairs in the chain register and the merge register (stages 4 and 5) are
+  cleared; the pairs in stages 6 and 7 keep theirs. ``eq_valid`` does not
+  depend on ``fmt_read_gate``.
+
+So after a load, exactly two loop-valid pairs filtered with the previous taps
+remain ahead of the loop filter, and the timing loop takes two updates from
+them. The first metal-only change removes exactly these two updates after a
+restore into data mode.
+
+Sign-sign LMS
+~~~~~~~~~~~~~
+
+The slicer decision of an output is
+
+.. math::
+
+   a[m] = \begin{cases} +1 & eq[m] \ge t \\ -1 & eq[m] \le -t \\ 0 & \text{else} \end{cases}
+   \qquad t = \lceil L/2 \rceil
+
+where ``L`` is the slicer level of the running context (``slicer_level``). The
+error is ``e[m] = eq[m] − a[m]·L``. For the pair (``eq[2n]``, ``eq[2n+1]``) in
+the reader-sum register after edge *t*, every tap of reader *r* takes
+
+.. math::
+
+   w_r[k] \leftarrow sat_{21}\Big(w_r[k] + \big(sgn(e[2n])\,s(x_r[2n-k]) + sgn(e[2n+1])\,s(x_r[2n+1-k])\big) \cdot 2^{\mu}\Big)
+
+at edge *t* + 3, where ``s(x)`` is +1 for *x* ≥ 0 and −1 otherwise, and μ is
+``lms_mu`` (0 to 10). This is a delayed LMS: the update is taken every clock
+in which ``lms_enable`` is set, the pair is loop-valid, updates are allowed at
+edge *t* + 3 (`Update hold`_), and no load happens at any edge from *t* − 2 to
+*t* + 3. The last condition drops updates in flight at a load and every update
+from a pair that was filtered with the previous taps. Taps 0 to ``TAPS`` − 1
+take part; words for taps at and above ``TAPS`` stay zero.
+
+Timing loop
+-----------
+
+The phase detector is the Mueller and Müller detector on the decisions above.
+For each sample,
+
+.. math::
+
+   p[m] = eq[m]\,a[m-1] - eq[m-1]\,a[m]
+
+and the stage-7 register holds ``P = p[2n] + p[2n+1]`` for the pair in the
+reader-sum register, with ``eq[2n-1]`` and ``a[2n-1]`` from the pair before it
+(whatever its flags). The loop filter has a 24-bit signed frequency word ``F``
+and a 24-bit unsigned phase word ``Φ`` (modulo 2^24). With ``kp`` and ``ki``
+from the running context, each update is
+
+.. math::
+
+   F \leftarrow sat_{24}\big(F + ((P \ll 6) >>> ki)\big)
+   \qquad
+   Φ \leftarrow Φ + F + ((P \ll 10) >>> kp) \bmod 2^{24}
+
+where the phase update uses ``F`` before the same update. The register
+``update_en`` beside the phase detector register enables the loop filter. It
+is set at edge *t* + 1 when the pair in the reader-sum register after edge *t*
+is loop-valid, ``timing_enable`` is set, the engine is running and
+``fmt_servo_gate``'s port register equals the mode register. The loop filter
+updates at edge *t* + 2 when ``update_en`` is set. ``phy_phase_code`` is
+``Φ[23:16]`` two edges later (transport and port registers).
+
+Gain and offset loops
+---------------------
+
+Each reader has a gain loop and a DC-offset loop on its raw samples, next to
+the ``phy_`` port registers at the west edge. For the pair captured at edge
+*n*, with updates allowed and ``gain_enable`` set, at edge *n* + 1:
+
+.. math::
+
+   G_r \leftarrow \min\big(65535, \max(0, G_r + sgn(2T - |x_r[2n]| - |x_r[2n+1]|) \cdot 2^{gs})\big)
+
+with ``T`` = ``gain_target`` (0 to 127) and ``gs`` = ``gain_shift`` (0 to 15).
+With ``offset_enable`` set:
+
+.. math::
+
+   O_r \leftarrow sat_{16}\big(O_r - (sgn(x_r[2n]) + sgn(x_r[2n+1])) \cdot 2^{os}\big)
+
+with ``os`` = ``offset_shift`` (0 to 15). ``phy_gain_rdR`` is ``G_r[15:8]`` and
+``phy_offset_rdR`` is ``O_r[15:9]``, each one edge after the accumulator
+changes. In data mode the loops update only on pairs captured with
+``fmt_read_gate`` high.
+
+Update hold
+~~~~~~~~~~~
+
+A tap word or loop accumulator changes at edge *u* only when updates are
+allowed at *u*: the engine was running, and the servo gate's port register
+equalled the mode register, after edge *u* − 2. Let *G* be the edge at which
+the gate register takes a new level. No tap word or loop accumulator then
+changes at edges *G* + 2 to *G* + 4 (the load), so the state that a save writes
+is the state after edge *G* + 1. The mode register and ``running`` change at
+*G* + 3, so updates are allowed again from *G* + 5 = *E* + 1.
+
+Servo detector
+--------------
+
+The detector runs in servo mode on the valid samples of the equalized stream,
+taken from the reader-sum register. It restarts at every entry into servo mode
+and counts samples from the first valid one. ``b[m]`` = 1 when ``eq[m]`` ≥ 0.
+
+Address mark
+   With ``S`` the 16-bit ``sam_pattern`` and ``h`` = ``sam_mismatch``, the
+   mark is found at the first sample *m* for which the bits
+   ``b[m-15] … b[m]`` (``b[m]`` as bit 0) differ from ``S`` in at most ``h``
+   places. Only samples within the first ``sam_window`` valid samples are
+   searched; if none matches, one timeout word is sent and the detector idles
+   until the next entry into servo mode.
+
+Track ID
+   The 16 Gray bits follow the mark, most significant first, each over ``g``
+   samples (``gray_samples``, 1 to 15; 0 acts as 1). Bit *i* is 1 when the sum
+   of ``eq`` over samples *m* + 1 + *i*·g to *m* + (*i* + 1)·g is ≥ 0. The
+   binary track number is the Gray decode of the 16 bits.
+
+Bursts
+   Bursts A, B, C and D follow the track ID back to back, each of ``4·q``
+   samples (``burst_quads``, 1 to 63; 0 acts as 1). Within a burst, sample
+   *j* (from 0) adds ``eq`` to ``I`` when *j* mod 4 is 0, subtracts it when
+   *j* mod 4 is 2, adds it to ``Q`` when *j* mod 4 is 1 and subtracts it when
+   *j* mod 4 is 3: a single-bin DFT at a quarter of the sample rate. The burst's
+   amplitude is ``min(65535, |I| + |Q|)``.
+
+Every result goes out on ``servo_result`` with ``servo_valid`` high for one
+clock, in the order of the table, at most 8 clocks after the last sample it
+depends on. A wedge whose servo gate falls before a word is complete sends
+no further words.
+
+============== ============= ===========================================
+word           bits [31:28]  bits [27:0]
+============== ============= ===========================================
+track ID       1             [27:24] head, [15:0] binary track number
+burst A to D   2 to 5        [15:0] amplitude
+timeout        15            0
+============== ============= ===========================================
+
+Context engine
+--------------
+
+The context bank is 16 two-port 64x64 macros. Context *c* (0 to 63) is row
+*c* of every macro, 1,024 bits. Contexts 2h and 2h + 1 are the data and servo
+contexts of head *h* (0 to 15); contexts 32 to 63 are zone defaults staged by
+firmware.
+
+============ ===================================================================
+macros       row contents
+============ ===================================================================
+0 to 5       reader 0, taps 3i, 3i + 1, 3i + 2 of macro i in bits [20:0], [41:21], [62:42]; bit 63 is 0
+6 to 11      reader 1, the same
+12           timing loop: ``Φ`` in [23:0], ``F`` in [47:24], [63:48] 0
+13           ``G_0`` [15:0], ``G_1`` [31:16], ``O_0`` [47:32], ``O_1`` [63:48]
+14           settings: ``lms_enable`` [0], ``lms_mu`` [4:1], ``slicer_level`` [13:5],
+             ``timing_enable`` [14], ``kp`` [18:15], ``ki`` [22:19], ``gain_enable`` [23],
+             ``gain_shift`` [27:24], ``gain_target`` [34:28], ``offset_enable`` [35],
+             ``offset_shift`` [39:36], [63:40] 0
+15           reserved, not loaded
+============ ===================================================================
+
+Taps and loop states (macros 0 to 13) are the running state, which a swap
+saves. Settings (macro 14) are written only by firmware and are loaded with
+the context. A tap at or above ``TAPS``, an ``lms_mu`` above 10 and reserved
+bits load as read and have no effect; a save writes zeros to unused taps and
+reserved bits.
+
+Swaps
+~~~~~
+
+The engine follows the registered servo-gate level. It starts a swap when it
+is idle and either the gate register differs from the mode register while
+running, or ``CONTROL.run`` is set while not running. Timeline, with *G* the
+edge at which the gate register takes the new level:
+
+======== =====================================================================
+edge     action
+======== =====================================================================
+G        gate register takes the new level
+G + 1    start: restore source and head are latched; read enable and address registered; ``swap_busy`` set
+G + 2    macro read of the restore source
+G + 3    read data staged; ``restore_strobe`` set; mode register and ``running`` take their new values; save enable and address registered
+G + 4    load (*E*): taps, premultiples, loop states and settings load; the save is written; engine idle
+======== =====================================================================
+
+So ``gate_to_context_clocks`` is 4 (limit 6), counted from the edge that
+captures the gate at its pin to the edge at which the taps load. At the pins,
+the first ADC sample whose products all use the new taps is the one captured
+at edge *E* − 2, because its tap products enter the chain at *E* + 1. When the
+gate changes again during a swap, the next swap starts right after *E*.
+
+Save and restore rules
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Restore source: each mode has a restore-source register (``DATA_SOURCE``,
+  ``SERVO_SOURCE``). With its ``zone`` bit clear the source is the head's own
+  context (2h for data, 2h + 1 for servo, h from ``HEAD``); with it set, the
+  source is zone default 32 + ``index``. The register is sampled at the start
+  edge. A zone selection applies to one restore: at the load the engine clears
+  the register's ``zone`` bit, so the register reads back as the head's own
+  context.
+- Save address: at the start edge the engine latches the head's own context
+  for the new mode (never a zone default). The next swap saves to it.
+- Context loaded: set at a load when ``HEAD`` still equals the head latched at
+  the start edge; cleared by the main reset, by any change of ``HEAD``, by a
+  load at which ``HEAD`` had changed, and when the engine stops. While it is
+  clear, a swap restores without saving.
+- The save writes macros 0 to 13 through their write masks, never macro 14 or
+  15. A firmware write to the running context's taps or loop states is
+  overwritten at the next save.
+- Stop: when ``CONTROL.run`` is cleared while running, the engine saves the
+  running state (if loaded) through the same timeline without a restore,
+  clears ``running`` and ``loaded``, and ``eq_valid`` falls.
+
+Firmware access to the bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Firmware reaches the bank through a 32-bit window. A write uses the macro's
+write mask for one half of a row. The engine performs at most one firmware
+access at a time, only while it is idle and not starting a swap in that
+cycle. A swap starting in the same cycle as a pending firmware access goes
+first, and the access waits until the swap ends. Firmware therefore never
+sees a half-written context, and no swap is delayed by firmware.
+
+Capture
+-------
+
+Writing 1 to ``CAPTURE.arm`` arms the capture unit. At the next rising edge of
+the servo gate's port register it writes one word per clock for 1,024 clocks,
+starting with the samples captured in the same cycle as the gate, into the
+four single-port 256x32 macros in address order (word *a* in macro a[9:8], row
+a[7:0]). A word is ``{flags[3:0], x_1 odd, x_1 even, x_0 odd, x_0 even}`` with
+7 bits a sample, and flags ``{0, mode, read gate, servo gate}`` from the port
+registers of the same cycle. ``STATUS.capture_busy`` is set while it writes and
+``STATUS.capture_done`` when it has finished, until the next arm. Firmware
+reads the words through the capture window; a read during a capture waits for
+its end.
+
+Clocks and resets
+-----------------
+
+``clk`` is the only clock input. ``axi_clk`` is ``clk`` divided by two inside
+the block by a clock gate whose enable is the port register of
+``clk_axi_phase``; it is a generated clock of ``clk`` and every path between
+the two domains is synchronous and timed. The AXI4-Lite port and the register
+file run on ``axi_clk``. In shift mode ``scan_en`` opens every clock gate.
+
+``rst_n`` (asynchronous, active low) resets the main domain through a two-flop
+synchronizer, as a synchronous reset two to three edges after it falls; the
+clock must run while it is low. ``axi_aresetn`` (synchronous to ``axi_clk``)
+resets the register domain.
+
+=============================== ==================================================
+reset alone                     effect
+=============================== ==================================================
+main (``rst_n``)                datapath, loops, servo detector, context engine and capture
+                                return to reset. ``running`` and ``loaded`` clear and the running
+                                state is lost; ``eq_valid`` and ``servo_valid`` are low. Register
+                                values stay. An AXI access to the context or capture window is held
+                                (not accepted or not answered) until the main domain leaves reset;
+                                register accesses are answered as usual. When ``CONTROL.run`` is
+                                still set, the engine restores the mode that the gate asks for
+                                without a save, and ``eq_valid`` rises after the flush.
+register (``axi_aresetn``)      every register returns to its default, so ``run`` clears and the
+                                engine stops (saving first). ``axi_awready``, ``axi_wready`` and
+                                ``axi_arready`` are low and ``axi_bvalid`` and ``axi_rvalid`` are
+                                low while it is asserted. A window access in flight is finished by
+                                the main domain and its answer dropped.
+=============================== ==================================================
+
+The memories are not reset. The first access after either reset ends is
+accepted in the first ``axi_clk`` cycle after it and behaves as any other.
+
+Scan
+----
+
+Every flop is a scan flop in one of 16 chains of nearly equal length, stitched
+by placement after synthesis (``scan_in``, ``scan_out``, ``scan_en``). The RTL
+declares the scan ports, ties ``scan_out`` low and uses ``scan_en`` only as
+the test enable of the clock gates.
