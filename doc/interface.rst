@@ -66,8 +66,8 @@ both waiting in an idle cycle, the write goes first. ``axi_bvalid`` and
 ``axi_rvalid`` stay high until the master takes the response.
 
 Register accesses answer in a fixed number of cycles. Window accesses wait
-for the main domain: while it is in reset, while a swap owns the bank, or
-while a capture is writing. Firmware must read ``STATUS.main_reset`` as 0
+for the main domain: while it is in reset, and while a swap owns the bank
+(context window) or a capture is writing (capture window). Firmware must read ``STATUS.main_reset`` as 0
 before it touches a window (see :doc:`integration`).
 
 ``axi_wstrb`` selects bytes in registers and in the context window. Bits of
@@ -82,7 +82,7 @@ Address map
 address         name               contents
 =============== ================== ==========================================
 0x0000          ``ID``             0x52434645, read-only
-0x0004          ``CONFIG``         [7:0] ``TAPS``, [15:8] revision (0 for A), read-only
+0x0004          ``CONFIG``         [7:0] ``TAPS``, read-only
 0x0008          ``CONTROL``        [0] ``run``
 0x000C          ``STATUS``         read-only, see below
 0x0010          ``HEAD``           [3:0] head

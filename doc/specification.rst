@@ -317,19 +317,24 @@ Save and restore rules
   ``SERVO_SOURCE``). With its ``zone`` bit clear the source is the head's own
   context (2h for data, 2h + 1 for servo, h from ``HEAD``); with it set, the
   source is zone default 32 + ``index``. The register is sampled at the start
-  edge. A zone selection applies to one restore: at the load the engine clears
-  the register's ``zone`` bit, so the register reads back as the head's own
-  context.
+  edge. A zone selection applies to one restore: after the load the engine
+  clears the register's ``zone`` bit (within two ``axi_clk`` cycles), so the
+  register reads back as the head's own context. A firmware write to the
+  register in the same ``axi_clk`` cycle as the clear wins; a write between the
+  start edge and the clear loses its ``zone`` bit.
 - Save address: at the start edge the engine latches the head's own context
   for the new mode (never a zone default). The next swap saves to it.
 - Context loaded: set at a load when ``HEAD`` still equals the head latched at
-  the start edge; cleared by the main reset, by any change of ``HEAD``, by a
-  load at which ``HEAD`` had changed, and when the engine stops. While it is
-  clear, a swap restores without saving.
+  the start edge; cleared by the main reset, by any change of ``HEAD`` while
+  ``CONTROL.run`` is set, by a load at which ``HEAD`` had changed, and when the
+  engine stops. While it is clear, a swap restores without saving. A register
+  reset changes ``HEAD`` and ``run`` together, so the stop that follows still
+  saves.
 - The save writes macros 0 to 13 through their write masks, never macro 14 or
   15. A firmware write to the running context's taps or loop states is
   overwritten at the next save.
-- Stop: when ``CONTROL.run`` is cleared while running, the engine saves the
+- Stop: when ``CONTROL.run`` is clear, no swap starts. When it is cleared while
+  running, the engine saves the
   running state (if loaded) through the same timeline without a restore,
   clears ``running`` and ``loaded``, and ``eq_valid`` falls.
 
@@ -354,8 +359,8 @@ a[7:0]). A word is ``{flags[3:0], x_1 odd, x_1 even, x_0 odd, x_0 even}`` with
 7 bits a sample, and flags ``{0, mode, read gate, servo gate}`` from the port
 registers of the same cycle. ``STATUS.capture_busy`` is set while it writes and
 ``STATUS.capture_done`` when it has finished, until the next arm. Firmware
-reads the words through the capture window; a read during a capture waits for
-its end.
+reads the words through the capture window; a capture-window read during a
+capture waits for its end. Context-window accesses do not wait for a capture.
 
 Clocks and resets
 -----------------
@@ -369,7 +374,8 @@ file run on ``axi_clk``. In shift mode ``scan_en`` opens every clock gate.
 ``rst_n`` (asynchronous, active low) resets the main domain through a two-flop
 synchronizer, as a synchronous reset two to three edges after it falls; the
 clock must run while it is low. ``axi_aresetn`` (synchronous to ``axi_clk``)
-resets the register domain.
+resets the register domain. ``rst_n`` must stay low for at least three
+``clk`` cycles.
 
 =============================== ==================================================
 reset alone                     effect

@@ -1,0 +1,256 @@
+Integration notes
+=================
+
+``rcfe`` is one hard block with the PHY abutted on its west side, the
+formatter to the east, the AXI4-Lite interconnect to the north and the scan
+pins to the south. It has one clock input and two resets. Ports and
+registers are defined in :doc:`interface`, and their behaviour in
+:doc:`specification`.
+
+Clocks
+------
+
+``clk`` (1.35 GHz) enters at the west centre and is the only clock input.
+The block is constrained at 740.5 ps, so that its divided clock is exactly
+1,481 ps. The AXI4-Lite port and the register file run on ``axi_clk``, which
+a clock gate inside the block makes from ``clk`` at half its rate. Your AXI
+clock must therefore be ``clk`` divided by two from the same source, with
+each of its rising edges on a rising edge of ``clk``.
+
+The block takes the phase of your AXI clock at ``clk_axi_phase``. Launch it
+from a register on ``clk``, high in the ``clk`` cycle that starts at each
+rising edge of your AXI clock and low in the other cycle. The block registers
+it at the boundary like every other port, and that register enables the
+divider's clock gate, which then passes exactly the next rising edge of
+``clk``. That edge is the next rising edge of your AXI clock, so ``axi_clk``
+rises together with it and every path between the two is synchronous and
+timed. No asynchronous crossing exists between the block and the SoC.
+
+Keep ``clk`` and ``clk_axi_phase`` running while either reset is asserted,
+because both resets act synchronously. With ``clk_axi_phase`` held low the
+register domain gets no clock, and with it held high ``axi_clk`` runs at the
+full ``clk`` rate, which is not timed.
+
+Resets
+------
+
+``rst_n`` resets the main domain (datapath, loops, servo detector, context
+engine and capture). You can assert and release it at any time relative to
+``clk``. The block takes it through a two-flop synchronizer, so the main
+domain enters reset two to three ``clk`` edges after ``rst_n`` falls and
+leaves it two to three edges after it rises. ``clk`` must run while
+``rst_n`` is low, and ``rst_n`` must stay low for at least three ``clk``
+cycles.
+
+``axi_aresetn`` resets the register domain. It is synchronous to your AXI
+clock, so you must assert and release it from a register on that clock. It
+is timed as an AXI input.
+
+The effect of each reset alone, and what the first access after it sees,
+are given in :doc:`specification`, section Clocks and resets. The main reset
+discards the state adapted since the last swap. Before you assert either
+reset on purpose, clear ``CONTROL.run`` and wait until ``STATUS.running``
+reads 0, so that the engine saves the running state first.
+
+An access to the context or capture window is held (not accepted or not
+answered) while the main domain is in reset, and register accesses are
+answered as usual. If the processor that controls ``rst_n`` issued a window
+access in that time, it would wait for a release that only it can give.
+Firmware must therefore read ``STATUS.main_reset`` as 0 before it touches a
+window, and must not touch a window between asserting ``rst_n`` and reading
+``main_reset`` as 0 again. If anything else can assert ``rst_n`` (a
+watchdog, for example), that source must also release it without help from
+the processor.
+
+Ports and timing budgets
+------------------------
+
+Every port is registered at the boundary, and the port registers are held
+near the mean arrival of their clock. The budget of a port is the part of
+its clock period that the SoC may use outside the block. For an input it
+runs from your launching edge to the pin, and for an output from the pin to
+your capturing edge, setup included. Every minimum delay is 0 ps. Both are
+measured against the mean clock arrival at the block's port registers, which
+the block's Liberty view gives, and you must balance the clock of your
+interface registers against it. Every port is timed with a
+BUFx2_ASAP7_75t_R driving it and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 16 28
+
+   * - ports
+     - side
+     - clock
+     - budget outside the block
+   * - ``clk``
+     - west centre
+     -
+     - main clock input
+   * - ``adc_rd0_even``, ``adc_rd0_odd``, ``adc_rd1_even``, ``adc_rd1_odd``
+     - west
+     - ``clk``
+     - input 300 ps
+   * - ``phy_phase_code``, ``phy_gain_rd0``, ``phy_gain_rd1``, ``phy_offset_rd0``, ``phy_offset_rd1``
+     - west
+     - ``clk``
+     - output 370 ps
+   * - ``fmt_servo_gate``, ``fmt_read_gate``
+     - east
+     - ``clk``
+     - input 330 ps
+   * - ``eq_sample_even``, ``eq_sample_odd``, ``eq_valid``
+     - east
+     - ``clk``
+     - output 330 ps
+   * - ``servo_result``, ``servo_valid``
+     - east
+     - ``clk``
+     - output 330 ps
+   * - ``axi_`` ports and ``axi_aresetn``
+     - north
+     - ``axi_clk``
+     - input and output 800 ps of 1,481 ps
+   * - ``clk_axi_phase``
+     - north
+     - ``clk``
+     - input 330 ps
+   * - ``rst_n``
+     - north
+     - none
+     - asynchronous, synchronized inside
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - ``clk`` in shift mode
+     - input and output 3 ns of 10 ns
+
+The budgets of the functional ports hold at 1.35 GHz. The scan ports are
+timed in shift mode only, at 100 MHz.
+
+Bringing the block up
+---------------------
+
+The context memories are not reset, so firmware must write every context
+that a swap can restore before it sets ``run``. Context *c* is 32 words at
+0x2000 + 128·c, in the row layout of :doc:`specification`, section Context
+engine. Its taps, the start values of its loops and its settings (words 28
+and 29) all come from firmware.
+
+1. Start ``clk`` and ``clk_axi_phase``, then release ``rst_n`` and
+   ``axi_aresetn``.
+2. Read ``STATUS`` until ``main_reset`` is 0.
+3. Write the data context (2h) and the servo context (2h + 1) of every head
+   *h* in use, and any zone defaults (contexts 32 to 63).
+4. Write ``SERVO_SAM``, ``SERVO_WINDOW`` and ``SERVO_FORMAT`` where the
+   defaults do not suit the servo format.
+5. Write ``HEAD``, then ``DATA_SOURCE`` and ``SERVO_SOURCE`` (0 selects the
+   head's own contexts).
+6. Set ``CONTROL.run``.
+
+The engine then restores the mode that ``fmt_servo_gate`` asks for, without
+a save. ``STATUS.running`` reads 1 and ``eq_valid`` rises after the swap
+gap. From then on the engine swaps at every edge of the servo gate and saves
+the running state into the head's own context for the mode it leaves.
+
+Write ``HEAD`` when the drive switches heads. The next swap restores the new
+head's context without saving, so the state that the old head adapted since
+its last swap is dropped. A write to the running context's taps or loop
+states is overwritten at the next save. To change a context that is in use,
+stage it as a zone default instead.
+
+To stop the block, clear ``CONTROL.run``. The engine saves the running state,
+then ``STATUS.running`` and ``eq_valid`` fall.
+
+Staging a zone default
+----------------------
+
+A zone default gives the current head a start context for a new zone
+without touching its own contexts.
+
+1. Write the whole default into a context from 32 to 63 that no source
+   register selects.
+2. Write ``DATA_SOURCE`` or ``SERVO_SOURCE`` with ``zone`` set and
+   ``index`` equal to the context less 32, in one write.
+
+The next restore in that mode loads the default, and at its load the engine
+clears the ``zone`` bit, so the register reads back as the head's own
+context once the default has been used. The state adapted from the default
+is saved into the head's own context at the next swap. The engine never
+writes a zone default, so you can select it again for another head. Write
+the default completely before you select it, because a restore can start at
+any edge of the servo gate.
+
+Capture
+-------
+
+The capture unit records the raw samples of both readers over one wedge
+(1,024 words, 2,048 samples a reader) for firmware.
+
+1. Write 1 to ``CAPTURE.arm``. ``CAPTURE`` reads 1 until the capture
+   starts.
+2. The capture starts at the next rising edge of the servo gate's port
+   register and writes one word per clock.
+3. Read ``STATUS`` until ``capture_done`` is 1, then read word *a* at
+   0x4000 + 4·a.
+
+Poll ``capture_done`` before you read the window. A read during a capture is
+held until the capture ends, up to about 760 ns, and stalls the
+interconnect for that time.
+
+======== =========================================
+bits     contents of a capture word
+======== =========================================
+[6:0]    reader 0, even sample
+[13:7]   reader 0, odd sample
+[20:14]  reader 1, even sample
+[27:21]  reader 1, odd sample
+[28]     servo gate
+[29]     read gate
+[30]     mode (1 in servo mode)
+[31]     0
+======== =========================================
+
+Power
+-----
+
+The block's grid has M1 rails, straps on lower layers where the drop needs
+them, and a mesh on M8 and M9. Its M9 pins stand for your bump grid over
+the block, and you must feed every one of them. Signals inside the block use
+M1 to M7, and M8 and M9 carry power only.
+
+The static drop limit is 3% per rail. The block's drop is analysed with its
+M9 pins as ideal supplies. Drops at the two levels add, so the limit is
+divided between them, and the drop of your grid to those pins plus the
+block's own drop must stay within your budget. The block's own figure is in
+its sign-off results.
+
+The drop analysis assumes 3 mW for each context macro during a swap and
+4 mW for each capture macro while it writes, on top of the Liberty power.
+These are estimates, because the kit gives these macros a typical view only,
+and every block figure that rests on their timing or power is an estimate
+too. Use the same figures in your own analysis. Every macro clock pin is
+gated by its port's access enable, so an idle macro draws no clock power.
+
+Scan
+----
+
+Every flop is a scan flop in one of 16 chains of nearly equal length, from
+``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by placement
+within regions and invert where the stitch needs it, because the kit's scan
+flop has an inverted output only. Take the order and inversions of each
+chain from the netlist of the revision you test. Shift at up to 100 MHz with
+``scan_en`` high. ``scan_en`` opens every clock gate, the divider's
+included, so the register domain shifts on ``clk``. Hold ``scan_en`` low in
+functional operation.
+
+Revision B
+----------
+
+Revision B is a metal-only respin of revision A with spare cells only, and
+placement, the device layers and M1 unchanged. It makes two changes. The
+data timing loop holds its phase and frequency updates for the two clocks
+after a restore into data mode, and bit 7 of ``STATUS`` becomes a sticky
+swap-overrun flag, set when a servo-gate edge arrives during a swap and
+cleared by a write. Both revisions ship with the same pins, budgets and
+power assumptions, so firmware must work with either. In revision A bit 7
+reads 0.

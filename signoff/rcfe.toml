@@ -1,0 +1,39 @@
+# Danville-RCFE sign-off configuration
+include = "signoff/rcfe.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/rcfe/synth.v"
+def = "build/rcfe/final.def"
+gds = "build/rcfe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcfe_shift.sdc"]
+
+# Own behavioural models: the kit's register-file model has other ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis, and scan_en only opens clock gates in the RTL"
+
+# Main reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous reset pin, released through the two-flop synchronizer"
