@@ -142,7 +142,7 @@ the reader-sum register after edge *t*, every tap of reader *r* takes
 
 .. math::
 
-   w_r[k] \leftarrow sat_{21}\Big(w_r[k] + \big(sgn(e[2n])\,s(x_r[2n-k]) + sgn(e[2n+1])\,s(x_r[2n+1-k])\big) \cdot 2^{\mu}\Big)
+   w_r[k] \leftarrow sat_{21}\Big(w_r[k] - \big(sgn(e[2n])\,s(x_r[2n-k]) + sgn(e[2n+1])\,s(x_r[2n+1-k])\big) \cdot 2^{\mu}\Big)
 
 at edge *t* + 3, where ``s(x)`` is +1 for *x* ≥ 0 and −1 otherwise, and μ is
 ``lms_mu`` (0 to 10). This is a delayed LMS: the update is taken every clock
@@ -166,7 +166,7 @@ and the stage-7 register holds ``P = p[2n] + p[2n+1]`` for the pair in the
 reader-sum register, with ``eq[2n-1]`` and ``a[2n-1]`` from the pair before it
 (whatever its flags). The loop filter has a 24-bit signed frequency word ``F``
 and a 24-bit unsigned phase word ``Φ`` (modulo 2^24). With ``kp`` and ``ki``
-from the running context, each update is
+as they were when the phase detector register took ``P``, each update is
 
 .. math::
 
@@ -177,8 +177,8 @@ from the running context, each update is
 where the phase update uses ``F`` before the same update. The register
 ``update_en`` beside the phase detector register enables the loop filter. It
 is set at edge *t* + 1 when the pair in the reader-sum register after edge *t*
-is loop-valid, ``timing_enable`` is set, the engine is running and
-``fmt_servo_gate``'s port register equals the mode register. The loop filter
+is loop-valid, ``timing_enable`` is set and updates are allowed at edge
+*t* + 2 (`Update hold`_). The loop filter
 updates at edge *t* + 2 when ``update_en`` is set. ``phy_phase_code`` is
 ``Φ[23:16]`` two edges later (transport and port registers).
 
@@ -209,8 +209,10 @@ Update hold
 ~~~~~~~~~~~
 
 A tap word or loop accumulator changes at edge *u* only when updates are
-allowed at *u*: the engine was running, and the servo gate's port register
-equalled the mode register, after edge *u* − 2. Let *G* be the edge at which
+allowed at *u*: after edge *u* − 2 the engine was running, no swap had
+started without its mode change yet (``swap_pending``, set at the start edge
+and cleared when the mode register changes), and the servo gate's port
+register equalled the mode register. Let *G* be the edge at which
 the gate register takes a new level. No tap word or loop accumulator then
 changes at edges *G* + 2 to *G* + 4 (the load), so the state that a save writes
 is the state after edge *G* + 1. The mode register and ``running`` change at
@@ -219,9 +221,11 @@ is the state after edge *G* + 1. The mode register and ``running`` change at
 Servo detector
 --------------
 
-The detector runs in servo mode on the valid samples of the equalized stream,
-taken from the reader-sum register. It restarts at every entry into servo mode
-and counts samples from the first valid one. ``b[m]`` = 1 when ``eq[m]`` ≥ 0.
+The detector works on the valid pairs of the reader-sum register that were
+filtered with a servo context's taps (the pair's servo tag: its chain output
+was taken after a load into servo mode and before the next load). It restarts
+at every load into servo mode and counts samples from the first such pair,
+even sample first. ``b[m]`` = 1 when ``eq[m]`` ≥ 0.
 
 Address mark
    With ``S`` the 16-bit ``sam_pattern`` and ``h`` = ``sam_mismatch``, the
@@ -246,9 +250,10 @@ Bursts
    amplitude is ``min(65535, |I| + |Q|)``.
 
 Every result goes out on ``servo_result`` with ``servo_valid`` high for one
-clock, in the order of the table, at most 8 clocks after the last sample it
-depends on. A wedge whose servo gate falls before a word is complete sends
-no further words.
+clock, in the order of the table. A word is on the port exactly 3 clocks
+after the reader-sum register took the pair that holds the last sample it
+depends on (the figure ``servo_word_clocks``). When the pairs with the servo
+tag stop (the next load), words not yet complete are dropped.
 
 ============== ============= ===========================================
 word           bits [31:28]  bits [27:0]
