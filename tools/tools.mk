@@ -1,0 +1,24 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Synthesis
+RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout, with the hooks that use the router's own commands
+RUN_PNR = FLOW_HOOKS=$(CURDIR)/tools/hooks $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
+# Simulation and equivalence
+RUN_SIM = $(SIM_TOOL) sim
+RUN_EQUIV = $(EQUIV_TOOL) --config
+
+# Versions for the tool notes
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) --version
+	@$(SIM_TOOL) --version
+	@$(EQUIV_TOOL) --version
