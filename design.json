@@ -70,10 +70,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "Makefile",
     "sdc": [
-      "constraints/rcfe_func.sdc",
-      "constraints/rcfe_shift.sdc"
+      "constraints/rcfe_func.sdc"
     ]
   },
   "goal": {

@@ -1,7 +1,7 @@
 // Read front end top
 
 module rcfe #(
-  parameter int TAPS = 16
+  parameter int TAPS = 18
 ) (
   input  logic        clk,
   input  logic        rst_n,

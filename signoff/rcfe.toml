@@ -37,3 +37,11 @@ reason = "scan chains are stitched by placement after synthesis, and scan_en onl
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous reset pin, released through the two-flop synchronizer"
+
+# AXI clock phase, north, on clk
+# The locked port entries name the axi_ prefix only; this input is budgeted
+# at 330 ps on clk like the other clk inputs from outside.
+[[timing.port]]
+name = "clk_axi_phase"
+modes = ["func"]
+input_ns = [0.0, 0.330]

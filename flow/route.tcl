@@ -1,0 +1,32 @@
+# rcfe routing
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source $flow_dir/common.tcl
+
+set ::clock_tree_built 1
+open_stage cts slow fast
+run_hook route_start
+
+# Global route
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on global wires
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage route_global
+
+# Detailed route
+set_thread_count $threads
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+check_antennas
+
+# Report and save
+report_stage route
+run_hook route_end
+save_stage route

@@ -1,0 +1,109 @@
+# rcfe flow settings
+
+# Paths
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root_dir/build/rcfe"}]
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set design rcfe
+
+# Technology and cell views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_masters {fakeregfile_64x64 fakeram7_256x32}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $platform_dir/lib/NLDM/$master.lib }]
+
+# Liberty by corner
+# RVT comes first because the first library sets the units.
+array set corner_code {slow SS typical TT fast FF}
+foreach corner {slow typical fast} {
+    set code $corner_code($corner)
+    set lib_files($corner) {}
+    foreach vt {RVT LVT SLVT} {
+        lappend lib_files($corner) \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    }
+}
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, and scan flops come in only by the swap after the
+# floorplan, so synthesis bars them too. The fractional drive strengths are
+# barred as the platform does, because they crowd the pins of a row.
+set dont_use_cells {
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
+    DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
+}
+set synthesis_dont_use [concat $dont_use_cells {SDF*_ASAP7_75t_*}]
+
+# Synthesis
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# Floorplan
+set site asap7sc7p5t
+set core_margin 2.16
+set target_utilization 0.63
+set aspect_ratio 2.0
+set pin_keepout 4.0
+set macro_halo 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.70
+set max_fanout 24
+set scan_chains 16
+set flop_scan_map {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set spare_pitch 25.0
+set spare_masters {
+    NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+    AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+    SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+}
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 30
+set hold_margin 10
+
+# Wire values of the layers above M7
+# The platform gives M8 and M9 no resistance, which the drop analysis refuses.
+proc set_upper_layer_rc {} {
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
+}
+
+# Fill
+# Each threshold voltage needs fill of its own implant.
+set fill_masters {}
+foreach tag $vt_tags {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${name}_ASAP7_75t_$tag
+    }
+}

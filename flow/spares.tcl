@@ -1,0 +1,131 @@
+# rcfe spare cells
+
+# Area of the placed standard cells
+proc standard_cell_area {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+# True where a point lies inside a macro, with a margin
+proc inside_macro {x y margin} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+            $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Place identical spare groups on a grid
+# Each group has its own tie cell, so that every input of the group is tied
+# by a routed wire that the metal-only change can cut. Flops take clk, scan_en
+# and a tied D; the chains pick them up when they are stitched.
+proc insert_spare_groups {share pitch_limit} {
+    global spare_masters pin_keepout
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    # Size of one group
+    set group_area 0.0
+    foreach name $spare_masters {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            error "spares: no master $name"
+        }
+        set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+
+    # Grid no coarser than the limit, fine enough for the share once the
+    # points over macros are dropped
+    set core [$block getCoreArea]
+    set width [expr {double([$core dx]) / $dbu}]
+    set height [expr {double([$core dy]) / $dbu}]
+    set margin [expr {int(($pin_keepout + 1.0) * $dbu)}]
+    set wanted [expr {$share * [standard_cell_area] / $group_area}]
+    set pitch [expr {min($pitch_limit, sqrt($width * $height / $wanted))}]
+    while 1 {
+        set columns [expr {int(ceil($width / $pitch))}]
+        set rows [expr {int(ceil($height / $pitch))}]
+        set points {}
+        for {set column 0} {$column < $columns} {incr column} {
+            for {set row 0} {$row < $rows} {incr row} {
+                set x [expr {[$core xMin] + int(($column + 0.5) * $width / $columns * $dbu)}]
+                set y [expr {[$core yMin] + int(($row + 0.5) * $height / $rows * $dbu)}]
+                if {![inside_macro $x $y $margin]} {
+                    lappend points [list $column $row $x $y]
+                }
+            }
+        }
+        if {[llength $points] >= $wanted} {
+            break
+        }
+        set pitch [expr {$pitch * 0.95}]
+    }
+
+    set clock [port_net clk]
+    set enable [port_net scan_en]
+    set tie [$db findMaster TIELOx1_ASAP7_75t_R]
+    set groups 0
+    foreach point $points {
+        lassign $point column row x y
+        set prefix "spare_${column}_${row}"
+
+        # Tie cell and its net
+        set tie_inst [odb::dbInst_create $block $tie "${prefix}_tie"]
+        $tie_inst setLocation $x $y
+        $tie_inst setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block "${prefix}_tie_low"]
+        [$tie_inst findITerm L] connect $tie_net
+        $tie_inst setDoNotTouch 1
+
+        # Gates and flops
+        set index 0
+        set offset 0
+        foreach name $spare_masters {
+            set master [$db findMaster $name]
+            set inst [odb::dbInst_create $block $master "${prefix}_[string tolower [lindex [split $name _] 0]]_$index"]
+            $inst setLocation [expr {$x + $offset}] $y
+            $inst setPlacementStatus PLACED
+            set offset [expr {$offset + [$master getWidth]}]
+            incr index
+            set flop [string match SDFH* $name]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set pin [[$iterm getMTerm] getName]
+                if {$flop && $pin eq "CLK"} {
+                    $iterm connect $clock
+                } elseif {$flop && $pin eq "SE"} {
+                    $iterm connect $enable
+                } elseif {$flop && $pin eq "SI"} {
+                    continue
+                } else {
+                    $iterm connect $tie_net
+                }
+            }
+            if {!$flop} {
+                $inst setDoNotTouch 1
+            }
+        }
+        incr groups
+    }
+    set spare_area [expr {$groups * $group_area}]
+    puts [format "spares: %d groups on a %.1f um grid, %.0f um2" $groups $pitch $spare_area]
+    return $groups
+}
