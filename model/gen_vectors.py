@@ -351,7 +351,7 @@ def write_file(path, lines):
 def main():
     parser = argparse.ArgumentParser(description="Generate the rcfe test vectors")
     parser.add_argument("--out", type=Path, default=Path("tests/cases/vectors"))
-    parser.add_argument("--taps", type=int, default=16)
+    parser.add_argument("--taps", type=int, default=18)
     arguments = parser.parse_args()
     if arguments.taps % 2 or not 8 <= arguments.taps <= rcfe.TAPS_LIMIT:
         parser.error(f"--taps must be even and within 8 to {rcfe.TAPS_LIMIT}")

@@ -819,7 +819,7 @@ class Capture:
 
 
 class Rcfe:
-    def __init__(self, taps=16, readings=SPECIFICATION):
+    def __init__(self, taps=18, readings=SPECIFICATION):
         if taps % 2 or not 8 <= taps <= TAPS_LIMIT:
             raise ValueError(f"TAPS must be even and within 8 to {TAPS_LIMIT}, got {taps}")
         self.taps = taps

@@ -33,7 +33,7 @@ module rcfe_lms #(
   logic                delta_clock;
   logic [3*TAPS-1:0]   delta_next;
 
-  // Sum sgn(e) s(x) over both samples
+  // Sum -sgn(e) s(x) over both samples
   function automatic logic [2:0] gradient(
     input logic [1:0] first_error,
     input logic       first_positive,
@@ -42,8 +42,8 @@ module rcfe_lms #(
   );
     logic signed [2:0] first_term;
     logic signed [2:0] second_term;
-    first_term = first_positive ? 3'(signed'(first_error)) : -3'(signed'(first_error));
-    second_term = second_positive ? 3'(signed'(second_error)) : -3'(signed'(second_error));
+    first_term = first_positive ? -3'(signed'(first_error)) : 3'(signed'(first_error));
+    second_term = second_positive ? -3'(signed'(second_error)) : 3'(signed'(second_error));
     return first_term + second_term;
   endfunction
 
