@@ -35,7 +35,7 @@ arithmetic shift right (a floor division by a power of two), and ``sgn(v)`` is
 Equalizer
 ---------
 
-Each reader has a ``TAPS``-tap FIR (``TAPS`` even, 8 to 18, set to 16). Tap *k*
+Each reader has a ``TAPS``-tap FIR (``TAPS`` even, 8 to 18, set to 18). Tap *k*
 of reader *r* holds a 21-bit signed word ``w_r[k]``. The filter uses its top
 ten bits as the coefficient ``c_r[k] = w_r[k] >>> 11`` (a value of 256 is a
 gain of one). The readers' outputs are

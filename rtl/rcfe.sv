@@ -248,7 +248,9 @@ module rcfe #(
     .lms_delta      (lms_delta_rd1)
   );
 
-  rcfe_reader_sum u_reader_sum (
+  rcfe_reader_sum #(
+    .TAPS (TAPS)
+  ) u_reader_sum (
     .clk             (clk),
     .rst             (rst),
     .f0_even         (f0_even),

@@ -1,7 +1,7 @@
 // Context engine
 
 module rcfe_context #(
-  parameter int TAPS = 16
+  parameter int TAPS = 18
 ) (
   input  logic          clk,
   input  logic          rst,

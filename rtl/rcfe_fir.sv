@@ -1,7 +1,7 @@
 // Equalizer FIR of one reader
 
 module rcfe_fir #(
-  parameter int TAPS = 16
+  parameter int TAPS = 18
 ) (
   input  logic              clk,
   input  logic              rst,

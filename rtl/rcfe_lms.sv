@@ -1,7 +1,7 @@
 // Sign-sign LMS of one reader
 
 module rcfe_lms #(
-  parameter int TAPS = 16
+  parameter int TAPS = 18
 ) (
   input  logic              clk,
   input  logic              rst,

@@ -1,7 +1,7 @@
 // Reader sum, slicer and sample flags
 
 module rcfe_reader_sum #(
-  parameter int TAPS = 16
+  parameter int TAPS = 18
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,7 +1,7 @@
 // Register file and windows
 
 module rcfe_regs #(
-  parameter int TAPS = 16
+  parameter int TAPS = 18
 ) (
   input  logic        axi_clk,
   input  logic        axi_rst,
