@@ -59,7 +59,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +axi_phase=0",
+      "+test=lms_adapt +axi_phase=1",
+      "+test=servo_zone +axi_phase=0",
+      "+test=gate_pulses +axi_phase=1",
+      "+test=registers +axi_phase=0",
+      "+test=registers +axi_phase=1",
+      "+test=resets +axi_phase=0",
+      "+test=resets +axi_phase=1",
+      "+test=context +axi_phase=1",
+      "+test=capture +axi_phase=0"
     ]
   },
   "spec": "doc/specification.rst",
