@@ -120,6 +120,50 @@ views: $(BUILD)/final.gds
 	cp $(CONSTRAINTS) $(VIEWS)/
 	@echo "views: $(VIEWS)"
 
+# Testbench in the simulator, one run
+BENCH_FILES := tb/rcfe_tb_pkg.sv tb/rcfe_tb_axi.sv tb/rcfe_tb.sv
+SIM_MODELS := rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv tb/cells/ICGx1_ASAP7_75t_R.sv
+TEST ?= +test=workload +axi_phase=0
+.PHONY: sim vectors model-test checks scan-sim reset-check signoff ci
+sim:
+	@mkdir -p $(BUILD)/sim
+	sed 's|^|$(CURDIR)/|' $(FILE_LIST) > $(BUILD)/sim/files.f
+	$(RUN_SIM) -f $(BUILD)/sim/files.f $(SIM_MODELS) $(BENCH_FILES) --top rcfe_tb $(TEST)
+
+# Reference model and its vectors
+vectors:
+	python3 model/gen_vectors.py --out tests/cases/vectors --taps $(TAPS)
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# Own checks of the placed design and the final netlist
+SIGNOFF_OUT := build/signoff
+checks: $(BUILD)/place.def
+	python3 scripts/check_layout.py --def $(BUILD)/place.def --settings flow/settings.tcl --settings flow/common.tcl \
+		--pin-order $(BUILD)/pin_order.tsv
+
+scan-sim: $(BUILD)/final.gds
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --out $(BUILD)/scan_sim
+
+reset-check: $(BUILD)/final.gds
+	python3 scripts/reset_x_check.py --netlist $(BUILD)/final.v --out $(BUILD)/reset_check
+
+# Whole sign-off from a clean build, then the own checks
+signoff: final views checks scan-sim reset-check
+	signoff run signoff/rcfe.toml -j 4
+
+# Continuous integration: function, the full flow, early constraints, own checks, equivalence
+ci:
+	$(MAKE) model-test
+	signoff run signoff/rcfe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
+	$(MAKE) final
+	signoff run signoff/rcfe.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/ci-early -j 4
+	$(MAKE) checks scan-sim reset-check
+	python3 -m pytest -q tests/cases
+	$(MAKE) equiv
+	signoff run signoff/rcfe.toml --only placement,macros,grid,routing,slack,constrained,exceptions --out $(SIGNOFF_OUT)/ci-layout -j 4
+
 clean:
 	rm -rf $(BUILD)
 
