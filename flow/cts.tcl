@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source $flow_dir/common.tcl
+source $flow_dir/spares.tcl
 
 open_stage place slow fast
 run_hook cts_start
@@ -24,6 +25,7 @@ estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew.rpt
 
 # Repair setup, then hold at both corners
+hold_spare_flops 1
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

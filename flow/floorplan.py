@@ -11,6 +11,7 @@ ROW_HEIGHT = 0.270
 M4_PITCH, M4_OFFSET = 0.048, 0.012
 M5_PITCH, M5_OFFSET = 0.048, 0.012
 WIDE_METAL_SPACING = 0.072
+M4_PITCH = 0.048
 
 MACROS = {
     "fakeregfile_64x64": (8.360, 28.000),
@@ -134,7 +135,9 @@ def macro_sites(core, settings):
     sites = []
 
     def pair(kind, west_index, east_index, centre, height, member_width, north):
-        y = y1 - height if north else y0
+        # A north macro's origin goes down onto the M4 track grid, which its
+        # pins need, so that its top edge never passes the core edge.
+        y = snap_down(y1 - height, M4_PITCH) if north else y0
         # The east member goes to the first site that leaves the wide-metal
         # spacing between the two macros' obstructions.
         west_x = snap(centre - member_width, SITE_WIDTH, x0 % SITE_WIDTH)

@@ -48,7 +48,7 @@ foreach {kind count} {context 16 capture 4} {
 foreach site_entry $macro_sites {
     lassign $site_entry kind index x y orient
     set inst [dict get $found $kind $index]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
 puts "floorplan: placed [llength $macro_sites] macros"

@@ -13,14 +13,15 @@ foreach file [concat $cell_lefs $macro_lefs] {
 read_def $def_file
 
 # Draw the layout
+# Rails on M1, macro pins and channel wiring on M4, cells and macros outlined.
 # The picture is taken inside the window's own event loop, because
 # save_image fails when it is called from a script given to the window.
 proc draw_layout {image_file} {
     gui::fit
-    gui::set_display_controls "Layers/M8" visible false
-    gui::set_display_controls "Layers/M9" visible false
-    gui::set_display_controls "Layers/V8" visible false
-    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/M1" visible true
+    gui::set_display_controls "Layers/M4" visible true
+    gui::set_display_controls "Misc/Instances/*" visible true
     save_image -resolution 0.1 $image_file
 }
 

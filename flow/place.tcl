@@ -19,6 +19,7 @@ puts "place: global placement done"
 # Spare groups, then chains by location
 insert_spare_groups 0.02 $spare_pitch
 stitch_scan_chains $scan_chains
+hold_spare_flops 1
 
 # Repair slew, capacitance and fanout, scan_en included
 estimate_parasitics -placement
@@ -42,4 +43,5 @@ estimate_parasitics -placement
 report_stage place
 report_utilization place
 run_hook place_end
+hold_spare_flops 0
 save_stage place

@@ -30,6 +30,46 @@ proc inside_macro {x y margin} {
     return 0
 }
 
+# Move a point sideways out of a macro and its margin
+# Grid points that land on a macro are shifted into the nearest channel
+# rather than dropped, so that the cells beside the macros keep a group
+# within half a grid pitch. Returns -1 when no side is free.
+proc clear_of_macros {x y margin} {
+    set core [[ord::get_db_block] getCoreArea]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+            $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            set west [expr {[$box xMin] - $margin}]
+            set east [expr {[$box xMax] + $margin}]
+            set candidates [lsort -command {apply {{a b} {expr {[lindex $a 0] - [lindex $b 0]}}}} \
+                [list [list [expr {abs($x - $west)}] $west] [list [expr {abs($east - $x)}] $east]]]
+            foreach candidate $candidates {
+                set moved [lindex $candidate 1]
+                if {$moved > [$core xMin] && $moved < [$core xMax] && ![inside_macro $moved $y $margin]} {
+                    return $moved
+                }
+            }
+            return -1
+        }
+    }
+    return $x
+}
+
+# Hold the spare flops against resizing
+# The tree builder refuses a dont-touch flop, so the hold is lifted for the
+# clock tree and set again for every repair after it.
+proc hold_spare_flops {hold} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch $hold
+        }
+    }
+}
+
 # Place identical spare groups on a grid
 # Each group has its own tie cell, so that every input of the group is tied
 # by a routed wire that the metal-only change can cut. Flops take clk, scan_en
@@ -66,7 +106,8 @@ proc insert_spare_groups {share pitch_limit} {
             for {set row 0} {$row < $rows} {incr row} {
                 set x [expr {[$core xMin] + int(($column + 0.5) * $width / $columns * $dbu)}]
                 set y [expr {[$core yMin] + int(($row + 0.5) * $height / $rows * $dbu)}]
-                if {![inside_macro $x $y $margin]} {
+                set x [clear_of_macros $x $y $margin]
+                if {$x >= 0} {
                     lappend points [list $column $row $x $y]
                 }
             }

@@ -1413,7 +1413,7 @@ def parse_arguments(argv):
     parser.add_argument("--context-count", type=int, default=16, help="context macros expected (16)")
     parser.add_argument("--capture-macro", default="fakeram7_256x32", help="capture macro master")
     parser.add_argument("--capture-count", type=int, default=4, help="capture macros expected (4)")
-    parser.add_argument("--flush-tolerance", type=float, default=0.01, help="largest gap between a macro and its core edge, um (0.01)")
+    parser.add_argument("--flush-tolerance", type=float, default=0.048, help="largest gap between a macro and its core edge, um (one M4 track, 0.048)")
     parser.add_argument("--pair-gap", type=float, default=1.0, help="largest gap between the backs of a macro pair, um (1.0)")
     parser.add_argument("--clock-port", default="clk", help="main clock port")
     parser.add_argument("--clock-window", type=float, default=10.0, help="largest clock pin offset from the west centre, %% of the edge (10)")
