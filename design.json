@@ -63,6 +63,8 @@
       "+test=lms_adapt +axi_phase=1",
       "+test=servo_zone +axi_phase=0",
       "+test=gate_pulses +axi_phase=1",
+      "+test=limits +axi_phase=0",
+      "+test=servo_formats +axi_phase=1",
       "+test=registers +axi_phase=0",
       "+test=registers +axi_phase=1",
       "+test=resets +axi_phase=0",

@@ -4,7 +4,7 @@
 import argparse
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import rcfe_model as rcfe
@@ -24,6 +24,13 @@ GRAY_SAMPLES = 4
 BURST_QUADS = 8
 ADC_LOW = -64
 ADC_HIGH = 63
+ACCESS_SPAN = 48
+ACCESS_WRITE = 1
+ACCESS_READ = 2
+TAP_HIGH = (1 << (rcfe.TAP_WIDTH - 1)) - 1
+TAP_LOW = -(1 << (rcfe.TAP_WIDTH - 1))
+FREQUENCY_HIGH = (1 << 23) - 1
+FREQUENCY_LOW = -(1 << 23)
 
 # other readings that the vectors must not depend on
 ALTERNATIVE_READINGS = (rcfe.Readings(previous_decision_registered=False),)
@@ -35,7 +42,16 @@ class Scenario:
     contexts: dict
     registers: list
     lines: list
-    tracks: list = field(default_factory=list)
+    # expected servo words as (kind, payload), None for a payload that is not checked
+    words: list = field(default_factory=list)
+    # firmware accesses during the stream as (line, operation, address, data)
+    accesses: list = field(default_factory=list)
+    # saturation limits that the model state must reach
+    limits: tuple = ()
+
+
+def wedge_words(track, bursts=(None, None, None, None)):
+    return [(rcfe.WORD_TRACK, track)] + [(rcfe.WORD_BURST_A + index, value) for index, value in enumerate(bursts)]
 
 
 # tap words with random fraction bits under each coefficient
@@ -86,15 +102,19 @@ class Stream:
         self.gate(self.read_gate, start, end)
 
     # preamble, address mark, Gray track ID and bursts A to D
-    def wedge(self, start, end, track, amplitudes, bursts, sigma=1.0):
-        levels = [PREAMBLE[index % 4] for index in range(PREAMBLE_SAMPLES)]
-        levels += [1 if SAM_PATTERN >> (15 - index) & 1 else -1 for index in range(16)]
-        gray = track ^ (track >> 1)
-        for index in range(16):
-            levels += [1 if gray >> (15 - index) & 1 else -1] * GRAY_SAMPLES
-        for scale, rotation in bursts:
-            levels += [scale * PREAMBLE[(index + rotation) % 4] for index in range(4 * BURST_QUADS)]
-        first = 2 * (start - PREAMBLE_LEAD)
+    # A wedge without a mark holds its preamble to the end. A shift of one
+    # sample moves the end of the mark to an even sample.
+    def wedge(self, start, end, track, amplitudes, bursts, sigma=1.0, preamble=PREAMBLE_SAMPLES,
+              mark=True, shift=0, gray_samples=GRAY_SAMPLES, burst_quads=BURST_QUADS):
+        levels = [PREAMBLE[index % 4] for index in range(preamble)]
+        if mark:
+            levels += [1 if SAM_PATTERN >> (15 - index) & 1 else -1 for index in range(16)]
+            gray = track ^ (track >> 1)
+            for index in range(16):
+                levels += [1 if gray >> (15 - index) & 1 else -1] * max(1, gray_samples)
+            for scale, rotation in bursts:
+                levels += [scale * PREAMBLE[(index + rotation) % 4] for index in range(4 * max(1, burst_quads))]
+        first = 2 * (start - PREAMBLE_LEAD) + shift
         if first + len(levels) > 2 * end - 40:
             raise ValueError(f"wedge at {start} is too short for its fields")
         self.noise(start - PREAMBLE_LEAD, end, sigma)
@@ -103,9 +123,22 @@ class Stream:
                 self.samples[reader][first + index] += amplitudes[reader] * level
         self.gate(self.servo_gate, start, end)
 
-    def gate(self, gate, start, end):
+    # constant levels on both readers in a sector
+    def level(self, start, end, values, sigma=1.0):
+        for reader in range(2):
+            for index in range(2 * start, 2 * end):
+                self.samples[reader][index] = values[reader] + self.rng.gauss(0.0, sigma)
+        self.gate(self.read_gate, start, end)
+
+    # random full-scale samples on both readers
+    def full_scale(self, start, end):
+        for reader in range(2):
+            for index in range(2 * start, 2 * end):
+                self.samples[reader][index] = self.rng.choice((ADC_LOW, ADC_HIGH))
+
+    def gate(self, gate, start, end, level=1):
         for clock in range(start, end):
-            gate[clock] = 1
+            gate[clock] = level
 
     def lines(self):
         def adc(value):
@@ -144,19 +177,57 @@ SERVO_SETTINGS = rcfe.Settings(
 )
 BURSTS = ((1.0, 0), (0.6, 0), (0.3, 1), (0.8, 1))
 
+# data zone default of servo_zone, with settings of its own
+ZONE_DATA_TAPS = (
+    [4, -24, 230, -40, 10, -3, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],
+    [3, -18, 170, -30, 7, -2, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],
+)
+ZONE_DATA_SETTINGS = replace(DATA_SETTINGS, lms_mu=5, gain_shift=5, gain_target=22, offset_shift=5)
+
+# limits: taps started 1,000 from a limit, so that only saturation reaches it
+LIMIT_TAPS = (
+    [6, -30, 256, -48, 0, 0, 2, -1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],
+    [4, -22, 192, -36, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],
+)
+LIMIT_WORDS = {
+    (0, 4): TAP_LOW + 1000, (0, 5): TAP_HIGH - 1000, (0, 8): TAP_HIGH - 1000, (0, 9): TAP_LOW + 1000,
+    (1, 4): TAP_HIGH - 1000, (1, 5): TAP_LOW + 1000,
+}
+LIMIT_DATA_SETTINGS = rcfe.Settings(
+    lms_enable=True, lms_mu=10, slicer_level=SLICER_LEVEL, timing_enable=True, kp=4, ki=0,
+    gain_enable=True, gain_shift=15, gain_target=20, offset_enable=True, offset_shift=15,
+)
+# large taps of both signs, whose products cancel in part on full-scale samples
+CHAIN_TAPS = (
+    [0, -6, 128, -8, 2, 0, 160, -160, 40, -40, 0, 0, 0, 0, 0, 0, 0, 0],
+    [0, -4, 64, -6, 1, 0, 0, 0, -100, 100, 0, 0, 0, 0, 0, 0, 0, 0],
+)
+LIMIT_SERVO_SETTINGS = rcfe.Settings(
+    lms_enable=False, lms_mu=3, slicer_level=SLICER_LEVEL, timing_enable=True, kp=6, ki=0,
+    gain_enable=True, gain_shift=3, gain_target=24, offset_enable=True, offset_shift=2,
+)
+
+# servo_formats: a servo gain high enough for full-scale bursts to saturate
+FORMAT_SERVO_TAPS = (
+    [0, -10, 400, -14, 3, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],
+    [0, -5, 200, -7, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0],
+)
+FULL_BURSTS = ((1.0, 0), (1.0, 1), (0.5, 0), (1.0, 3))
+
 
 def base_contexts(rng):
     return {context: rng.getrandbits(32 * rcfe.WORDS_PER_CONTEXT) for context in range(rcfe.CONTEXT_COUNT)}
 
 
-def head_contexts(rng, taps, contexts, head, data_taps=DATA_TAPS, data_settings=DATA_SETTINGS):
+def head_contexts(rng, taps, contexts, head, data_taps=DATA_TAPS, data_settings=DATA_SETTINGS,
+                  servo_taps=SERVO_TAPS):
     data = rcfe.RunningState(
         words=tap_words(rng, data_taps, taps),
         phase=rng.getrandbits(24), frequency=rng.randrange(-2000, 2000),
         gains=(0x8000, 0x7000), offsets=(0x0100, -0x0300),
     )
     servo = rcfe.RunningState(
-        words=tap_words(rng, SERVO_TAPS, taps),
+        words=tap_words(rng, servo_taps, taps),
         phase=rng.getrandbits(24), frequency=rng.randrange(-2000, 2000),
         gains=(0x9000, 0x6000), offsets=(-0x0080, 0x0200),
     )
@@ -164,15 +235,19 @@ def head_contexts(rng, taps, contexts, head, data_taps=DATA_TAPS, data_settings=
     contexts[2 * head + 1] = used_context(rng, servo, SERVO_SETTINGS, taps)
 
 
-def registers(head, data_source=0, servo_source=0):
+def registers(head, data_source=0, servo_source=0, window=0x0400, servo_format=BURST_QUADS << 8 | GRAY_SAMPLES):
     return [
         (rcfe.REG_HEAD, head),
         (rcfe.REG_DATA_SOURCE, data_source),
         (rcfe.REG_SERVO_SOURCE, servo_source),
         (rcfe.REG_SERVO_SAM, SAM_PATTERN),
-        (rcfe.REG_SERVO_WINDOW, 0x0400),
-        (rcfe.REG_SERVO_FORMAT, BURST_QUADS << 8 | GRAY_SAMPLES),
+        (rcfe.REG_SERVO_WINDOW, window),
+        (rcfe.REG_SERVO_FORMAT, servo_format),
     ]
+
+
+def context_address(context, word):
+    return rcfe.CONTEXT_WINDOW + 128 * context + 4 * word
 
 
 def workload(taps):
@@ -187,7 +262,8 @@ def workload(taps):
     stream.data(1580, 2540, (18, 12))
     stream.wedge(2580, 3080, 0x1235, (30, 20), BURSTS)
     stream.data(3120, 3930, (18, 12))
-    return Scenario("workload", contexts, registers(head), stream.lines(), [0x1234, 0x1235])
+    words = wedge_words(0x1234) + wedge_words(0x1235)
+    return Scenario("workload", contexts, registers(head), stream.lines(), words)
 
 
 def lms_adapt(taps):
@@ -213,6 +289,7 @@ def servo_zone(taps):
     rng = random.Random(SEED + 3)
     head = 5
     zone = 40
+    data_zone = 33
     contexts = base_contexts(rng)
     head_contexts(rng, taps, contexts, head)
     zone_state = rcfe.RunningState(
@@ -221,13 +298,34 @@ def servo_zone(taps):
         gains=(0xA000, 0x5000), offsets=(0x0040, -0x0040),
     )
     contexts[zone] = used_context(rng, zone_state, SERVO_SETTINGS, taps)
-    stream = Stream(1700, SEED + 13)
-    stream.noise(0, 1700 - QUIET_LINES, 1.0)
+    data_zone_state = rcfe.RunningState(
+        words=tap_words(rng, ZONE_DATA_TAPS, taps),
+        phase=rng.getrandbits(24), frequency=rng.randrange(-2000, 2000),
+        gains=(0x6000, 0x9000), offsets=(-0x0100, 0x0080),
+    )
+    contexts[data_zone] = used_context(rng, data_zone_state, ZONE_DATA_SETTINGS, taps)
+
+    # first sector and wedge from zone defaults, then the head's own contexts
+    stream = Stream(2600, SEED + 13)
+    stream.noise(0, 2600 - QUIET_LINES, 1.0)
     stream.data(16, 500, (18, 12))
     stream.wedge(540, 1040, 0x0ACE, (30, 20), BURSTS)
-    stream.data(1080, 1630, (18, 12))
-    setup = registers(head, servo_source=rcfe.ZONE_BIT | (zone - 32))
-    return Scenario("servo_zone", contexts, setup, stream.lines(), [0x0ACE])
+    stream.data(1080, 1500, (18, 12))
+    stream.wedge(1540, 2040, 0x0ACF, (30, 20), BURSTS)
+    stream.data(2080, 2530, (18, 12))
+    setup = registers(head, data_source=rcfe.ZONE_BIT | (data_zone - 32), servo_source=rcfe.ZONE_BIT | (zone - 32))
+
+    # read the source registers back after each load
+    accesses = [
+        (200, ACCESS_READ, rcfe.REG_DATA_SOURCE, None),
+        (300, ACCESS_READ, rcfe.REG_SAVE_CONTEXT, None),
+        (700, ACCESS_READ, rcfe.REG_SERVO_SOURCE, None),
+        (800, ACCESS_READ, rcfe.REG_SAVE_CONTEXT, None),
+        (1200, ACCESS_READ, rcfe.REG_DATA_SOURCE, None),
+        (1700, ACCESS_READ, rcfe.REG_SERVO_SOURCE, None),
+    ]
+    words = wedge_words(0x0ACE) + wedge_words(0x0ACF)
+    return Scenario("servo_zone", contexts, setup, stream.lines(), words, accesses)
 
 
 def gate_pulses(taps):
@@ -248,10 +346,100 @@ def gate_pulses(taps):
     stream.wedge(1200, 1800, 0x7FFF, (30, 20), BURSTS)
     for clock in (1600, 1601):
         stream.servo_gate[clock] = 0
-    return Scenario("gate_pulses", contexts, registers(head), stream.lines(), [0x7FFF])
+    return Scenario("gate_pulses", contexts, registers(head), stream.lines(), wedge_words(0x7FFF))
 
 
-SCENARIOS = (workload, lms_adapt, servo_zone, gate_pulses)
+def limits(taps):
+    rng = random.Random(SEED + 5)
+    head = 4
+    contexts = base_contexts(rng)
+    words = tap_words(rng, LIMIT_TAPS, taps)
+    for (reader, tap), word in LIMIT_WORDS.items():
+        words[reader][tap] = word
+    data = rcfe.RunningState(
+        words=words, phase=rng.getrandbits(24), frequency=FREQUENCY_LOW + 100,
+        gains=(0x7000, 0x9000), offsets=(0x0100, -0x0300),
+    )
+    servo = rcfe.RunningState(
+        words=tap_words(rng, CHAIN_TAPS, taps), phase=rng.getrandbits(24), frequency=FREQUENCY_HIGH - 100,
+        gains=(0x9001, 0x6001), offsets=(-0x0081, 0x0201),
+    )
+    contexts[2 * head] = used_context(rng, data, LIMIT_DATA_SETTINGS, taps)
+    contexts[2 * head + 1] = used_context(rng, servo, LIMIT_SERVO_SETTINGS, taps)
+
+    # LMS and loops in a data sector, full-scale samples in a wedge without a mark
+    stream = Stream(2100, SEED + 15)
+    stream.noise(0, 2100 - QUIET_LINES, 1.0)
+    stream.level(16, 60, (40, 0))
+    stream.level(60, 120, (10, 0))
+    stream.data(120, 900, (18, 12))
+    stream.full_scale(940, 1500)
+    stream.gate(stream.servo_gate, 940, 1500)
+    stream.data(1540, 2030, (18, 12))
+
+    # read the other mode's settings while running
+    accesses = [
+        (450, ACCESS_READ, context_address(2 * head + 1, 28), None),
+        (1200, ACCESS_READ, context_address(2 * head, 28), None),
+        (1700, ACCESS_READ, context_address(2 * head + 1, 29), None),
+    ]
+    reached = (
+        "tap 0.4 low", "tap 0.5 high", "gain 0 high", "gain 0 low", "gain 1 high", "gain 1 low",
+        "offset 0 high", "offset 0 low", "offset 1 high", "offset 1 low", "frequency high", "frequency low",
+    )
+    setup = registers(head, window=256)
+    return Scenario("limits", contexts, setup, stream.lines(), [(rcfe.WORD_TIMEOUT, 0)], accesses, reached)
+
+
+def servo_formats(taps):
+    rng = random.Random(SEED + 6)
+    head = 6
+    contexts = base_contexts(rng)
+    head_contexts(rng, taps, contexts, head, servo_taps=FORMAT_SERVO_TAPS)
+    stream = Stream(3050, SEED + 16)
+    stream.noise(0, 3050 - QUIET_LINES, 1.0)
+
+    # no mark within a window of 41 samples, then of 2 samples
+    # A window of 2 ends the search on the first valid pair, right after the
+    # mixed pairs of the swap gap, which must not count.
+    stream.data(16, 200, (18, 12))
+    stream.wedge(240, 340, 0, (30, 20), BURSTS, preamble=160, mark=False)
+    stream.data(380, 520, (18, 12))
+    stream.wedge(560, 620, 0, (30, 20), BURSTS, preamble=80, mark=False)
+
+    # a mark that ends on an even sample, 3 samples a Gray bit
+    stream.data(660, 880, (18, 12))
+    stream.wedge(920, 1040, 0x1C3D, (30, 20), BURSTS, preamble=40, shift=1, gray_samples=3, burst_quads=2)
+
+    # full-scale bursts of 63 quads, gray_samples 0 acting as 1
+    stream.data(1080, 1280, (18, 12))
+    stream.wedge(1320, 1920, 0x2A55, (63, 63), FULL_BURSTS, preamble=40, gray_samples=0, burst_quads=63)
+
+    # gates that fall during the track ID and during burst B
+    stream.data(1960, 2180, (18, 12))
+    stream.wedge(2220, 2380, 0x0F0F, (30, 20), BURSTS, preamble=40, gray_samples=5, burst_quads=4)
+    stream.gate(stream.servo_gate, 2255, 2380, level=0)
+    stream.data(2420, 2580, (18, 12))
+    stream.wedge(2620, 2780, 0x3C3C, (30, 20), BURSTS, preamble=40, gray_samples=5, burst_quads=4)
+    stream.gate(stream.servo_gate, 2689, 2780, level=0)
+    stream.data(2820, 2980, (18, 12))
+
+    # set each window and format in the data sector before its wedge
+    accesses = [
+        (400, ACCESS_WRITE, rcfe.REG_SERVO_WINDOW, 2),
+        (700, ACCESS_WRITE, rcfe.REG_SERVO_WINDOW, 0x0400),
+        (760, ACCESS_WRITE, rcfe.REG_SERVO_FORMAT, 2 << 8 | 3),
+        (1130, ACCESS_WRITE, rcfe.REG_SERVO_FORMAT, 63 << 8 | 0),
+        (2000, ACCESS_WRITE, rcfe.REG_SERVO_FORMAT, 4 << 8 | 5),
+    ]
+    words = [(rcfe.WORD_TIMEOUT, 0), (rcfe.WORD_TIMEOUT, 0)] + wedge_words(0x1C3D)
+    words += wedge_words(0x2A55, (0xFFFF, 0xFFFF, None, 0xFFFF))
+    words += [(rcfe.WORD_TRACK, 0x3C3C), (rcfe.WORD_BURST_A, None)]
+    setup = registers(head, window=41)
+    return Scenario("servo_formats", contexts, setup, stream.lines(), words, accesses)
+
+
+SCENARIOS = (workload, lms_adapt, servo_zone, gate_pulses, limits, servo_formats)
 
 
 def setup_writes(scenario):
@@ -291,7 +479,22 @@ def output_word(outputs):
     return word
 
 
-def simulate(writes, words, taps, readings):
+# saturation limits that the running state has reached
+def reached_limits(model, reached):
+    state = model.running_state()
+    for reader, words in enumerate(state.words):
+        for tap, word in enumerate(words):
+            if word in (TAP_HIGH, TAP_LOW):
+                reached.add(f"tap {reader}.{tap} {'high' if word > 0 else 'low'}")
+        if state.gains[reader] in (0, 0xFFFF):
+            reached.add(f"gain {reader} {'high' if state.gains[reader] else 'low'}")
+        if state.offsets[reader] in (0x7FFF, -0x8000):
+            reached.add(f"offset {reader} {'high' if state.offsets[reader] > 0 else 'low'}")
+    if state.frequency in (FREQUENCY_HIGH, FREQUENCY_LOW):
+        reached.add(f"frequency {'high' if state.frequency > 0 else 'low'}")
+
+
+def simulate(writes, words, accesses, taps, readings, write_delay=0):
     model = rcfe.Rcfe(taps, readings)
     for address, data in writes:
         if model.write(address, data) != rcfe.OKAY:
@@ -307,9 +510,25 @@ def simulate(writes, words, taps, readings):
         clocks += 1
 
     # drive line k in the cycle after edge R + k
+    # The testbench performs the access of line k within ACCESS_SPAN lines, so
+    # a write must give the same outputs when it is late, and a read must
+    # return one value over the whole span.
+    writes_at = {line + write_delay: (address, data) for line, operation, address, data in accesses
+                 if operation == ACCESS_WRITE}
+    reads_at = {line: address for line, operation, address, _ in accesses if operation == ACCESS_READ}
+    reads = {}
+    reached = set()
     expected = [outputs]
-    for word in words:
+    for line, word in enumerate(words):
+        if line in writes_at:
+            model.write(*writes_at[line])
+        for first, address in reads_at.items():
+            if first <= line <= first + ACCESS_SPAN:
+                value = model.read(address)[0]
+                if reads.setdefault(first, value) != value:
+                    raise RuntimeError(f"read of {address:#06x} at line {first} changes within {ACCESS_SPAN} lines")
         expected.append(model.step(input_pins(word)))
+        reached_limits(model, reached)
     expected.pop()
 
     # check that the running state no longer moves before the stop
@@ -329,7 +548,7 @@ def simulate(writes, words, taps, readings):
     else:
         raise RuntimeError("engine did not stop")
     bank = [model.read(rcfe.CONTEXT_WINDOW + 4 * index)[0] for index in range(32 * rcfe.CONTEXT_COUNT)]
-    return expected, bank, clocks
+    return expected, bank, clocks, reads, reached
 
 
 def servo_words(expected):
@@ -337,11 +556,31 @@ def servo_words(expected):
 
 
 def check_servo(scenario, words):
-    tracks = [word & 0xFFFF for word in words if word >> 28 == rcfe.WORD_TRACK]
-    if tracks != scenario.tracks:
-        raise RuntimeError(f"{scenario.name}: track IDs {tracks}, expected {scenario.tracks}")
-    if len(words) != 5 * len(scenario.tracks):
-        raise RuntimeError(f"{scenario.name}: {len(words)} servo words, expected {5 * len(scenario.tracks)}")
+    found = [(word >> 28, word & 0xFFFF) for word in words]
+    expected = scenario.words
+    matched = len(found) == len(expected) and all(
+        kind == expected_kind and value in (None, payload)
+        for (kind, payload), (expected_kind, value) in zip(found, expected)
+    )
+    if not matched:
+        text = ", ".join(f"{kind}:{payload:04x}" for kind, payload in found)
+        raise RuntimeError(f"{scenario.name}: servo words {text}, expected {expected}")
+
+
+def check_accesses(scenario, length):
+    lines = [line for line, *_ in scenario.accesses]
+    if lines != sorted(lines) or any(later - earlier < ACCESS_SPAN for earlier, later in zip(lines, lines[1:])):
+        raise RuntimeError(f"{scenario.name}: accesses must be in order and {ACCESS_SPAN} lines apart")
+    if lines and lines[-1] > length - ACCESS_SPAN - QUIET_LINES:
+        raise RuntimeError(f"{scenario.name}: access at line {lines[-1]} is too close to the end")
+
+
+def access_lines(scenario, reads):
+    lines = []
+    for line, operation, address, data in scenario.accesses:
+        value = reads[line] if operation == ACCESS_READ else data
+        lines.append(f"{line:04x}{operation:01x}{address:04x}{value:08x}")
+    return lines
 
 
 def write_file(path, lines):
@@ -361,28 +600,44 @@ def main():
         scenario = build(arguments.taps)
         writes = setup_writes(scenario)
         words = [input_word(pins) for pins in scenario.lines]
-        expected, bank, clocks = simulate(writes, words, arguments.taps, rcfe.SPECIFICATION)
+        check_accesses(scenario, len(words))
+        expected, bank, clocks, reads, reached = simulate(
+            writes, words, scenario.accesses, arguments.taps, rcfe.SPECIFICATION
+        )
         check_servo(scenario, servo_words(expected))
+        missing = [limit for limit in scenario.limits if limit not in reached]
+        if missing:
+            raise RuntimeError(f"{scenario.name}: limits not reached: {', '.join(missing)}")
 
-        # refuse vectors that depend on an open reading
-        for readings in ALTERNATIVE_READINGS:
-            other = simulate(writes, words, arguments.taps, readings)
+        # refuse vectors that depend on an open reading or on the time of a write
+        others = [simulate(writes, words, scenario.accesses, arguments.taps, readings)
+                  for readings in ALTERNATIVE_READINGS]
+        if any(operation == ACCESS_WRITE for _, operation, *_ in scenario.accesses):
+            others.append(simulate(writes, words, scenario.accesses, arguments.taps, rcfe.SPECIFICATION,
+                                   write_delay=ACCESS_SPAN))
+        for other in others:
             if [output_word(o) for o in other[0]] != [output_word(o) for o in expected] or other[1] != bank:
-                raise RuntimeError(f"{scenario.name}: vectors change under {readings}")
+                raise RuntimeError(f"{scenario.name}: vectors change under another reading or a later write")
+            if other[3] != reads:
+                raise RuntimeError(f"{scenario.name}: reads change under another reading or a later write")
 
-        # write the four files
+        # write the five files
         name = arguments.out / scenario.name
         setup = [f"{address:04x}{data:08x}" for address, data in writes] + [SETUP_END]
         write_file(Path(f"{name}_setup.hex"), setup)
         write_file(Path(f"{name}_in.hex"), [f"{word:08x}" for word in words])
         write_file(Path(f"{name}_out.hex"), [f"{output_word(o):024x}" for o in expected])
         write_file(Path(f"{name}_bank.hex"), [f"{word:08x}" for word in bank])
+        write_file(Path(f"{name}_access.hex"), access_lines(scenario, reads))
 
         valid = sum(o.eq_valid for o in expected)
         print(
             f"{scenario.name}: {len(words)} lines, eq_valid in {valid}, "
-            f"{len(servo_words(expected))} servo words, first valid {clocks} clocks after run"
+            f"{len(servo_words(expected))} servo words, {len(scenario.accesses)} accesses, "
+            f"first valid {clocks} clocks after run"
         )
+        if reached:
+            print(f"{scenario.name}: limits reached: {', '.join(sorted(reached))}")
     return 0
 
 

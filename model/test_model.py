@@ -222,6 +222,51 @@ def test_gain_and_offset_update():
     assert (outputs[3].gain_rd0, outputs[3].offset_rd0) == (0x0F, 1)
 
 
+def test_loop_limits():
+    model = rcfe.Rcfe(16)
+    settings = rcfe.Settings(
+        slicer_level=20, timing_enable=True, kp=15, ki=0,
+        gain_enable=True, gain_shift=15, gain_target=20, offset_enable=True, offset_shift=15,
+    )
+    state = row({0: ONE}, settings=settings, frequency=(1 << 23) - 100, gains=(0x9000, 0x9000),
+                offsets=(0x0100, 0x0100))
+    write_context(model, 0, state)
+    start(model)
+
+    # gains: 0x9000 + 0x8000 clamps at 65535, then 65535 - 0x8000 - 0x8000 clamps at 0
+    # offsets: 0x0100 - 2 * 0x8000 clamps low, 0x0100 + 2 * 0x8000 clamps high
+    idle = Pins(0, 0, 0, 0, 0, 0)
+    run(model, [Pins(0, 1, 5, 5, -5, -5), idle])
+    assert model.loops.gains == (0xFFFF, 0xFFFF)
+    assert model.loops.offsets == (-0x8000, 0x7FFF)
+    run(model, [Pins(0, 1, 40, 40, -40, -40)] * 2 + [idle])
+    assert model.loops.gains == (0, 0)
+    assert model.loops.offsets == (-0x8000, 0x7FFF)
+
+    # eq = 2x: the pair (40, 6) after (0, 0) gives P = 6 * 1 - 40 * 0 = 6
+    # F + (6 << 6) passes the limit, so F clamps after one update.
+    run(model, [Pins(0, 1, 20, 3, 0, 0)] + [idle] * 10)
+    assert model.timing.frequency == (1 << 23) - 1
+
+
+def test_tap_saturation():
+    model = rcfe.Rcfe(16)
+    settings = rcfe.Settings(lms_enable=True, lms_mu=10, slicer_level=108)
+    state = rcfe.RunningState()
+    state.words[0][2] = ONE << rcfe.FRACTION_BITS
+    state.words[0][4] = -(1 << 20) + 1000
+    state.words[0][5] = (1 << 20) - 1 - 1000
+    write_context(model, 0, rcfe.context_row(state, settings, 16))
+    start(model)
+
+    # the first pair gives eq = 2x[m-2] = 20 twice, so a = 0, e > 0 and every tap of
+    # reader 0 steps by -2 * 1024, s(0) being +1; the later pairs give steps of 0
+    run(model, [QUIET] * 4 + [Pins(0, 1, 10, 10, 0, 0)] * 3 + [QUIET] * 8)
+    words = model.equalizer.words[0]
+    assert words[4] == -(1 << 20)
+    assert words[5] - ((1 << 20) - 1 - 1000) == words[2] - (ONE << rcfe.FRACTION_BITS) < 0
+
+
 def servo_model(head):
     model = rcfe.Rcfe(16)
     model.write(rcfe.REG_HEAD, head)
@@ -231,14 +276,17 @@ def servo_model(head):
     return model
 
 
-def servo_samples(gray_bits, bursts):
+def servo_samples(gray_bits, bursts, both_readers=False):
     samples = [(10, 10, -10, -10)[index % 4] for index in range(25)]
     samples += [10 if 0xE5B3 >> (15 - index) & 1 else -10 for index in range(16)]
     samples += gray_bits
     for burst in bursts:
         samples += burst
     samples += [0] * (len(samples) % 2)
-    pairs = [reader0(samples[index], samples[index + 1], servo_gate=1) for index in range(0, len(samples), 2)]
+    pairs = []
+    for index in range(0, len(samples), 2):
+        even, odd = samples[index], samples[index + 1]
+        pairs.append(Pins(1, 0, even, odd, even, odd) if both_readers else reader0(even, odd, servo_gate=1))
     return pairs + [reader0(0, 0, servo_gate=1)] * 12
 
 
@@ -266,6 +314,34 @@ def test_burst_dft():
     # Gray 0xFFFF decodes to 0xAAAA
     # A: I = 10 + 6, Q = 4 + 2; B: I = -10 - 10; C: Q = 14 + 14; D: I = 12, Q = -8
     assert words == {44: 0x1300AAAA, 46: 0x20000016, 48: 0x30000014, 50: 0x4000001C, 52: 0x50000014}
+
+
+def test_gray_bits_inside_pairs():
+    # 3 samples a bit, so bit boundaries fall inside pairs; bit 14 sums 2 * (12 - 5 - 10) < 0
+    # Gray 0x8001 decodes to 0xFFFE; the last bit sums to 0, which reads as 1
+    gray_bits = [10, 10, 10] + [12, -5, -10] + [-10, -10, -10] * 13 + [3, -5, 2]
+    model = servo_model(3)
+    model.write(rcfe.REG_SERVO_FORMAT, 1 << 8 | 3)
+    words = servo_words(run(model, servo_samples(gray_bits, [[0] * 4] * 4)))
+
+    # last Gray sample is sample 88, in pair 44, which the reader sum takes at step 49
+    assert words[52] == 0x1300FFFE
+
+
+def test_burst_amplitude_limit():
+    model = rcfe.Rcfe(16)
+    model.write(rcfe.REG_HEAD, 3)
+    model.write(rcfe.REG_SERVO_FORMAT, 63 << 8 | 2)
+    write_context(model, 7, row({0: 511}, {0: 511}))
+    start(model, Pins(1, 0, 0, 0, 0, 0))
+
+    # eq is 503 and -511 on full-scale samples: |I| + |Q| = 2 * 63 * 1014 clamps at 65535
+    # eq is 16 and -16 on samples of 2: |I| + |Q| = 2 * 63 * 32 = 4032
+    full = [63, 63, -64, -64] * 63
+    small = [2, 2, -2, -2] * 63
+    pins = servo_samples([10, 10] * 16, [full, small, full, small], both_readers=True)
+    words = list(servo_words(run(model, pins)).values())
+    assert words == [0x1300AAAA, 0x2000FFFF, 0x30000FC0, 0x4000FFFF, 0x50000FC0]
 
 
 def test_zone_restore_and_save_address():
@@ -377,5 +453,6 @@ def test_servo_timeout_latency():
     # a window of 22 reaches sample 21 and finds the mark
     assert servo_search(22) == {}
 
-    # a window of 0 times out after the first pair, from step 11
+    # windows of 0 and 2 time out after the first pair, from step 11
     assert servo_search(0) == {19: 0xF0000000}
+    assert servo_search(2) == {19: 0xF0000000}

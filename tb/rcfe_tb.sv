@@ -279,11 +279,16 @@ module rcfe_tb;
   // Vector scenario
   localparam int VECTOR_LINES = 16384;
   localparam int SETUP_LINES = 4096;
+  localparam int ACCESS_LINES = 64;
+  localparam int ACCESS_SPAN = 48;
 
   logic [31:0] vector_in [VECTOR_LINES];
   logic [95:0] vector_out [VECTOR_LINES];
   logic [47:0] vector_setup [SETUP_LINES];
   logic [31:0] vector_bank [CONTEXTS * CONTEXT_WORDS];
+  logic [67:0] vector_access [ACCESS_LINES];
+  int access_count = 0;
+  int access_failures = 0;
   bit vector_seen_valid [VECTOR_LINES];
   int vector_count = 0;
   int vector_line = 0;
@@ -856,11 +861,13 @@ module rcfe_tb;
     vector_count = count_data_lines({base, "_in.hex"});
     out_lines = count_data_lines({base, "_out.hex"});
     bank_lines = count_data_lines({base, "_bank.hex"});
-    if (setup_lines < 0 || vector_count < 0 || out_lines < 0 || bank_lines < 0)
-      fatal($sformatf("vector files %s_{setup,in,out,bank}.hex missing", base));
-    if (vector_count == 0 || vector_count > VECTOR_LINES || setup_lines > SETUP_LINES)
-      fatal($sformatf("%s: %0d stream lines, %0d setup lines, outside the bench's arrays", scenario,
-                      vector_count, setup_lines));
+    access_count = count_data_lines({base, "_access.hex"});
+    if (setup_lines < 0 || vector_count < 0 || out_lines < 0 || bank_lines < 0 || access_count < 0)
+      fatal($sformatf("vector files %s_{setup,in,out,bank,access}.hex missing", base));
+    if (vector_count == 0 || vector_count > VECTOR_LINES || setup_lines > SETUP_LINES ||
+        access_count > ACCESS_LINES)
+      fatal($sformatf("%s: %0d stream lines, %0d setup lines, %0d accesses, outside the bench's arrays",
+                      scenario, vector_count, setup_lines, access_count));
     if (out_lines != vector_count)
       fatal($sformatf("%s: %0d input lines but %0d output lines", scenario, vector_count, out_lines));
     if (bank_lines != CONTEXTS * CONTEXT_WORDS)
@@ -870,8 +877,36 @@ module rcfe_tb;
     $readmemh({base, "_in.hex"}, vector_in);
     $readmemh({base, "_out.hex"}, vector_out);
     $readmemh({base, "_bank.hex"}, vector_bank);
-    pass($sformatf("%s: %0d setup writes, %0d stream lines and the bank image loaded", scenario,
-                   setup_lines - 1, vector_count));
+    if (access_count > 0) $readmemh({base, "_access.hex"}, vector_access);
+    pass($sformatf("%s: %0d setup writes, %0d stream lines, %0d accesses and the bank image loaded",
+                   scenario, setup_lines - 1, vector_count, access_count));
+  endtask
+
+  // Perform one access of the stream and compare a read
+  task automatic run_vector_access(input int index);
+    logic [67:0] entry;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int line;
+    entry = vector_access[index];
+    line = int'(entry[67:52]);
+    if (entry[51:48] == 4'd1) begin
+      axi_write(entry[47:32], entry[31:0], 4'hF, resp);
+    end else if (entry[51:48] == 4'd2) begin
+      axi_read(entry[47:32], data, resp);
+      if (data !== entry[31:0]) begin
+        access_failures++;
+        fail($sformatf("line %0d: read of 0x%04h = 0x%08h, expected 0x%08h", line, entry[47:32], data,
+                       entry[31:0]));
+      end
+    end else begin
+      fatal($sformatf("access %0d has unknown operation %0d", index, entry[51:48]));
+    end
+    if (vector_line - line > ACCESS_SPAN) begin
+      access_failures++;
+      fail($sformatf("access of line %0d finished at line %0d, more than %0d lines later", line,
+                     vector_line, ACCESS_SPAN));
+    end
   endtask
 
   task automatic run_setup_writes();
@@ -949,6 +984,7 @@ module rcfe_tb;
 
   task automatic run_vectors(input string scenario);
     longint wait_start;
+    int access_index;
     load_vectors(scenario);
     reset_all();
     run_setup_writes();
@@ -959,9 +995,21 @@ module rcfe_tb;
       tick();
       if (cycle - wait_start > 2000) fatal("eq_valid never rose after the run write");
     end
-    while (!vector_done) tick();
+    access_index = 0;
+    while (!vector_done) begin
+      if (access_index < access_count && vector_line >= int'(vector_access[access_index][67:52])) begin
+        run_vector_access(access_index);
+        access_index++;
+      end else begin
+        tick();
+      end
+    end
     if (vector_mismatches == 0) pass($sformatf("%s: %0d stream lines match", scenario, vector_count));
     else fail($sformatf("%s: %0d field mismatches in the stream", scenario, vector_mismatches));
+    if (access_count > 0)
+      check(access_index == access_count && access_failures == 0,
+            $sformatf("%s: %0d of %0d accesses done within %0d lines of their own, every read as expected",
+                      scenario, access_index, access_count, ACCESS_SPAN));
 
     if (scenario == "workload") report_throughput();
 
@@ -1575,6 +1623,8 @@ module rcfe_tb;
     context_t head4_servo;
     context_t zone;
     context_t zone_changed;
+    context_t zone_data;
+    context_t zone_data_changed;
     context_t marked;
     context_t timing_data;
     context_t timing_servo;
@@ -1838,6 +1888,27 @@ module rcfe_tb;
     start_engine("context: restart on head 3");
     ticks(60);
     fir_end("context: first outputs after a restart use only the restored taps");
+
+    // Use a data zone default for one restore
+    zone_data = make_image(32'h0000_0039, 170, 0);
+    zone_data_changed = make_image(32'h0000_003A, -90, 0);
+    write_context(39, zone_data);
+    write_reg(ADDR_DATA_SOURCE, 32'h27);
+    expect_reg(ADDR_DATA_SOURCE, 32'h27, "data zone: DATA_SOURCE selects zone default 39");
+    fir_begin(head3_data, "context 6");
+    servo_wedge(80, zone, "context 7", zone_data, "context 39", "data zone: restore of zone default");
+    expect_reg(ADDR_DATA_SOURCE, 32'h07, "data zone: zone bit cleared at the load");
+    expect_reg(ADDR_SERVO_SOURCE, 32'h05, "data zone: SERVO_SOURCE still without its zone bit");
+    expect_reg(ADDR_SAVE_CONTEXT, 32'h106, "data zone: save goes to head 3 data context");
+
+    // Change the zone default, which the next data restore must not read
+    write_context(39, zone_data_changed);
+    servo_wedge(80, zone, "context 7", zone_data, "context 6 holding the saved zone taps",
+                "data zone: restore of the own context");
+    fir_end("data zone: zone default used for one restore only");
+    expect_reg(ADDR_DATA_SOURCE, 32'h07, "data zone: DATA_SOURCE unchanged by the own restore");
+    expect_context(39, zone_data_changed, "data zone: zone default never saved into");
+    expect_context(6, zone_data, "data zone: head 3 data context holds the zone taps");
     stop_engine("context: final stop");
     stimulus_mode = STIMULUS_FIXED;
   endtask
@@ -1983,8 +2054,9 @@ module rcfe_tb;
     parity_name = (axi_parity == 0) ? "even" : "odd";
     note($sformatf("test %s, AXI clock on %s clk edges, clk period %.4f ns", test_name, parity_name, period_ns));
     if (test_name != "workload" && test_name != "lms_adapt" && test_name != "servo_zone" &&
-        test_name != "gate_pulses" && test_name != "registers" && test_name != "resets" &&
-        test_name != "context" && test_name != "capture") begin
+        test_name != "gate_pulses" && test_name != "limits" && test_name != "servo_formats" &&
+        test_name != "registers" && test_name != "resets" && test_name != "context" &&
+        test_name != "capture") begin
       fail($sformatf("unknown test %s", test_name));
       finish_requested = 1;
     end
@@ -2004,7 +2076,8 @@ module rcfe_tb;
 
   initial begin
     wait (test_started);
-    if (test_name == "lms_adapt" || test_name == "servo_zone" || test_name == "gate_pulses") begin
+    if (test_name == "lms_adapt" || test_name == "servo_zone" || test_name == "gate_pulses" ||
+        test_name == "limits" || test_name == "servo_formats") begin
       max_cycles = 120000;
       run_vectors(test_name);
       end_test();
