@@ -14,6 +14,8 @@ BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 IMAGE_STAGE ?= route
+# Outline fixed at RTL freeze (doc/floorplan.rst derives it)
+DIE ?= 190.080 97.200
 FILE_LIST ?= rtl/files.f
 
 export BUILD_DIR := $(CURDIR)/$(BUILD)

@@ -61,5 +61,11 @@ set_case_analysis 1 [get_ports {rst_n axi_aresetn}]
 
 # Functional outputs
 # The port registers shift with their chains, and the tester strobes only
-# scan_out in this mode, so no functional output is timed here.
-set_false_path -to [get_ports {phy_phase_code[*] phy_gain_rd0[*] phy_gain_rd1[*] phy_offset_rd0[*] phy_offset_rd1[*] eq_sample_even[*] eq_sample_odd[*] eq_valid servo_result[*] servo_valid axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
+# scan_out in this mode. The outputs keep a delay so that they stay timing
+# endpoints, and the false path below takes them out of the budget.
+set functional_outputs [get_ports {phy_phase_code[*] phy_gain_rd0[*] phy_gain_rd1[*] phy_offset_rd0[*] phy_offset_rd1[*] eq_sample_even[*] eq_sample_odd[*] eq_valid servo_result[*] servo_valid axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
+set_output_delay {*}$clk_outside -max 0 $functional_outputs
+set_output_delay {*}$clk_outside -min 0 $functional_outputs
+
+# No functional output is strobed while the chains shift
+set_false_path -to $functional_outputs

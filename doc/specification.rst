@@ -410,3 +410,12 @@ Every flop is a scan flop in one of 16 chains of nearly equal length, stitched
 by placement after synthesis (``scan_in``, ``scan_out``, ``scan_en``). The RTL
 declares the scan ports, ties ``scan_out`` low and uses ``scan_en`` only as
 the test enable of the clock gates.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``TAPS`` = 18. The outline follows from the synthesized
+area at that size and the 63% starting utilization: a core of 185.76 x
+92.88 um in a die of 190.08 x 97.20 um, as :doc:`floorplan` derives. Later
+RTL changes need a reason from a report, a review or a failing test, and are
+recorded with it.

@@ -116,6 +116,26 @@ proc serpentine {flops column_width} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# Put a buffer between a chain's last flop and its scan output
+# The last QN also drives functional logic, so the port gets a buffer of its
+# own, placed at the port and legalized later.
+proc buffer_scan_output {output chain} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set chain_net [$output getNet]
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    set buffer [odb::dbInst_create $block $master "scan_out_${chain}_buffer"]
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+    $output disconnect
+    $output connect $port_net
+    set core [$block getCoreArea]
+    set pin_box [lindex [[lindex [$output getBPins] 0] getBoxes] 0]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+    $buffer setLocation $x [$core yMin]
+    $buffer setPlacementStatus PLACED
+}
+
 # Stitch the chains by location
 # The flops are split into a north and a south half and each half into
 # columns of equal count, so that every chain stays in its own region and
@@ -195,6 +215,7 @@ proc stitch_scan_chains {chain_count} {
             remove_dead_drivers $old_net
         }
         $output connect [pin_net [lindex $ordered end] QN]
+        buffer_scan_output $output $chain
         lappend lengths [llength $ordered]
     }
     puts "scan: $chain_count chains over $total flops, lengths [lsort -integer -unique $lengths]"

@@ -21,6 +21,7 @@ CHECKS = [
     "vt_mix",
     "scan",
     "spares",
+    "macro_clocks",
 ]
 
 EPILOG = """\
@@ -99,6 +100,11 @@ checks:
       only, not through a clock gate, and no spare input is floating. Limit:
       0 faults. A metal-only change must find every kind of cell it needs
       near the nets it changes, on a free-running clock.
+
+  macro_clocks
+      Every clock pin of every macro (clk, rclk, wclk) is driven by a
+      clock-gate cell, directly or through buffers. Limit: 0 faults. An
+      ungated macro clock pin costs about 3.6 mW by the kit's Liberty.
 
 Each check prints its details and then one line
   CHECK name figure limit PASS|FAIL
@@ -1376,6 +1382,30 @@ def check_spares(design, report):
     report.record("spares", not faults, f"{len(faults)}_faults", "0_faults", value={"faults": len(faults), "groups": len(groups), "area_pct": share, "worst_um": design.um(worst)}, faults=faults)
 
 
+def check_macro_clocks(design, report):
+    connectivity = design.connectivity()
+    faults = []
+    checked = 0
+    for macro in design.macros:
+        lef = design.master(macro)
+        for pin in sorted(lef.pins):
+            if pin not in ("clk", "rclk", "wclk"):
+                continue
+            checked += 1
+            net = connectivity.pin_net.get((macro.name, pin))
+            if net is None:
+                faults.append(f"{unescape(macro.name)}/{pin} is not connected")
+                continue
+            kind, name, inversions = connectivity.trace_back(net)
+            if kind != "cell" or "(ICG" not in name or inversions % 2:
+                faults.append(f"{unescape(macro.name)}/{pin} is driven by {kind} {name}, not by a clock gate")
+    report.note(f"{checked} macro clock pins traced")
+    if not checked:
+        faults.append("no macro clock pins found")
+    list_faults(report, faults)
+    report.record("macro_clocks", not faults, f"{len(faults)}_faults", "0_faults", value={"faults": len(faults), "pins": checked}, faults=faults)
+
+
 RUNNERS = {
     "utilization": check_utilization,
     "keepouts": check_keepouts,
@@ -1384,6 +1414,7 @@ RUNNERS = {
     "vt_mix": check_vt_mix,
     "scan": check_scan,
     "spares": check_spares,
+    "macro_clocks": check_macro_clocks,
 }
 
 

@@ -45,3 +45,20 @@ reason = "asynchronous reset pin, released through the two-flop synchronizer"
 name = "clk_axi_phase"
 modes = ["func"]
 input_ns = [0.0, 0.330]
+
+# Response codes and reserved result bits
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "servo_result[16]", "servo_result[17]", "servo_result[18]", "servo_result[19]", "servo_result[20]", "servo_result[21]", "servo_result[22]", "servo_result[23]"]
+reason = "the port answers only OKAY (00) and SLVERR (10), and bits 23:16 of every servo result word are reserved as zero"
+
+# Byte address bits below the word
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register and window word is 32 bits wide and word-aligned, and axi_wstrb selects the bytes"
+
+# Outline fixed at RTL freeze (doc/floorplan.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 18476

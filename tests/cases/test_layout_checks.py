@@ -431,3 +431,22 @@ def test_spares_catch_a_group_short_of_a_cell(text, design, baseline, tmp_path):
     broken = rewrite_section(text, "COMPONENTS", lambda statement: None if statement_name(statement) == cell.name else statement)
     completed, results = run_checks(write_copy(tmp_path, broken), "spares", tmp_path)
     assert_caught("spares", baseline, completed, results)
+
+
+# Macro clocks
+
+def test_macro_clocks_catch_an_ungated_pin(text, design, baseline, tmp_path):
+    macro = first_context(design)
+    pin = f"( {macro.name} rclk )"
+
+    def move_pin(statement):
+        if pin in statement:
+            return statement.replace(pin, "")
+        if re.search(r"\(\s*PIN\s+clk\s*\)", statement):
+            return statement.replace(";", f" {pin} ;", 1) if statement.rstrip().endswith(";") else statement
+        return statement
+
+    print(f"hanging {macro.name}/rclk on the clk port net", flush=True)
+    broken = rewrite_section(text, "NETS", move_pin)
+    completed, results = run_checks(write_copy(tmp_path, broken), "macro_clocks", tmp_path)
+    assert_caught("macro_clocks", baseline, completed, results)

@@ -1,0 +1,147 @@
+Floorplan, clocking and power
+=============================
+
+``rcfe`` is laid out as one flat block, long west to east, because its data
+flows that way: ADC samples enter at the west edge, the equalizer runs along
+two bands, one per reader, and the equalized samples, servo results and loop
+controls leave or turn back at the east end. This page derives the outline
+and gives the placement, clock, power, spare-cell and scan plans that the
+flow scripts under ``flow/`` carry out.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze from the synthesized area at ``TAPS`` =
+18 and a starting utilization of 63%. Utilization is the area of the standard
+cells (spares and taps included) over the core area less the macros and their
+keep-outs, after placement and before the clock tree.
+
+================================================ ============
+item                                             value
+================================================ ============
+synthesized standard-cell area                   4,960 um2
+flops, each 0.073 um2 larger as a scan flop      5,339
+placement growth (repair and port buffers)       6%
+spare cells and taps                             2.0% and 0.4%
+placed standard-cell estimate                    5,808 um2
+standard-cell area at 63%                        9,219 um2
+macros, pin keep-outs and halos                  8,037 um2
+core area                                        17,253 um2
+core, 2:1                                        185.76 x 92.88 um
+die, with a 2.16 um core margin                  190.08 x 97.20 um
+================================================ ============
+
+The macros take 5,150 um2 (16 context macros of 8.36 x 28 um and 4 capture
+macros of 8.36 x 42 um). Each has a 4 um keep-out along its pin edge and a
+0.54 um halo. The outline is passed to the flow as ``DIE`` in the
+``Makefile``, so later RTL changes do not move it. The placed utilization is
+measured by ``scripts/check_layout.py`` on every run (see ``runs/``).
+
+The synthesized size is 35,700 cells (44,600 placed with taps, spares and
+the clock tree), well below the 83,000 placed cells estimated for the block.
+``TAPS`` is at the top of its accepted range, which is the nearest to the
+estimate. No logic was added to reach the estimate.
+
+Macro and region placement
+--------------------------
+
+The macros stand flush with the long core edges in back-to-back pairs, R0
+beside MY, so that the M4 pins of each pair face outward into a channel that
+it shares with the next pair. A north macro's origin sits on the M4 track
+grid, up to one track (48 nm) below the core edge, because its pins need the
+track grid.
+
+============== ================= =====================================================
+macros         edge              position and reason
+============== ================= =====================================================
+capture 0, 1   north, west end   beside the ADC port registers that they record
+capture 2, 3   south, west end   the same
+context 0-5    north             over reader 0's band, macro *i* above taps 3i to 3i+2
+context 6-11   south             under reader 1's band, in the same order
+context 12, 13 north, east end   loop states, next to the loops
+context 14, 15 south, east end   loop states and settings
+============== ================= =====================================================
+
+Each reader's band runs with its highest tap at the west and tap 0 at the
+east, so that the carry-save chain flows east into the merge adder. The ADC
+port registers and the recoders sit at the west edge and the PHY code
+registers at the west edge beside them. The reader sum, phase detector, loop
+filter, servo detector and context engine control fill the east end. The
+timing loop's transport register sits halfway back, as the latency budget
+assumes.
+
+Pins
+----
+
+============ ===================================================================
+side         ports
+============ ===================================================================
+west         ``clk`` at the centre, ``adc_*``, ``phy_*``
+east         ``fmt_*``, ``eq_*``, ``servo_*``
+north        ``axi_*``, ``clk_axi_phase``, ``rst_n``
+south        ``scan_*``
+============ ===================================================================
+
+``flow/floorplan.py`` orders the pins by bus and bit from the port list and
+writes their positions. ``make checks`` writes the order as placed to
+``build/rcfe/pin_order.tsv``, which is part of the hand-off.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7. M1 holds only cell internals and rails, so that a
+metal-only change never needs it. M8 and M9 carry power only.
+
+Clock tree
+----------
+
+The clock enters at the west centre. The tree is built from ``BUFx12`` at the
+root with ``BUFx4``, ``BUFx8`` and ``BUFx12`` below it, and a skew bound of
+30 ps, since the port registers must stay near the mean arrival. Its wires
+are estimated on M5, which its trunk uses. The clock gates of the tap groups,
+the LMS, the servo detector, the capture unit and every macro port are sinks
+of this one tree, so the macros' clock pins hang on the register tree and not
+on a tree of their own. ``axi_clk`` comes out of the divider's clock gate as
+one more branch. The final stage reports skew and insertion delay of each
+clock at the slow and the fast corner
+(``build/rcfe/reports/final_*_clock_*.rpt``).
+
+Power grid
+----------
+
+============ ========= ========= =========================================
+layer        width um  pitch um  use
+============ ========= ========= =========================================
+M1, M2       0.018     row       rails under every row
+M5           0.12      10.8      vertical straps
+M6           0.288     10.8      horizontal straps
+M7           0.544     21.6      vertical straps
+M8           1.6       25.0      mesh
+M9           1.6       25.0      mesh and block pins
+============ ========= ========= =========================================
+
+The M9 block pins stand for the SoC's bumps over the block. Over each macro
+M5 straps at 2.16 um pick up its M4 rails. The vias between M6 and M7 and
+between M8 and M9 use wider cut pitches than the defaults, which would break
+the kit's via spacing rules. The static drop limit is 3% per rail.
+
+Spare cells
+-----------
+
+Identical spare groups stand on a grid of about 15 um, finer than the 25 um
+limit. Each group holds one NAND2, NOR2, AOI21, OAI21, AO22, XOR2, inverter
+and buffer, two scan flops and its own tie cell, so that every spare input is
+tied by a routed wire that a metal-only change can cut. A grid point that
+lands on a macro moves sideways into the nearest channel. The spare flops
+take ``clk`` from the free-running tree and join the nearest scan chain. The
+groups take about 2.2% of the standard-cell area.
+
+Scan
+----
+
+Every flop is swapped for a scan flop after the floorplan, and after the
+first global placement the flops are stitched into 16 chains of 345 or 346
+flops, by location, west to east, south before north. No chain ends on the
+reset synchronizer's first stage. ``scan_en`` gets its own buffer tree.
+``scripts/scan_shift.py`` traces every chain in the final netlist and shifts
+a pattern through all of them at 100 MHz.
