@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 DESIGN := rcfe
@@ -158,7 +160,7 @@ signoff: final views checks scan-sim reset-check
 # Continuous integration: function, the full flow, early constraints, own checks, equivalence
 ci:
 	$(MAKE) model-test
-	signoff run signoff/rcfe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
+	signoff run signoff/rcfe.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
 	$(MAKE) final
 	signoff run signoff/rcfe.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/ci-early -j 4
 	$(MAKE) checks scan-sim reset-check

@@ -130,8 +130,8 @@ reading of the plan added rows 14 to 17.
      - Every macro clock pin is gated by its own port's access enable. The
        drop analysis adds the required macro figures to the Liberty power, as
        estimates.
-     - The ``signoff`` checks power and ir (planned: a floorplan check that
-       every macro clock pin is behind a clock gate).
+     - The ``signoff`` checks power and ir, and the project's layout check
+       ``macro_clocks``, which traces every macro clock pin to a clock gate.
    * - 11
      - With cell-free channels between single macros, a 230 by 115 um
        outline started at about 76% of the placeable area, not 63%.
@@ -141,8 +141,8 @@ reading of the plan added rows 14 to 17.
        edge. Utilization is the standard-cell area over the core less the
        macros and keep-outs, and the outline is derived from it at RTL
        freeze.
-     - The project's utilization check on the placed design (planned: the
-       die-area goal, set at RTL freeze).
+     - The project's utilization check on the placed design, and the
+       die-area goal of the sign-off configuration, set at RTL freeze.
    * - 12
      - Every scan pin is on the south edge, yet chains were not to cross
        the die more than once.

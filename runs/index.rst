@@ -6,17 +6,27 @@ corner (SS, 0.63 V, 100 C) with 5% derates and 22 ps of setup uncertainty;
 hold is the worst of the slow and fast corners. Stage figures come from the
 flow's own reports; the final row of a run uses extracted parasitics.
 
-===== ========== ====== ========= ======== ======= ======= ========= ===== ============= ====================================
-run   commit     TAPS   stage     WNS ps   TNS ps  hold ps overflow  DRC   area um2      record
-===== ========== ====== ========= ======== ======= ======= ========= ===== ============= ====================================
-r01   (before    16     place     +23.6    0       n/a     0.099     n/a   5,332 cells   :doc:`r01-first-full-flow`
+===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
+run   commit    TAPS   stage     WNS ps   TNS ps  hold ps overflow   DRC   cell area    record
+===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
+r01   (before   16     place     +23.6    0       n/a     0.099      n/a   5,332 um2    :doc:`r01-first-full-flow`
       09d31b0)
-r01              16     final     +13.6    0       +6.9    0         0     n/a
-r02   3e5387b    18     place     +23.0    0       n/a     0.099     n/a   5,908 cells   :doc:`r02-taps-18`
-r02              18     final     +13.9    0       +6.6    0         0     6,140 cells
-===== ========== ====== ========= ======== ======= ======= ========= ===== ============= ====================================
+r01             16     final     +13.6    0       +6.9    n/a        0     n/a
+r02   3e5387b   18     place     +23.0    0       n/a     0.099      n/a   5,908 um2    :doc:`r02-taps-18`
+r02             18     final     +13.9    0       +6.6    n/a        0     6,140 um2
+r03   c6a8818   18     place     +15.1    0       n/a     0.099      n/a   5,985 um2    :doc:`r03-first-signoff`
+r03             18     final     +17.4    0       +9.4    n/a        0     n/a
+r04   220b7a2   18     place     +17.4    0       n/a     0.100      n/a   5,997 um2    :doc:`r03-first-signoff`
+r04             18     final     +14.0    0       +6.1    20 (adj.)  0     6,149 um2
+r04             18     sign-off  +22.0    0       +6.9    n/a        0     6,183 um2
+r05   a65c10a   18     place     +15.8    0       n/a     0.100      n/a   5,997 um2    :doc:`r05-signoff`
+r05             18     final     +12.7    0       +7.5    20 (adj.)  0     6,170 um2
+===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
-Area is standard-cell area in um2, spares and taps included, in a core of
-17,163 um2 (r02) of which 9,549 um2 is free of macros and keep-outs.
+Cell area is standard-cell area in um2, spares and taps included, at
+placement and after the clock tree; the core is 17,163 um2 in r02 and
+17,253 um2 from r03 on, of which 9,640 um2 is free of macros and keep-outs.
 Overflow at placement is the global placer's final density overflow; at the
-final stage it is the global router's overflow after its repair passes.
+final stage it is the number of global-route edges over their adjusted
+capacity, every one with free tracks left. The sign-off row is the
+sign-off command's own extracted timing in both modes and both corners.

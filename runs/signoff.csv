@@ -1,0 +1,19 @@
+name,figure,value
+rcfe,bench_adc_to_eq_clocks,7
+rcfe,bench_adc_to_phase_clocks,10
+rcfe,bench_cycles,71817
+rcfe,bench_eq_samples_per_clock,2
+rcfe,bench_gate_to_context_clocks,4
+rcfe,cell_area_um2,6181.05
+rcfe,core_area_um2,17253.4
+rcfe,die_area_um2,18475.8
+rcfe,excepted_endpoints,157
+rcfe,exceptions,11
+rcfe,hold_slack_ns,0.007252
+rcfe,max_delays_ns,0.74
+rcfe,period_ns,0.7405
+rcfe,power_mw,75.9778
+rcfe,setup_slack_ns,0.017527
+rcfe,synth_cells,36223
+rcfe,timed_endpoints,26799
+rcfe,wire_length_um,375995
