@@ -122,6 +122,8 @@ views: $(BUILD)/final.gds
 	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
 	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(CONSTRAINTS) $(VIEWS)/
+	python3 scripts/check_layout.py --def $(BUILD)/final.def --only pins,spares \
+		--pin-order $(VIEWS)/pin_order.tsv --spare-map $(VIEWS)/spare_map.tsv
 	@echo "views: $(VIEWS)"
 
 # Testbench in the simulator, one run
@@ -145,7 +147,7 @@ model-test:
 SIGNOFF_OUT := build/signoff
 checks: $(BUILD)/place.def
 	python3 scripts/check_layout.py --def $(BUILD)/place.def --settings flow/settings.tcl --settings flow/common.tcl \
-		--pin-order $(BUILD)/pin_order.tsv
+		--pin-order $(BUILD)/pin_order.tsv --spare-map $(BUILD)/spare_map.tsv
 
 scan-sim: $(BUILD)/final.gds
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --out $(BUILD)/scan_sim

@@ -134,7 +134,9 @@ and buffer, two scan flops and its own tie cell, so that every spare input is
 tied by a routed wire that a metal-only change can cut. A grid point that
 lands on a macro moves sideways into the nearest channel. The spare flops
 take ``clk`` from the free-running tree and join the nearest scan chain. The
-groups take about 2.2% of the standard-cell area.
+91 groups take 2.4% of the placed standard-cell area. ``make views`` writes
+the spare-cell map (``spare_map.tsv``: group, instance, master and position)
+beside the pin order for the hand-off.
 
 Scan
 ----

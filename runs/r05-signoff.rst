@@ -80,7 +80,7 @@ Own checks on the same build
 script             result
 ================== =====================================================
 check_layout.py    9 passed, 0 failed: utilization 62.21%, SLVT 13.68%,
-                   91 spare groups on a 15.3 um grid, every cell within
+                   91 spare groups (2.4%) on a 15.3 um grid, every cell within
                    11.7 um of a group, 16 chains of 345 or 346 flops,
                    36 macro clock pins behind clock gates
 scan_shift.py      16 passed, 0 failed (410 bits through every chain)

@@ -1286,6 +1286,15 @@ def check_spares(design, report):
         groups[match.group(1)].append(cell)
     report.note(f"{len(spares)} spare cells in {len(groups)} groups")
 
+    # Write the spare-cell map for the hand-off
+    if options.spare_map:
+        with open(options.spare_map, "w") as handle:
+            handle.write("group\tinstance\tmaster\tx_um\ty_um\torient\n")
+            for name in sorted(groups, key=lambda item: [int(part) for part in re.findall(r"\d+", item)] or [item]):
+                for cell in sorted(groups[name], key=lambda item: item.x):
+                    handle.write(f"{name}\t{unescape(cell.name)}\t{cell.master}\t{design.um(cell.x):.3f}\t{design.um(cell.y):.3f}\t{cell.orient}\n")
+        report.note(f"spare-cell map written to {options.spare_map}")
+
     # Compare the group contents
     contents = {name: tuple(sorted(Counter(cell.master for cell in cells).items())) for name, cells in groups.items()}
     common = Counter(contents.values()).most_common(1)[0][0]
@@ -1432,6 +1441,7 @@ def parse_arguments(argv):
     parser.add_argument("--def", dest="def_file", help="placed DEF, before the clock tree (build/rcfe/place.def)")
     parser.add_argument("--settings", action="append", help="flow settings file (Tcl) that sets the routing layers or their variables (repeat)")
     parser.add_argument("--pin-order", help="file to write the pin order of each side to")
+    parser.add_argument("--spare-map", help="file to write the spare groups and their cells to")
     parser.add_argument("--only", help="comma-separated checks to run: " + ", ".join(CHECKS))
     parser.add_argument("--json", help="file to write the results to")
     parser.add_argument("--platform", default=platform, help="ASAP7 platform folder with lef/ and lib/NLDM (default $PLATFORM_DIR, else $FLOW_HOME/platforms/asap7)")
