@@ -65,7 +65,7 @@ accepted with ``axi_arready`` high for one cycle. When a write and a read are
 both waiting in an idle cycle, the write goes first. ``axi_bvalid`` and
 ``axi_rvalid`` stay high until the master takes the response.
 
-Register accesses answer in a fixed number of cycles. Window accesses wait
+Register accesses never wait for the main domain, so their answer time does not depend on it. Window accesses wait
 for the main domain: while it is in reset, and while a swap owns the bank
 (context window) or a capture is writing (capture window). Firmware must read ``STATUS.main_reset`` as 0
 before it touches a window (see :doc:`integration`).
