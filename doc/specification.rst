@@ -252,7 +252,7 @@ Bursts
 Every result goes out on ``servo_result`` with ``servo_valid`` high for one
 clock, in the order of the table. A word is on the port exactly 3 clocks
 after the reader-sum register took the pair that holds the last sample it
-depends on (the figure ``servo_word_clocks``). When the pairs with the servo
+depends on. When the pairs with the servo
 tag stop (the next load), words not yet complete are dropped.
 
 ============== ============= ===========================================
