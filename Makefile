@@ -130,11 +130,19 @@ views: $(BUILD)/final.gds
 BENCH_FILES := tb/rcfe_tb_pkg.sv tb/rcfe_tb_axi.sv tb/rcfe_tb.sv
 SIM_MODELS := rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv tb/cells/ICGx1_ASAP7_75t_R.sv
 TEST ?= +test=workload +axi_phase=0
-.PHONY: sim vectors model-test checks scan-sim reset-check signoff ci
+.PHONY: sim sim-all vectors model-test checks scan-sim reset-check signoff ci
 sim:
 	@mkdir -p $(BUILD)/sim
 	sed 's|^|$(CURDIR)/|' $(FILE_LIST) > $(BUILD)/sim/files.f
 	$(RUN_SIM) -f $(BUILD)/sim/files.f $(SIM_MODELS) $(BENCH_FILES) --top rcfe_tb $(TEST)
+
+# Every testbench run in the simulator
+sim-all:
+	@grep -v '^#' tb/runs.txt | grep . | while read -r run; do \
+		echo "sim: $$run"; \
+		$(MAKE) --no-print-directory sim TEST="$$run" | tail -1 | grep -qx 'BENCH PASS' || { echo "sim: $$run failed"; exit 1; }; \
+	done
+	@echo "sim: every run passed"
 
 # Reference model and its vectors
 vectors:
@@ -162,6 +170,7 @@ signoff: final views checks scan-sim reset-check
 # Continuous integration: function, the full flow, early constraints, own checks, equivalence
 ci:
 	$(MAKE) model-test
+	$(MAKE) sim-all
 	signoff run signoff/rcfe.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
 	$(MAKE) final
 	signoff run signoff/rcfe.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/ci-early -j 4
