@@ -21,6 +21,7 @@ r04             18     final     +14.0    0       +6.1    20 (adj.)  0     6,149
 r04             18     sign-off  +22.0    0       +6.9    n/a        0     6,183 um2
 r05   a65c10a   18     place     +15.8    0       n/a     0.100      n/a   5,997 um2    :doc:`r05-signoff`
 r05             18     final     +12.7    0       +7.5    20 (adj.)  0     6,170 um2
+r05             18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
