@@ -38,9 +38,10 @@ macros of 8.36 x 42 um). Each has a 4 um keep-out along its pin edge and a
 measured by ``scripts/check_layout.py`` on every run (see ``runs/``).
 
 The synthesized size is 35,700 cells (44,600 placed with taps, spares and
-the clock tree), well below the 83,000 placed cells estimated for the block.
-``TAPS`` is at the top of its accepted range, which is the nearest to the
-estimate. No logic was added to reach the estimate.
+the clock tree). This is the block's planned size, as corrected from trial
+synthesis at ``TAPS`` = 18, and the limits allow twice it (90,000 cells). The
+first estimate of 83,000 placed cells was not reached with ``TAPS`` at the
+top of its accepted range, and no logic was added to reach it.
 
 Macro and region placement
 --------------------------

@@ -24,7 +24,8 @@ router DRC                   0
 Decision
 --------
 
-The count is far below the planned 83,000 placed cells, so ``TAPS`` was set to
+The count is far below the first estimate of 83,000 placed cells (the plan
+was later corrected to about 44,600 placed cells at ``TAPS`` = 18), so ``TAPS`` was set to
 18, the top of its accepted range, which is the nearest to the plan
 (see :doc:`r02-taps-18`). The design was not padded to reach the planned size.
 The worst placed paths were the tap update into the premultiple

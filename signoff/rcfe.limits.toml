@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 83,000 placed cells; this is a ceiling at twice that
-cells = 166000
+# Planned size, corrected after trial synthesis at TAPS = 18: about 44,600
+# placed cells (36,200 synthesized); this is a ceiling at twice that
+cells = 90000
 
 [limits]
 ir_drop_pct = 3
@@ -106,3 +107,10 @@ max = 11
 [[goal]]
 figure = "bench_gate_to_context_clocks"
 max = 6
+
+# Outline fixed at RTL freeze: a 190.08 x 97.20 um die, from the synthesized
+# area at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18470
+max = 18480

@@ -57,8 +57,3 @@ reason = "the port answers only OKAY (00) and SLVERR (10), and bits 23:16 of eve
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register and window word is 32 bits wide and word-aligned, and axi_wstrb selects the bytes"
-
-# Outline fixed at RTL freeze (doc/floorplan.rst)
-[[goal]]
-figure = "die_area_um2"
-max = 18476
