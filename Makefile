@@ -126,6 +126,15 @@ views: $(BUILD)/final.gds
 		--pin-order $(VIEWS)/pin_order.tsv --spare-map $(VIEWS)/spare_map.tsv
 	@echo "views: $(VIEWS)"
 
+# Worst paths and clock figures of the final layout, one mode and corner a session
+.PHONY: paths
+paths: $(BUILD)/final.gds
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/paths.log
+	for mode in func shift; do for corner in slow typical fast; do \
+		REPORT_MODE=$$mode REPORT_CORNER=$$corner $(RUN_PNR) flow/report_paths.tcl 2>&1 | tee -a $(LOGS)/paths.log || exit 1; \
+	done; done
+
 # Testbench in the simulator, one run
 BENCH_FILES := tb/rcfe_tb_pkg.sv tb/rcfe_tb_axi.sv tb/rcfe_tb.sv
 SIM_MODELS := rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv tb/cells/ICGx1_ASAP7_75t_R.sv

@@ -37,11 +37,14 @@ macros of 8.36 x 42 um). Each has a 4 um keep-out along its pin edge and a
 ``Makefile``, so later RTL changes do not move it. The placed utilization is
 measured by ``scripts/check_layout.py`` on every run (see ``runs/``).
 
-The synthesized size is 35,700 cells (44,600 placed with taps, spares and
-the clock tree). This is the block's planned size, as corrected from trial
-synthesis at ``TAPS`` = 18, and the limits allow twice it (90,000 cells). The
-first estimate of 83,000 placed cells was not reached with ``TAPS`` at the
-top of its accepted range, and no logic was added to reach it.
+The synthesized netlist has 36,223 cells. After placement the block holds
+44,602 standard cells with the spares, taps and end caps, and the final
+layout 47,340 with the clock tree and the hold buffers, of which 3,445 are
+taps and end caps. About 44,600 placed cells is the block's planned size, as
+corrected from trial synthesis at ``TAPS`` = 18, and the limits allow twice
+it (90,000 cells). The first estimate of 83,000 placed cells was not reached
+with ``TAPS`` at the top of its accepted range, and no logic was added to
+reach it.
 
 Macro and region placement
 --------------------------
@@ -55,21 +58,29 @@ track grid.
 ============== ================= =====================================================
 macros         edge              position and reason
 ============== ================= =====================================================
-capture 0, 1   north, west end   beside the ADC port registers that they record
+capture 0, 1   north, west end   near the ADC pins whose samples they record
 capture 2, 3   south, west end   the same
 context 0-5    north             over reader 0's band, macro *i* above taps 3i to 3i+2
 context 6-11   south             under reader 1's band, in the same order
 context 12, 13 north, east end   loop states, next to the loops
-context 14, 15 south, east end   loop states and settings
+context 14, 15 south, east end   settings (14) and the reserved macro (15)
 ============== ================= =====================================================
 
-Each reader's band runs with its highest tap at the west and tap 0 at the
-east, so that the carry-save chain flows east into the merge adder. The ADC
-port registers and the recoders sit at the west edge and the PHY code
-registers at the west edge beside them. The reader sum, phase detector, loop
-filter, servo detector and context engine control fill the east end. The
-timing loop's transport register sits halfway back, as the latency budget
-assumes.
+Only the macros are fixed. The standard cells are placed by the
+timing-driven global placer with no regions or bounds, so the placement of
+the logic follows from the macros, the pins and the timing. In revision A
+each reader's band runs with its highest tap at the west and tap 0 at the
+east, so that the carry-save chain flows east into the merge adder. The
+recoders sit in the west third, and the ADC port registers between 34 and
+90 um from the west edge in the middle band. The reader sum, the
+phase detector, the loop filter and the servo detector fill the east end.
+The gain and offset loops, the timing loop's transport register and all PHY
+code registers were placed there as well, beside the loop-state macros 12
+and 13 that they load from. The ``phy_`` outputs therefore cross the block
+from the east end to their west pins, about 170 um. They meet their 370 ps
+budget with 84 ps of slack at the slow corner by the flow's extraction and
+108 ps in sign-off. Because the placer chose these places, the distances
+here are results of the run and not a rule that the flow enforces.
 
 Pins
 ----
@@ -90,8 +101,9 @@ writes their positions. ``make checks`` writes the order as placed to
 Routing layers
 --------------
 
-Signals route on M2 to M7. M1 holds only cell internals and rails, so that a
-metal-only change never needs it. M8 and M9 carry power only.
+Signals route on M2 to M7 and the clock nets on M4 to M7. M1 holds only
+cell internals and rails, so that a metal-only change never needs it. M8 and
+M9 carry power only.
 
 Clock tree
 ----------
@@ -99,12 +111,14 @@ Clock tree
 The clock enters at the west centre. The tree is built from ``BUFx12`` at the
 root with ``BUFx4``, ``BUFx8`` and ``BUFx12`` below it, and a skew bound of
 30 ps, since the port registers must stay near the mean arrival. Its wires
-are estimated on M5, which its trunk uses. The clock gates of the tap groups,
-the LMS, the servo detector, the capture unit and every macro port are sinks
-of this one tree, so the macros' clock pins hang on the register tree and not
-on a tree of their own. ``axi_clk`` comes out of the divider's clock gate as
-one more branch. The final stage reports skew and insertion delay of each
-clock at the slow and the fast corner
+are estimated on M5, which its trunk uses. The 60 clock gates are sinks of
+this one tree: the tap and stage gates of the five tap groups of each reader,
+one gate for each reader's LMS, one for the servo detector, a read and a
+write gate on each context macro, one gate on each capture macro and the
+divider's gate. The macros' clock pins therefore hang on the register tree
+and not on a tree of their own. ``axi_clk`` comes out of the divider's clock
+gate as one more branch. The final stage reports skew and insertion delay of
+each clock at the slow and the fast corner
 (``build/rcfe/reports/final_*_clock_*.rpt``).
 
 Power grid
@@ -114,17 +128,41 @@ Power grid
 layer        width um  pitch um  use
 ============ ========= ========= =========================================
 M1, M2       0.018     row       rails under every row
-M5           0.12      10.8      vertical straps
-M6           0.288     10.8      horizontal straps
-M7           0.544     21.6      vertical straps
-M8           1.6       25.0      mesh
-M9           1.6       25.0      mesh and block pins
+M5           0.12      5.4       vertical straps
+M6           0.288     5.4       horizontal straps
+M7           0.544     10.8      vertical straps
+M8           1.6       12.5      horizontal mesh
+M9           1.6       12.5      vertical mesh and block pins
 ============ ========= ========= =========================================
 
-The M9 block pins stand for the SoC's bumps over the block. Over each macro
-M5 straps at 2.16 um pick up its M4 rails. The vias between M6 and M7 and
-between M8 and M9 use wider cut pitches than the defaults, which would break
-the kit's via spacing rules. The static drop limit is 3% per rail.
+Each pitch holds one VDD and one VSS strap. The M9 straps are the block
+pins, 15 for each supply, and stand for the SoC's bumps over the block. Over
+each macro M5 straps at 2.16 um pick up its M4 rails. The vias between M6
+and M7 and between M8 and M9 use wider cut pitches than the defaults,
+because the default pitches break the kit's via spacing rules.
+
+The pitches are set by the static drop, whose limit is 3% per rail. The
+macros draw most of the current. Each context macro is taken at 3 mW during
+a swap and each capture macro at 4 mW while it writes, 64 mW of the 76 mW of
+the block. A context macro draws its share through a footprint 8.36 um wide,
+narrower than one M5 pitch of the first grid (10.8 um). With M5 and M6 at
+10.8 um, M7 at 21.6 um and M8 and M9 at 25 um, the drop was 4.06% (28.4 mV)
+on VDD and 3.99% on VSS. The worst tiles lay over the context macros, at 21
+to 28 mV, while the cell band between them stayed at 7 to 13 mV, so the cells
+alone would have met the limit with that grid.
+
+To first order the drop of a strap mesh scales with its pitch, because the
+current of a load spreads over the straps that cross it. A pitch of 3/4.06 =
+0.74 of the old one would just meet the limit, with nothing left for the
+SoC's own grid, whose drop adds to the block's (see Integration notes,
+section Power). Every pitch from M5 up was therefore halved, which also
+raises the M9 pins from 8 to 15 for each supply. The first-order estimate
+is 2.0%. The drop analysis of the final layout gives 1.00% (7.0 mV) on VSS
+and 0.91% (6.4 mV) on VDD, with the worst point over context macro 0, so
+about two thirds of the limit is left to the SoC. The extra pins, which
+shorten the path from each macro to a feed point, are the likely reason that
+the drop fell by three quarters rather than by half. The denser M5 and M6
+straps take signal tracks, which cost about 4.5 ps of setup slack.
 
 Spare cells
 -----------

@@ -31,6 +31,8 @@ Overflow at placement is the global placer's final density overflow; at the
 final stage it is the number of global-route edges over their adjusted
 capacity, every one with free tracks left. The sign-off row is the
 sign-off command's own extracted timing in both modes and both corners.
+The worst paths, the clock figures and the congested gcell edges of the r05
+layout are reported in :doc:`r06-paths`, without a new run of the flow.
 
 ``rcfe-layout.png`` is the routed layout of r05, drawn by ``make image`` and
 reduced to 720 pixels wide with 64 colours for the README. ``signoff.csv``
