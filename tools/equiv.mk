@@ -25,9 +25,10 @@ equiv: $(EQUIV_TARGETS)
 equiv-ref:
 	@echo "equiv: writing the reference at TAPS=$(TAPS)"
 	@mkdir -p $(EQUIV_DIR) $(LOGS)
+	sed -e 's|//.*||' -e '/^\s*$$/d' -e 's|^|$(RTL_ROOT)|' $(FILE_LIST) > $(EQUIV_DIR)/files.f
 	$(SYNTH_TOOL) ref --top $(DESIGN) -G TAPS=$(TAPS) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/ref.findings --threads $(THREADS) \
-		-o $(EQUIV_DIR)/ref.v -f $(FILE_LIST) 2>&1 | tee $(LOGS)/equiv_ref.log
+		-o $(EQUIV_DIR)/ref.v -f $(EQUIV_DIR)/files.f 2>&1 | tee $(LOGS)/equiv_ref.log
 
 # Prove one netlist
 # The checker refuses paths through symbolic links and inputs in its own
