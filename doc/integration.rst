@@ -231,6 +231,26 @@ and every block figure that rests on their timing or power is an estimate
 too. Use the same figures in your own analysis. Every macro clock pin is
 gated by its port's access enable, so an idle macro draws no clock power.
 
+The testbench counts the rising edges at every macro clock pin. Its workload
+run prints them, one ``macro activity:`` line for each macro and one for the
+run's length, when you run ``make sim TEST="+test=workload +axi_phase=0"``.
+
+=============== ========== =========== ============
+context macros  read edges write edges clocks
+=============== ========== =========== ============
+0 to 13         156        159         71,817
+14              156        132         71,817
+15              128        128         71,817
+=============== ========== =========== ============
+
+Firmware writes the whole bank, reads it back and then writes two contexts
+for the latency measurements, which accounts for 128 reads of every macro and
+132 writes of macros 0 to 14 (128 of macro 15). The rest are 28 restores and
+27 saves. A swap therefore clocks the read port of macros 0 to 14 once and the
+write port of macros 0 to 13 at most once, in two of its four clocks. The
+capture macros take no edge in the workload run, because it arms no capture.
+A capture writes one capture macro at a time, each on 256 consecutive clocks.
+
 Scan
 ----
 

@@ -1,5 +1,5 @@
-# Danville-RCFE sign-off configuration
-include = "signoff/rcfe.limits.toml"
+# Danville-RCFE sign-off configuration, revision A
+include = ["signoff/rcfe.limits.toml", "signoff/rcfe_common.toml"]
 design = "design.json"
 patience = 3
 
@@ -8,52 +8,23 @@ synth = "build/rcfe/synth.v"
 def = "build/rcfe/final.def"
 gds = "build/rcfe/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/rcfe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rcfe_shift.sdc"]
-
-# Own behavioural models: the kit's register-file model has other ports
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["rtl/models/fakeram7_256x32.sv"]
-
-# Scan chains are stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by placement after synthesis, and scan_en only opens clock gates in the RTL"
-
-# Main reset
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "asynchronous reset pin, released through the two-flop synchronizer"
-
-# AXI clock phase, north, on clk
-# The locked port entries name the axi_ prefix only; this input is budgeted
-# at 330 ps on clk like the other clk inputs from outside.
-[[timing.port]]
-name = "clk_axi_phase"
-modes = ["func"]
-input_ns = [0.0, 0.330]
-
-# Response codes and reserved result bits
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]", "servo_result[16]", "servo_result[17]", "servo_result[18]", "servo_result[19]", "servo_result[20]", "servo_result[21]", "servo_result[22]", "servo_result[23]"]
-reason = "the port answers only OKAY (00) and SLVERR (10), and bits 23:16 of every servo result word are reserved as zero"
-
-# Byte address bits below the word
-[[allow]]
-what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
-reason = "every register and window word is 32 bits wide and word-aligned, and axi_wstrb selects the bytes"
+# Macro pin monitor
+# It binds into the macros, which the design's own bench may not do, so it
+# runs as a bench of its own with the same runs.
+[[extra_bench]]
+top = "rcfe_tb_macros"
+files = ["tb/rcfe_tb_pkg.sv", "tb/rcfe_tb_axi.sv", "tb/rcfe_tb.sv", "tb/rcfe_tb_macros.sv"]
+plusargs = [
+  "+test=workload +axi_phase=0",
+  "+test=lms_adapt +axi_phase=1",
+  "+test=servo_zone +axi_phase=0",
+  "+test=gate_pulses +axi_phase=1",
+  "+test=limits +axi_phase=0",
+  "+test=servo_formats +axi_phase=1",
+  "+test=registers +axi_phase=0",
+  "+test=registers +axi_phase=1",
+  "+test=resets +axi_phase=0",
+  "+test=resets +axi_phase=1",
+  "+test=context +axi_phase=1",
+  "+test=capture +axi_phase=0",
+]

@@ -849,11 +849,13 @@ module rcfe_tb;
   endfunction
 
   task automatic load_vectors(input string scenario);
+    string folder;
     string base;
     int setup_lines;
     int out_lines;
     int bank_lines;
-    base = {"tests/cases/vectors/", scenario};
+    if (!$value$plusargs("vectors=%s", folder)) folder = "tests/cases/vectors";
+    base = {folder, "/", scenario};
     foreach (vector_setup[i]) vector_setup[i] = '1;
 
     // Check the files before reading them
