@@ -3,6 +3,10 @@
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_BUDGET ?= 1200
 EQUIV_TARGETS := equiv-synth equiv-final
+# Netlists proved without synthesis's stages as hints. A metal-only change
+# adds spare cells to the routed netlist that the stages of the patched RTL's
+# synthesis do not hold, and with them as hints the checker found no relation.
+EQUIV_UNHINTED ?=
 
 # Take the slow corner's Liberty in the order synthesis reads it
 EQUIV_LIBERTY = $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files(slow) $$macro_libs]' | tclsh)
@@ -48,7 +52,7 @@ $(EQUIV_TARGETS): equiv-%: equiv-ref
 # Fill in the job
 	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
 		-e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
-		tools/equiv_job.yaml.in > $(EQUIV_DIR)/$*/job.yaml
+		$(if $(filter $*,$(EQUIV_UNHINTED)),-e '/^hints:/d') tools/equiv_job.yaml.in > $(EQUIV_DIR)/$*/job.yaml
 
 # Run the checker
 # Only exit 0 is a proof. A time-out or an undecided point ends as 2 and
