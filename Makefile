@@ -25,7 +25,8 @@ export RTL_FILES := $(FILE_LIST)
 export PLATFORM_DIR THREADS TAPS
 
 # Inputs by stage
-RTL_SOURCES = $(FILE_LIST) $(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILE_LIST) 2>/dev/null | grep -v '^[-+]')
+RTL_ROOT = $(filter-out ./,$(dir $(patsubst %/,%,$(dir $(FILE_LIST)))))
+RTL_SOURCES = $(FILE_LIST) $(addprefix $(RTL_ROOT),$(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILE_LIST) 2>/dev/null | grep -v '^[-+]'))
 CONSTRAINTS := constraints/rcfe_func.sdc constraints/rcfe_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/rcfe_func.sdc $(wildcard tools/hooks/*.tcl)
 SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl flow/settings.tcl constraints/rcfe_func.sdc
@@ -112,19 +113,25 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/$(IMAGE_STAGE).def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image.log
 
 # Hand-off views
-VIEWS := $(BUILD)/views
+# $(1) is the build folder of the revision.
+define copy_views
+	@mkdir -p $(1)/views
+	cp $(1)/final.gds $(1)/views/$(DESIGN).gds
+	cp $(1)/final.odb $(1)/views/$(DESIGN).odb
+	cp $(1)/final.def $(1)/views/$(DESIGN).def
+	cp $(1)/final.lef $(1)/views/$(DESIGN).lef
+	cp $(1)/final_slow.lib $(1)/views/$(DESIGN)_slow.lib
+	cp $(1)/final_fast.lib $(1)/views/$(DESIGN)_fast.lib
+	cp $(1)/final.v $(1)/views/$(DESIGN).v
+	cp $(1)/final.spef $(1)/views/$(DESIGN).spef
+	cp $(CONSTRAINTS) $(1)/views/
+	python3 scripts/check_layout.py --def $(1)/final.def --only pins,spares \
+		--pin-order $(1)/views/pin_order.tsv --spare-map $(1)/views/spare_map.tsv
+	@echo "views: $(1)/views"
+endef
+
 views: $(BUILD)/final.gds
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/final.lef $(VIEWS)/$(DESIGN).lef
-	cp $(BUILD)/final_slow.lib $(VIEWS)/$(DESIGN)_slow.lib
-	cp $(BUILD)/final_fast.lib $(VIEWS)/$(DESIGN)_fast.lib
-	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(CONSTRAINTS) $(VIEWS)/
-	python3 scripts/check_layout.py --def $(BUILD)/final.def --only pins,spares \
-		--pin-order $(VIEWS)/pin_order.tsv --spare-map $(VIEWS)/spare_map.tsv
-	@echo "views: $(VIEWS)"
+	$(call copy_views,$(BUILD))
 
 # Worst paths and clock figures of the final layout, one mode and corner a session
 .PHONY: paths
@@ -136,18 +143,24 @@ paths: $(BUILD)/final.gds
 	done; done
 
 # Testbench in the simulator, one run
-BENCH_FILES := tb/rcfe_tb_pkg.sv tb/rcfe_tb_axi.sv tb/rcfe_tb.sv
+# The macro pin monitor wraps the portable bench, because it binds into the
+# macros. BENCH_ROOT points the bench at a patched copy of the sources.
+BENCH_ROOT ?=
+BENCH_FILES = $(addprefix $(BENCH_ROOT),tb/rcfe_tb_pkg.sv tb/rcfe_tb_axi.sv tb/rcfe_tb.sv tb/rcfe_tb_macros.sv)
+BENCH_TOP := rcfe_tb_macros
 SIM_MODELS := rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv tb/cells/ICGx1_ASAP7_75t_R.sv
+RUNS_FILE = $(BENCH_ROOT)tb/runs.txt
+SIM_PLUSARGS ?=
 TEST ?= +test=workload +axi_phase=0
 .PHONY: sim sim-all vectors model-test checks scan-sim reset-check signoff ci
 sim:
 	@mkdir -p $(BUILD)/sim
-	sed 's|^|$(CURDIR)/|' $(FILE_LIST) > $(BUILD)/sim/files.f
-	$(RUN_SIM) -f $(BUILD)/sim/files.f $(SIM_MODELS) $(BENCH_FILES) --top rcfe_tb $(TEST)
+	{ echo "+incdir+$(CURDIR)/$(BENCH_ROOT)"; sed 's|^|$(CURDIR)/$(RTL_ROOT)|' $(FILE_LIST); } > $(BUILD)/sim/files.f
+	$(RUN_SIM) -f $(BUILD)/sim/files.f $(SIM_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) $(TEST) $(SIM_PLUSARGS)
 
 # Every testbench run in the simulator
 sim-all:
-	@grep -v '^#' tb/runs.txt | grep . | while read -r run; do \
+	@grep -v '^#' $(RUNS_FILE) | grep . | while read -r run; do \
 		echo "sim: $$run"; \
 		$(MAKE) --no-print-directory sim TEST="$$run" | tail -1 | grep -qx 'BENCH PASS' || { echo "sim: $$run failed"; exit 1; }; \
 	done
@@ -172,9 +185,88 @@ scan-sim: $(BUILD)/final.gds
 reset-check: $(BUILD)/final.gds
 	python3 scripts/reset_x_check.py --netlist $(BUILD)/final.v --out $(BUILD)/reset_check
 
-# Whole sign-off from a clean build, then the own checks
-signoff: final views checks scan-sim reset-check
+# Whole sign-off of both revisions from a clean build
+# Revision A is built to GDS, then revision B by its metal-only change; the
+# own checks, the proofs and the XOR run first, then the sign-off command on
+# each configuration, one after the other.
+signoff: final views checks scan-sim reset-check equiv revb-sim-all revb-model-test revb-views revb-checks revb-equiv xor
 	signoff run signoff/rcfe.toml -j 4
+	signoff run signoff/rcfe_revb.toml -j 4
+
+# Revision B
+# The patches in eco/ apply in order to a copy of the frozen sources, and the
+# change is made on revision A's routed database with its spare cells only.
+# ECO_PATCHES can hold back either change.
+REVB := build/revb
+ifneq ($(BUILD),$(REVB))
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_CHANGES = $(patsubst %.patch,%.tcl,$(ECO_PATCHES))
+REVB_BASE_FILES = $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort)
+ECO_INPUTS = $(STAMPS)/final.sha256 flow/eco.tcl flow/eco_final.tcl scripts/eco_splice.py $(ECO_CHANGES) $(FLOW_COMMON)
+.PHONY: revb-src revb-synth revb revb-views revb-equiv revb-sim-all revb-model-test revb-checks xor
+
+$(REVB)/stamps/src.sha256: FORCE
+	$(call content_stamp,$(ECO_PATCHES) $(REVB_BASE_FILES) scripts/revb_design.py signoff/rcfe_revb.toml design.json,TAPS=$(TAPS))
+$(REVB)/stamps/eco.sha256: $(BUILD)/final.gds FORCE
+	$(call content_stamp,$(ECO_INPUTS),ECO_PATCHES=$(ECO_PATCHES))
+
+# Patched sources, vectors from the patched model and the bench description
+revb-src: $(REVB)/design.json
+$(REVB)/design.json: $(REVB)/stamps/src.sha256
+	rm -rf $(REVB)/src
+	mkdir -p $(REVB)/src/tests
+	cp -r rtl tb model $(REVB)/src/
+	cp -r tests/cases $(REVB)/src/tests/
+	rm -rf $(REVB)/src/tests/cases/__pycache__
+	@for patch in $(ECO_PATCHES); do echo "revb: applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch -s -d $(REVB)/src < $$patch || exit 1; done
+	python3 $(REVB)/src/model/gen_vectors.py --out $(REVB)/src/tests/cases/vectors --taps $(TAPS)
+	python3 scripts/revb_design.py --design design.json --source $(REVB)/src --config signoff/rcfe_revb.toml --output $@
+
+# Synthesis of the patched RTL, the reference of the proofs
+revb-synth: $(REVB)/synth.v
+$(REVB)/synth.v: $(REVB)/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(REVB) FILE_LIST=$(REVB)/src/rtl/files.f
+
+# Metal-only change, extraction, views and GDS
+revb: $(REVB)/final.gds
+$(REVB)/final.gds: $(REVB)/stamps/eco.sha256
+	@mkdir -p $(REVB)/logs
+	BUILD_DIR=$(CURDIR)/$(REVB) ECO_BASE=$(CURDIR)/$(BUILD) ECO_CHANGES="$(addprefix $(CURDIR)/,$(ECO_CHANGES))" \
+		$(RUN_PNR) flow/eco.tcl 2>&1 | tee $(REVB)/logs/eco.log
+	python3 scripts/eco_splice.py --base $(BUILD)/final.def --changed $(REVB)/eco_routed.def \
+		--nets $(REVB)/eco_restore.txt --output $(REVB)/eco_spliced.def 2>&1 | tee -a $(REVB)/logs/eco.log
+	BUILD_DIR=$(CURDIR)/$(REVB) $(RUN_PNR) flow/eco_final.tcl 2>&1 | tee -a $(REVB)/logs/eco.log
+	VIEW_CORNER=slow BUILD_DIR=$(CURDIR)/$(REVB) $(RUN_PNR) flow/timing_model.tcl 2>&1 | tee -a $(REVB)/logs/eco.log
+	VIEW_CORNER=fast BUILD_DIR=$(CURDIR)/$(REVB) $(RUN_PNR) flow/timing_model.tcl 2>&1 | tee -a $(REVB)/logs/eco.log
+	klayout -zz -rd def_file=$(REVB)/final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
+		-r flow/gds.py 2>&1 | tee -a $(REVB)/logs/eco.log
+
+# Hand-off views, proofs and own checks of revision B
+revb-views: $(REVB)/final.gds
+	$(call copy_views,$(REVB))
+	cp $(REVB)/eco_spares.tsv $(REVB)/views/
+revb-equiv: $(REVB)/final.gds $(REVB)/synth.v
+	$(MAKE) --no-print-directory equiv BUILD=$(REVB) FILE_LIST=$(REVB)/src/rtl/files.f EQUIV_UNHINTED=final
+revb-sim-all: $(REVB)/design.json
+	$(MAKE) --no-print-directory sim-all BUILD=$(REVB) FILE_LIST=$(REVB)/src/rtl/files.f BENCH_ROOT=$(REVB)/src/ \
+		SIM_PLUSARGS=+vectors=$(REVB)/src/tests/cases/vectors
+revb-model-test: $(REVB)/design.json
+	python3 -m pytest -q $(REVB)/src/model/test_model.py
+revb-checks: $(REVB)/final.gds $(REVB)/design.json
+	python3 scripts/check_layout.py --def $(REVB)/final.def --settings flow/settings.tcl --settings flow/common.tcl \
+		--only keepouts,macros,pins,routing_layers,vt_mix,scan,spares,macro_clocks
+	python3 scripts/scan_shift.py --netlist $(REVB)/final.v --out $(REVB)/scan_sim
+	python3 scripts/reset_x_check.py --netlist $(REVB)/final.v --rtl-list $(REVB)/src/rtl/files.f --out $(REVB)/reset_check
+
+# XOR of the base layers against revision A
+# The device layers and M1 must not differ; the layers from V1 up that do are
+# the masks of the respin.
+GDS_LAYER_MAPS := $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt flow/gds_layers.map
+xor: $(REVB)/final.gds
+	python3 scripts/gds_xor.py --base $(BUILD)/final.gds --respin $(REVB)/final.gds --top $(DESIGN) \
+		$(addprefix --layer-map ,$(GDS_LAYER_MAPS)) --report $(REVB)/gds_xor.rpt
+endif
 
 # Continuous integration: function, the full flow, early constraints, own checks, equivalence
 ci:
@@ -187,8 +279,10 @@ ci:
 	python3 -m pytest -q tests/cases
 	$(MAKE) equiv
 	signoff run signoff/rcfe.toml --only placement,macros,grid,routing,slack,constrained,exceptions --out $(SIGNOFF_OUT)/ci-layout -j 4
+	$(MAKE) revb-sim-all revb-model-test
+	$(MAKE) revb xor revb-checks
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(REVB)
 
 FORCE:

@@ -178,8 +178,9 @@ reading of the plan added rows 14 to 17.
        registers are cleared. Exactly two stale updates remain (reader sum
        and phase detector), which revision B's hold removes.
      - Testbench run ``+test=context``, which counts two updates at the
-       phase-code pin in revision A (planned: the same run on revision B,
-       expecting none).
+       phase-code pin in revision A and none in revision B, and
+       ``+test=loop_hold`` on revision B (a restore in each mode and
+       back-to-back swaps).
    * - 16
      - ``HEAD`` was written from 2 to 5 while a swap was in progress. The
        load restored head 2's context and set ``loaded`` again. That state then

@@ -118,14 +118,20 @@ BUFx2_ASAP7_75t_R driving it and a 4 fF load.
    * - ``rst_n``
      - north
      - none
-     - asynchronous, synchronized inside
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - asynchronous, synchronized inside; the wire to the first synchronizer stage is held to 740 ps
+   * - ``scan_in``, ``scan_out``
      - south
      - ``clk`` in shift mode
      - input and output 3 ns of 10 ns
+   * - ``scan_en``
+     - south
+     - static
+     - held at 0 in functional mode and at 1 in shift mode
 
-The budgets of the functional ports hold at 1.35 GHz. The scan ports are
-timed in shift mode only, at 100 MHz.
+The budgets of the functional ports hold at 1.35 GHz. The scan data ports
+take their budgets in shift mode at 100 MHz. In functional mode they keep
+hold checks with a 0 ps delay, because the scan flops still sample
+``scan_in`` there.
 
 Bringing the block up
 ---------------------
@@ -213,10 +219,11 @@ bits     contents of a capture word
 Power
 -----
 
-The block's grid has M1 rails, straps on lower layers where the drop needs
-them, and a mesh on M8 and M9. Its M9 pins stand for your bump grid over
-the block, and you must feed every one of them. Signals inside the block use
-M1 to M7, and M8 and M9 carry power only.
+The block's grid has M1 and M2 rails along the rows, straps on M5 to M7 and
+a mesh on M8 and M9 at a 12.5 um pitch, with 15 M9 pins for each supply
+(:doc:`floorplan` gives the pitches). Its M9 pins stand for your bump grid
+over the block, and you must feed every one of them. Signals inside the
+block use M2 to M7, and M8 and M9 carry power only.
 
 The static drop limit is 3% per rail. The block's drop is analysed with its
 M9 pins as ideal supplies. Drops at the two levels add, so the limit is
@@ -266,11 +273,30 @@ functional operation.
 Revision B
 ----------
 
-Revision B is a metal-only respin of revision A with spare cells only, and
-placement, the device layers and M1 unchanged. It makes two changes. The
-data timing loop holds its phase and frequency updates for the two clocks
-after a restore into data mode, and bit 7 of ``STATUS`` becomes a sticky
-swap-overrun flag, set when a servo-gate edge arrives during a swap and
-cleared by a write. Both revisions ship with the same pins, budgets and
-power assumptions, so firmware must work with either. In revision A bit 7
-reads 0.
+Revision B is a metal-only respin of revision A. It adds the loop hold after
+a restore into data mode and the sticky ``STATUS.swap_overrun`` flag, as
+:doc:`specification` describes in its section Revision B. Firmware must work
+with either revision: in revision A bit 7 of ``STATUS`` reads 0, and a write
+of 1 to it does nothing.
+
+Both revisions have the same pins, pin order, outline, placement, clock tree,
+port budgets and power assumptions, and the same device layers and M1. Each
+change is made with spare cells that revision A already holds, rewired on
+M2 to M7 and the vias between them: the loop hold takes 6 spare cells and the
+flag 22. Revision B's masks therefore differ from revision A's on V1 to V6
+and M2 to M7 only. The list of masks that changed, from the XOR of the two
+GDS files, is in the run record of the change.
+
+The hand-off views of each revision come from ``make views`` (revision A,
+``build/rcfe/views``) and ``make revb-views`` (revision B,
+``build/revb/views``): the routed database and DEF, GDS, LEF, Liberty at the
+slow and fast corners, the netlist, SPEF, the SDC of both modes, the pin
+order and the spare-cell map. Revision B adds ``eco_spares.tsv``, which
+names the spare cell of each gate of each change. Take the scan chain order
+from the netlist of the revision you test, because the spare flops that
+revision B uses stay in their chains.
+
+The macros have a typical view only. Every figure that rests on their timing
+(the paths through the context and capture macros at the slow and fast
+corners) or their power (the drop analysis and the block's power) is an
+estimate in both revisions.

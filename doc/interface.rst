@@ -122,8 +122,26 @@ bit name              meaning
 4   ``loaded``        the running state will be saved at the next swap
 5   ``capture_busy``  the capture unit is writing
 6   ``capture_done``  a capture has finished since the last arm
-7   reserved          reads 0
+7   ``swap_overrun``  revision B: a servo gate edge arrived during a swap;
+                      write 1 to clear. Revision A: reads 0
 === ================= ===================================================
+
+``swap_overrun`` in revision B, for each event that meets it:
+
+=============================================== ==================================
+event                                           outcome
+=============================================== ==================================
+gate edge while ``swap_busy`` is set            set
+gate edge while the engine is idle              unchanged
+write of 1 to bit 7 with ``axi_wstrb[0]`` high  cleared at the first ``clk`` edge
+write of 0 to bit 7, or ``axi_wstrb[0]`` low    unchanged
+write to any other register or window           unchanged
+set and clear at the same ``clk`` edge          set
+set at the second ``clk`` edge of the clear     set
+main reset (``rst_n``)                          cleared
+register reset (``axi_aresetn``) alone          unchanged
+first ``STATUS`` read after either reset        returns the flag as above
+=============================================== ==================================
 
 Context window
 ~~~~~~~~~~~~~~
@@ -136,19 +154,19 @@ selects, through the macro's write mask. The row layout is the table in
 Where requests meet
 -------------------
 
-====================================================== ======================================================
-case                                                   outcome
-====================================================== ======================================================
-write and read both waiting                            the write goes first
-swap starts while a firmware bank access waits         the swap goes first; the access follows it
-firmware writes the running context's taps or loops   overwritten by the next save
-firmware writes the context being restored             cannot meet: firmware waits while a swap owns the bank
-``HEAD`` written during a swap                         the load does not set ``loaded``; the next swap only restores
-restore-source register written during a swap          the swap uses the value sampled at its start edge
-``run`` cleared during a swap                           the swap completes, then the engine stops (saving)
-servo gate changes during a swap                        the next swap starts right after the load
-capture window read during a capture                   the read waits for the capture's end
-``CAPTURE.arm`` written during a capture               the capture completes; the new arm waits for the next gate edge
-window access while the main domain is in reset        held until the main domain leaves reset
-register access while the main domain is in reset      answered as usual
-====================================================== ======================================================
+=================================================== =======================================================================================
+case                                                outcome
+=================================================== =======================================================================================
+write and read both waiting                         the write goes first
+swap starts while a firmware bank access waits      the swap goes first; the access follows it
+firmware writes the running context's taps or loops overwritten by the next save
+firmware writes the context being restored          cannot meet: firmware waits while a swap owns the bank
+``HEAD`` written during a swap                      the load does not set ``loaded``; the next swap only restores
+restore-source register written during a swap       the swap uses the value sampled at its start edge
+``run`` cleared during a swap                       the swap completes, then the engine stops (saving)
+servo gate changes during a swap                    the next swap starts right after the load; in revision B ``STATUS.swap_overrun`` is set
+capture window read during a capture                the read waits for the capture's end
+``CAPTURE.arm`` written during a capture            the capture completes; the new arm waits for the next gate edge
+window access while the main domain is in reset     held until the main domain leaves reset
+register access while the main domain is in reset   answered as usual
+=================================================== =======================================================================================

@@ -71,21 +71,27 @@ The stages below are fixed, because the latencies, the swap and the loops
 depend on them. Stage *s* is the register that takes a sample captured at
 edge *n* at edge *n* + *s* − 1.
 
-===== =================================================== ==============
-stage register                                              place
-===== =================================================== ==============
-1     ADC port registers                                   west edge
-2     radix-8 digit selects, one set per reader             west
-3     broadcast copies of the selects, one set per tap group along the band
-4     chain register of each tap pair (carry-save)          along the band
-5     merge adder output ``f_r``, one per reader            east
-6     reader sum, rounding and saturation (``eq``)          east
-7     ``eq_`` port registers                                east edge
-7     phase detector register                               east
-8     loop filter (phase and frequency accumulators)        east
-9     transport register halfway back                       centre
-10    ``phy_phase_code`` port register                     west edge
-===== =================================================== ==============
+===== =====================================================================
+stage register
+===== =====================================================================
+1     ADC port registers
+2     radix-8 digit selects, one set per reader
+3     broadcast copies of the selects, one set per tap group
+4     chain register of each tap pair (carry-save)
+5     merge adder output ``f_r``, one per reader
+6     reader sum, rounding and saturation (``eq``)
+7     ``eq_`` port registers
+7     phase detector register
+8     loop filter (phase and frequency accumulators)
+9     transport register
+10    ``phy_phase_code`` port register
+===== =====================================================================
+
+The flow fixes only the macros, so the placer puts each stage where its
+connections pull it. The timing loop, the gain and offset loops and the
+``phy_`` port registers end up at the east end beside the reader sum, and the
+``phy_`` outputs cross the block to their west pins (see the run record of
+the worst paths).
 
 The figures that the testbench prints from these are
 ``adc_to_eq_clocks`` = 7 and ``adc_to_phase_clocks`` = 10 (limits 8 and 11).
@@ -186,7 +192,7 @@ Gain and offset loops
 ---------------------
 
 Each reader has a gain loop and a DC-offset loop on its raw samples, next to
-the ``phy_`` port registers at the west edge. For the pair captured at edge
+the ``phy_`` port registers. For the pair captured at edge
 *n*, with updates allowed and ``gain_enable`` set, at edge *n* + 1:
 
 .. math::
@@ -411,6 +417,14 @@ by placement after synthesis (``scan_in``, ``scan_out``, ``scan_en``). The RTL
 declares the scan ports, ties ``scan_out`` low and uses ``scan_en`` only as
 the test enable of the clock gates.
 
+The clock gate of every macro port takes ``scan_en`` as its test enable. With
+``scan_en`` high, both ports of every context macro and the port of every
+capture macro are therefore clocked at each edge of ``clk``. Their enables,
+addresses, masks and data come from scan flops and change as the chains
+shift, so any row can be written. After scan test the contents of the context
+bank and the capture buffer must be taken as lost, and firmware must write
+every context again before it sets ``CONTROL.run``.
+
 RTL freeze
 ----------
 
@@ -419,3 +433,43 @@ area at that size and the 63% starting utilization: a core of 185.76 x
 92.88 um in a die of 190.08 x 97.20 um, as :doc:`floorplan` derives. Later
 RTL changes need a reason from a report, a review or a failing test, and are
 recorded with it.
+
+Revision B
+----------
+
+Revision B is a metal-only respin of revision A that adds two functions on
+spare cells. Everything else in this specification holds for both
+revisions. The changes are kept as patches against the frozen RTL in
+``eco/``, each with its testbench and model changes, and either can be held
+back.
+
+Loop hold after a restore into data mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a load into data mode at edge *E*, the reader-sum and phase detector
+registers still hold two loop-valid pairs that were filtered with the servo
+taps, and revision A updates the loop filter on them at edges *E* + 1 and
+*E* + 2. In revision B ``update_en`` is cleared at edges *E* and *E* + 1
+whenever ``restore_strobe`` is set with the mode register in data mode, so
+those two updates are held. A register ``restore_hold``, set at *E* from
+``restore_strobe`` and the mode register, carries the second clock. The first
+update from a pair filtered with the data taps, and every later one, is the
+same as in revision A. A load into servo mode is not held.
+
+Swap-overrun flag
+~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 7 (``swap_overrun``) is a sticky flag in the main domain. It
+is set at edge *t* + 1 when the servo gate's port register took a new level
+at edge *t* while ``swap_busy`` was set, that is for a gate edge at *G* + 1,
+*G* + 2 or *G* + 3 of the swap timeline. A start and a stop count as swaps.
+A gate edge at the load edge *E* or later starts the next swap as usual and
+does not set the flag.
+
+A write to ``STATUS`` with ``axi_wstrb[0]`` and ``axi_wdata[7]`` high clears
+it (write one to clear); other writes leave it. Its write strobe lasts one
+``axi_clk`` cycle, and the clear acts at the first ``clk`` edge of that cycle
+only. A set wins over a clear at the same edge, so a gate edge seen at either
+``clk`` edge of the clearing write's cycle leaves the flag set. The main
+reset clears it. The register reset alone leaves it, like the other
+``STATUS`` bits of the main domain. In revision A bit 7 reads 0.

@@ -30,7 +30,7 @@ placement and after the clock tree; the core is 17,163 um2 in r02 and
 Overflow at placement is the global placer's final density overflow; at the
 final stage it is the number of global-route edges over their adjusted
 capacity, every one with free tracks left. The sign-off row is the
-sign-off command's own extracted timing in both modes and both corners.
+sign-off command's own extracted timing in both modes at the slow, typical and fast corners.
 The worst paths, the clock figures and the congested gcell edges of the r05
 layout are reported in :doc:`r06-paths`, without a new run of the flow.
 

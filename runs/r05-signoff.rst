@@ -59,7 +59,7 @@ figure                      r04 (220b7a2)  r05 (a65c10a)
 =========================== ============== ==============
 setup slack, func SS        +22.0 ps       +17.5 ps
 hold slack, func FF         +6.9 ps        +7.3 ps
-static drop, VDD            4.06%          1.00% (7.0 mV)
+static drop, worst rail     4.06%          1.00% (7.0 mV), VSS
 power at the workload       76.1 mW        76.0 mW
 clock skew / latency        n/a            27.8 ps / 284 ps
 router violations           0              0

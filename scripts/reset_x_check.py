@@ -51,17 +51,18 @@ def simulator_command(variable, files, top, seed):
 
 
 # List the RTL, with overrides in place
-def rtl_files(overrides):
+def rtl_files(overrides, rtl_list=RTL_LIST):
     replacements = {Path(path).name: Path(path).resolve() for path in overrides}
     entries = []
-    for line in RTL_LIST.read_text().splitlines():
+    base = Path(rtl_list).resolve().parent.parent
+    for line in Path(rtl_list).read_text().splitlines():
         entry = re.sub(r"(//|#).*", "", line).strip()
         if not entry:
             continue
         if entry.startswith(("-", "+")):
             entries.append(entry)
             continue
-        path = ROOT / entry
+        path = base / entry
         if path.name in replacements:
             path = replacements.pop(path.name)
             print(f"rtl: {entry} replaced by {path}", flush=True)
@@ -143,6 +144,7 @@ def parse_arguments(argv):
     parser.add_argument("--out", required=True, help="build folder for the file lists and logs")
     parser.add_argument("--netlist", help="also run this netlist with the kit's cell models")
     parser.add_argument("--override", action="append", default=[], help="RTL file that replaces its namesake")
+    parser.add_argument("--rtl-list", default=str(RTL_LIST), help="RTL file list, its paths counted from the folder above its own (rtl/files.f)")
     parser.add_argument("--seed", type=int, default=1, help="simulator seed")
     return parser.parse_args(argv)
 
@@ -155,7 +157,7 @@ def main(argv=None):
 
     # Build the runs
     try:
-        runs = [("rtl", "SIM", [*rtl_files(options.override), *macro_models, str(CLOCK_GATE_MODEL), str(TESTBENCH)])]
+        runs = [("rtl", "SIM", [*rtl_files(options.override, options.rtl_list), *macro_models, str(CLOCK_GATE_MODEL), str(TESTBENCH)])]
         if options.netlist:
             netlist = write_rvt_netlist(options.netlist, out)
             runs.append(("netlist", "SIM_NETLIST", [*cell_model_files(), *macro_models, netlist, str(TESTBENCH)]))
