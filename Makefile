@@ -175,6 +175,7 @@ model-test:
 
 # Own checks of the placed design and the final netlist
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 checks: $(BUILD)/place.def
 	python3 scripts/check_layout.py --def $(BUILD)/place.def --settings flow/settings.tcl --settings flow/common.tcl \
 		--pin-order $(BUILD)/pin_order.tsv --spare-map $(BUILD)/spare_map.tsv
@@ -186,18 +187,19 @@ reset-check: $(BUILD)/final.gds
 	python3 scripts/reset_x_check.py --netlist $(BUILD)/final.v --out $(BUILD)/reset_check
 
 # Whole sign-off of both revisions from a clean build
+# SIGNOFF_FLAGS passes options such as --record or --release to both runs.
 # Revision A is built to GDS, then revision B by its metal-only change; the
 # own checks, the proofs and the XOR run first, then the sign-off command on
 # each configuration, one after the other.
 signoff: final views checks scan-sim reset-check equiv revb-sim-all revb-model-test revb-views revb-checks revb-equiv xor
-	signoff run signoff/rcfe.toml -j 4
-	signoff run signoff/rcfe_revb.toml -j 4
+	signoff run signoff/rcfe.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/rcfe_revb.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Revision B
 # The patches in eco/ apply in order to a copy of the frozen sources, and the
 # change is made on revision A's routed database with its spare cells only.
 # ECO_PATCHES can hold back either change.
-REVB := build/revb
+REVB ?= build/revb
 ifneq ($(BUILD),$(REVB))
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_CHANGES = $(patsubst %.patch,%.tcl,$(ECO_PATCHES))

@@ -22,6 +22,8 @@ r04             18     sign-off  +22.0    0       +6.9    n/a        0     6,183
 r05   a65c10a   18     place     +15.8    0       n/a     0.100      n/a   5,997 um2    :doc:`r05-signoff`
 r05             18     final     +12.7    0       +7.5    20 (adj.)  0     6,170 um2
 r05             18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2
+r07   dbe52d4   18     ECO       +12.7    0       +6.3    n/a        0     6,170 um2    :doc:`r07-eco`
+r08   dbe52d4   18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2    :doc:`r08-revb-signoff`
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -33,6 +35,8 @@ capacity, every one with free tracks left. The sign-off row is the
 sign-off command's own extracted timing in both modes at the slow, typical and fast corners.
 The worst paths, the clock figures and the congested gcell edges of the r05
 layout are reported in :doc:`r06-paths`, without a new run of the flow.
+Rows r07 and r08 are revision B, made from the r05 layout by the metal-only
+change; its cells are revision A's.
 
 ``rcfe-layout.png`` is the routed layout of r05, drawn by ``make image`` and
 reduced to 720 pixels wide with 64 colours for the README. ``signoff.csv``

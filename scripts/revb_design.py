@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 import tomllib
 
@@ -47,10 +48,10 @@ def main():
     elsewhere = set()
     for extra in config.get("extra_bench", []):
         if extra["top"] == bench["top"]:
-            elsewhere.update(run.replace(f" +vectors={vectors}", "") for run in extra["plusargs"])
-    unknown = elsewhere - set(runs)
-    if unknown:
-        sys.exit(f"revb_design: extra bench runs not in {runs_file}: {sorted(unknown)}")
+            elsewhere.update(re.sub(r"\s*\+vectors=\S+", "", run) for run in extra["plusargs"])
+    # A build with one patch held back lacks some of the extra bench's runs
+    for run in sorted(elsewhere - set(runs)):
+        print(f"revb_design: {run} of the extra bench is not in {runs_file}")
     own = [run for run in runs if run not in elsewhere]
     if not own or len(own) > 12:
         sys.exit(f"revb_design: {len(own)} runs for the bench, which takes 1 to 12")

@@ -69,6 +69,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Recorded only: the nets whose wiring the change moved
 [[goal]]
-figure = "nets_rerouted"
+figure = "respin_nets_rerouted"
 value = "nets_rerouted"
