@@ -106,5 +106,9 @@ the four-state reset check of the patched RTL and the netlist (18 of 18),
 the equivalence proofs of the patched RTL's synthesized netlist and of the
 routed netlist (both exit 0), and the sixteen runs of the patched bench and
 the patched model's 24 tests all passed. Each patch alone also passed its
-bench runs and model tests (``ECO_PATCHES``). The ECO stage was not run on
-either patch alone.
+bench runs and model tests, and the ECO stage and the XOR passed on each
+patch alone (``make revb xor REVB=build/revb-01 ECO_PATCHES=eco/01-loop-hold.patch``
+and the same for patch 02). Alone, the loop hold left ``update_en`` at
++35.6 ps and the flag left ``read_data[7]`` at +128.5 ps of setup slack at
+the slow corner. With the other change held back, each took other spares and
+the router wired them differently.
