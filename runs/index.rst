@@ -24,6 +24,8 @@ r05             18     final     +12.7    0       +7.5    20 (adj.)  0     6,170
 r05             18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2
 r07   dbe52d4   18     ECO       +12.7    0       +6.3    n/a        0     6,170 um2    :doc:`r07-eco`
 r08   dbe52d4   18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2    :doc:`r08-revb-signoff`
+r09   94474c1   18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2    :doc:`r09-release`, revision A
+r09   94474c1   18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2    :doc:`r09-release`, revision B
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -36,9 +38,10 @@ sign-off command's own extracted timing in both modes at the slow, typical and f
 The worst paths, the clock figures and the congested gcell edges of the r05
 layout are reported in :doc:`r06-paths`, without a new run of the flow.
 Rows r07 and r08 are revision B, made from the r05 layout by the metal-only
-change; its cells are revision A's.
+change; its cells are revision A's. Run r09 rebuilt both revisions from a
+clean checkout and signed both off, with the release bars.
 
 ``rcfe-layout.png`` is the routed layout of r05, drawn by ``make image`` and
 reduced to 720 pixels wide with 64 colours for the README. ``signoff.csv``
-holds the main figures of the r05 sign-off, written by the sign-off
-command's ``--record``.
+holds the main figures of the r09 sign-off of both revisions, written by the
+sign-off command's ``--record``.
