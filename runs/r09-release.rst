@@ -87,7 +87,9 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` ran in another fresh clone of 94474c1 with an empty home folder
-and exited 0 after 36 minutes: the model tests, the twelve bench runs in the
+and exited 0 after 36 minutes, and again on commit 87a7daf, which differs
+from it only in run records, the README and the CI's install line, in
+40 minutes: the model tests, the twelve bench runs in the
 simulator, the sign-off command's function checks, the flow to GDS, the
 early constraint run, the own checks and their 35 pytest cases (the GDS XOR
 cases among them), the equivalence proofs, the layout checks of the sign-off
