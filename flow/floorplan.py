@@ -201,14 +201,19 @@ def pin_plan(ports, die, core, sites, settings):
     horizontal = "M4"
     vertical = "M5"
 
+    # The location is the pin's centre, so each shape is set in by half its
+    # depth to keep its outer edge on the die boundary and all of it inside.
+    depth = 0.240
+    width = 0.024
+
     def place(names, edge, positions):
         for name, position in zip(names, positions):
             if edge in ("west", "east"):
-                x = 0.0 if edge == "west" else die_width
-                lines.append(f"place_pin -pin_name {{{name}}} -layer {horizontal} -location {{{x:.3f} {position:.3f}}} -pin_size {{0.240 0.024}}")
+                x = depth / 2 if edge == "west" else die_width - depth / 2
+                lines.append(f"place_pin -pin_name {{{name}}} -layer {horizontal} -location {{{x:.3f} {position:.3f}}} -pin_size {{{depth:.3f} {width:.3f}}}")
             else:
-                y = 0.0 if edge == "south" else die_height
-                lines.append(f"place_pin -pin_name {{{name}}} -layer {vertical} -location {{{position:.3f} {y:.3f}}} -pin_size {{0.024 0.240}}")
+                y = depth / 2 if edge == "south" else die_height - depth / 2
+                lines.append(f"place_pin -pin_name {{{name}}} -layer {vertical} -location {{{position:.3f} {y:.3f}}} -pin_size {{{width:.3f} {depth:.3f}}}")
 
     def column(names, start, direction):
         return [snap(start + direction * i * spacing, M4_PITCH, M4_OFFSET) for i in range(len(names))]
