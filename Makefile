@@ -204,7 +204,7 @@ ifneq ($(BUILD),$(REVB))
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_CHANGES = $(patsubst %.patch,%.tcl,$(ECO_PATCHES))
 REVB_BASE_FILES = $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort)
-ECO_INPUTS = $(STAMPS)/final.sha256 flow/eco.tcl flow/eco_final.tcl scripts/eco_splice.py $(ECO_CHANGES) $(FLOW_COMMON)
+ECO_INPUTS = $(STAMPS)/final.sha256 flow/eco.tcl flow/eco_final.tcl $(ECO_CHANGES) $(FLOW_COMMON)
 .PHONY: revb-src revb-synth revb revb-views revb-equiv revb-sim-all revb-model-test revb-checks xor
 
 $(REVB)/stamps/src.sha256: FORCE
@@ -236,8 +236,6 @@ $(REVB)/final.gds: $(REVB)/stamps/eco.sha256
 	@mkdir -p $(REVB)/logs
 	BUILD_DIR=$(CURDIR)/$(REVB) ECO_BASE=$(CURDIR)/$(BUILD) ECO_CHANGES="$(addprefix $(CURDIR)/,$(ECO_CHANGES))" \
 		$(RUN_PNR) flow/eco.tcl 2>&1 | tee $(REVB)/logs/eco.log
-	python3 scripts/eco_splice.py --base $(BUILD)/final.def --changed $(REVB)/eco_routed.def \
-		--nets $(REVB)/eco_restore.txt --output $(REVB)/eco_spliced.def 2>&1 | tee -a $(REVB)/logs/eco.log
 	BUILD_DIR=$(CURDIR)/$(REVB) $(RUN_PNR) flow/eco_final.tcl 2>&1 | tee -a $(REVB)/logs/eco.log
 	VIEW_CORNER=slow BUILD_DIR=$(CURDIR)/$(REVB) $(RUN_PNR) flow/timing_model.tcl 2>&1 | tee -a $(REVB)/logs/eco.log
 	VIEW_CORNER=fast BUILD_DIR=$(CURDIR)/$(REVB) $(RUN_PNR) flow/timing_model.tcl 2>&1 | tee -a $(REVB)/logs/eco.log

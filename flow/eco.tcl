@@ -335,27 +335,19 @@ foreach inst $freed {
     $inst setDoNotTouch 1
 }
 
-# List the nets that the router left with violations
-# The router leaves some port nets open whose pins reach past the die edge,
-# although nothing changed on them. Their base wiring is put back from
-# revision A's DEF in the next step, so a changed net among them is an error.
+# Stop on any violation the router left
+# Every net must close in this run, the held ones included, because no
+# wiring is taken from another layout.
 set changed_names [lmap net $changed { $net getName }]
-set restore {}
 set handle [open $build_dir/reports/eco_drc.rpt]
-foreach line [split [read $handle] \n] {
-    if {[regexp {srcs:.*net:(\S+)} $line -> name]} {
-        if {$name in $changed_names} {
-            error "eco: the router left a violation on the changed net $name"
-        }
-        lappend restore $name
-    }
+set text [read $handle]
+close $handle
+set violations [regexp -all {violation type} $text]
+set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
+puts "eco: the router left $violations violations"
+if {$violations > 0} {
+    error "eco: $violations router violations on [join $nets {, }]"
 }
-close $handle
-set restore [lsort -unique $restore]
-set handle [open $build_dir/eco_restore.txt w]
-puts -nonewline $handle [join [concat $restore {{}}] \n]
-close $handle
-puts "eco: [llength $restore] unchanged nets take their base wiring back: [join $restore {, }]"
 
 # Write the changed nets and the slack before the change
 set handle [open $build_dir/eco_nets.txt w]

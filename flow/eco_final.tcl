@@ -5,9 +5,9 @@ source $flow_dir/common.tcl
 
 set ::clock_tree_built 1
 
-# Read the routed change with the restored base wiring
+# Read the routed change
 read_views slow
-read_def $build_dir/eco_spliced.def
+read_def $build_dir/eco_routed.def
 read_flow_constraints
 set_thread_count $threads
 

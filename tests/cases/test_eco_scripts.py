@@ -6,77 +6,12 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-SPLICE = ROOT / "scripts" / "eco_splice.py"
 DESIGN = ROOT / "scripts" / "revb_design.py"
-
-BASE_DEF = """VERSION 5.8 ;
-DESIGN top ;
-NETS 3 ;
-    - a ( PIN a ) ( u1 A ) + USE SIGNAL
-      + ROUTED M2 ( 100 100 ) ( 200 * )
-      NEW M1 ( 100 100 ) VIA12 ;
-    - b ( u1 Y ) ( u2 A ) + USE SIGNAL
-      + ROUTED M3 ( 300 100 ) ( * 400 ) ;
-    - c ( u2 Y ) ( PIN c ) + USE SIGNAL ;
-END NETS
-END DESIGN
-"""
-
-
-def changed_def(net_a, net_b):
-    return BASE_DEF.replace(
-        """    - a ( PIN a ) ( u1 A ) + USE SIGNAL
-      + ROUTED M2 ( 100 100 ) ( 200 * )
-      NEW M1 ( 100 100 ) VIA12 ;
-""", net_a).replace(
-        """    - b ( u1 Y ) ( u2 A ) + USE SIGNAL
-      + ROUTED M3 ( 300 100 ) ( * 400 ) ;
-""", net_b)
-
 
 def run(script, *args):
     completed = subprocess.run([sys.executable, str(script), *map(str, args)], capture_output=True, text=True)
     print(completed.stdout, completed.stderr, flush=True)
     return completed
-
-
-def test_splice_restores_the_base_wiring(tmp_path):
-    base = tmp_path / "base.def"
-    base.write_text(BASE_DEF)
-    changed = tmp_path / "changed.def"
-    changed.write_text(changed_def("    - a ( PIN a ) ( u1 A ) + USE SIGNAL ;\n",
-                                   "    - b ( u1 Y ) ( u2 A ) + USE SIGNAL\n      + ROUTED M4 ( 1 1 ) ( 2 * ) ;\n"))
-    nets = tmp_path / "nets.txt"
-    nets.write_text("a\n")
-    output = tmp_path / "out.def"
-    completed = run(SPLICE, "--base", base, "--changed", changed, "--nets", nets, "--output", output)
-    assert completed.returncode == 0
-    text = output.read_text()
-    assert "ROUTED M2 ( 100 100 ) ( 200 * )" in text
-    assert "ROUTED M4 ( 1 1 ) ( 2 * )" in text
-
-
-def test_splice_refuses_a_net_with_other_pins(tmp_path):
-    base = tmp_path / "base.def"
-    base.write_text(BASE_DEF)
-    changed = tmp_path / "changed.def"
-    changed.write_text(changed_def("    - a ( PIN a ) ( u1 A ) ( u3 B ) + USE SIGNAL ;\n",
-                                   "    - b ( u1 Y ) ( u2 A ) + USE SIGNAL ;\n"))
-    nets = tmp_path / "nets.txt"
-    nets.write_text("a\n")
-    completed = run(SPLICE, "--base", base, "--changed", changed, "--nets", nets, "--output", tmp_path / "out.def")
-    assert completed.returncode != 0
-    assert "other pins" in completed.stderr
-
-
-def test_splice_refuses_a_missing_net(tmp_path):
-    base = tmp_path / "base.def"
-    base.write_text(BASE_DEF)
-    nets = tmp_path / "nets.txt"
-    nets.write_text("d\n")
-    completed = run(SPLICE, "--base", base, "--changed", base, "--nets", nets, "--output", tmp_path / "out.def")
-    assert completed.returncode != 0
-    assert "missing" in completed.stderr
 
 
 def patched_copy(tmp_path, runs):
