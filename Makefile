@@ -36,8 +36,17 @@ CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
 ROUTE_INPUTS = $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
 FINAL_INPUTS = $(BUILD)/route.odb flow/final.tcl flow/gds.py flow/timing_model.tcl $(FLOW_COMMON)
 
-.PHONY: all synth floorplan place cts route final image views clean FORCE
+.PHONY: all deps synth floorplan place cts route final image views clean FORCE
 all: final
+
+# Packages that the build needs beyond the installed tools
+# patch applies eco/ to the copy of the sources, pytest runs the model's and
+# the own scripts' tests, and the layout module reads GDS in the XOR.
+APT_PACKAGES := patch
+deps:
+	apt-get update -qq
+	apt-get install -y -qq --no-install-recommends $(APT_PACKAGES)
+	python3 -m pip install --quiet -r requirements.txt
 
 # Content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a
