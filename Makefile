@@ -134,7 +134,7 @@ define copy_views
 	cp $(1)/final.v $(1)/views/$(DESIGN).v
 	cp $(1)/final.spef $(1)/views/$(DESIGN).spef
 	cp $(CONSTRAINTS) $(1)/views/
-	python3 scripts/check_layout.py --def $(1)/final.def --only pins,spares \
+	python3 scripts/check_layout.py --def $(1)/final.def --abstract $(1)/final.lef --only pins,spares,boundary \
 		--pin-order $(1)/views/pin_order.tsv --spare-map $(1)/views/spare_map.tsv
 	@echo "views: $(1)/views"
 endef
@@ -187,6 +187,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 checks: $(BUILD)/place.def
 	python3 scripts/check_layout.py --def $(BUILD)/place.def --settings flow/settings.tcl --settings flow/common.tcl \
+		--only utilization,keepouts,macros,pins,routing_layers,vt_mix,scan,spares,macro_clocks \
 		--pin-order $(BUILD)/pin_order.tsv --spare-map $(BUILD)/spare_map.tsv
 
 scan-sim: $(BUILD)/final.gds
@@ -240,9 +241,12 @@ $(REVB)/synth.v: $(REVB)/design.json
 	$(MAKE) --no-print-directory synth BUILD=$(REVB) FILE_LIST=$(REVB)/src/rtl/files.f
 
 # Metal-only change, extraction, views and GDS
+# Revision A's wiring is held inside the die first, because the router
+# reworks held wires that leave it and left some of them open.
 revb: $(REVB)/final.gds
 $(REVB)/final.gds: $(REVB)/stamps/eco.sha256
 	@mkdir -p $(REVB)/logs
+	python3 scripts/check_layout.py --def $(BUILD)/final.def --abstract $(BUILD)/final.lef --only boundary
 	BUILD_DIR=$(CURDIR)/$(REVB) ECO_BASE=$(CURDIR)/$(BUILD) ECO_CHANGES="$(addprefix $(CURDIR)/,$(ECO_CHANGES))" \
 		$(RUN_PNR) flow/eco.tcl 2>&1 | tee $(REVB)/logs/eco.log
 	BUILD_DIR=$(CURDIR)/$(REVB) $(RUN_PNR) flow/eco_final.tcl 2>&1 | tee -a $(REVB)/logs/eco.log
@@ -263,8 +267,8 @@ revb-sim-all: $(REVB)/design.json
 revb-model-test: $(REVB)/design.json
 	python3 -m pytest -q $(REVB)/src/model/test_model.py
 revb-checks: $(REVB)/final.gds $(REVB)/design.json
-	python3 scripts/check_layout.py --def $(REVB)/final.def --settings flow/settings.tcl --settings flow/common.tcl \
-		--only keepouts,macros,pins,routing_layers,vt_mix,scan,spares,macro_clocks
+	python3 scripts/check_layout.py --def $(REVB)/final.def --abstract $(REVB)/final.lef --settings flow/settings.tcl \
+		--settings flow/common.tcl --only keepouts,macros,pins,routing_layers,vt_mix,scan,spares,macro_clocks,boundary
 	python3 scripts/scan_shift.py --netlist $(REVB)/final.v --out $(REVB)/scan_sim
 	python3 scripts/reset_x_check.py --netlist $(REVB)/final.v --rtl-list $(REVB)/src/rtl/files.f --out $(REVB)/reset_check
 

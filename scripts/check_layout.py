@@ -22,6 +22,7 @@ CHECKS = [
     "scan",
     "spares",
     "macro_clocks",
+    "boundary",
 ]
 
 EPILOG = """\
@@ -57,12 +58,14 @@ checks:
   pins
       Every top-level signal port lies on its side of the die: west for
       clk, adc_* and phy_*, east for fmt_*, eq_* and servo_*, north for
-      axi_*, clk_axi_phase and rst_n, south for scan_*. clk lies within 10%
-      of the west edge's length from its centre. The order of the ports
-      along each side is written to --pin-order for the hand-off. Limit:
-      0 faults. The block abuts the PHY on the west and the formatter and
-      detector on the east, and the clock trunk is balanced from the west
-      centre.
+      axi_*, clk_axi_phase and rst_n, south for scan_*. The outer edge of
+      each signal port is exactly on the die boundary, and no shape of any
+      port reaches past the die. clk lies within 10% of the west edge's
+      length from its centre. The order of the ports along each side is
+      written to --pin-order for the hand-off. Limit: 0 faults. The block
+      abuts the PHY on the west and the formatter and detector on the
+      east, and the clock trunk is balanced from the west centre. A pin
+      placed with its centre on the edge sticks out by half its depth.
 
   routing_layers
       The router's signal layers in the flow's Tcl settings (--settings,
@@ -105,6 +108,18 @@ checks:
       Every clock pin of every macro (clk, rclk, wclk) is driven by a
       clock-gate cell, directly or through buffers. Limit: 0 faults. An
       ungated macro clock pin costs about 3.6 mW by the kit's Liberty.
+
+  boundary
+      Every wire, via and patch of the routed DEF (--def final.def), in
+      NETS and SPECIALNETS, lies inside DIEAREA. A regular wire extends
+      by half its width past its end points unless the point gives its own
+      extension, and its width is the layer's LEF width or that of its
+      non-default rule. Special wires end flush at their points, as the
+      router reads them. Every PIN PORT and OBS shape of the LEF abstract
+      (--abstract final.lef) lies inside its SIZE, and SIZE is the die.
+      Limit: 0 faults. A shape outside the die overlaps the neighbour that
+      abuts the block. A wiring line that cannot be read, or a missing
+      abstract, fails the check.
 
 Each check prints its details and then one line
   CHECK name figure limit PASS|FAIL
@@ -164,6 +179,15 @@ FLOP_NAME_RE = re.compile(r"^(ASYNC_)?(DFF|SDF)")
 SCAN_FLOP_RE = re.compile(r"^SDFH")
 KIND_RE = re.compile(r"^([A-Z0-9_]+?)x(p?\d)")
 
+VIA_RULE_WORDS = {"VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN", "OFFSET", "PATTERN"}
+
+ROUTE_STATUS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
+
+# Net options that carry geometry this reader does not follow
+UNREAD_NET_OPTIONS = {"VPIN", "SUBNET"}
+
+FAULTS_KEPT = 1000
+
 
 class ReadError(Exception):
     pass
@@ -175,6 +199,20 @@ def unescape(name):
 
 def format_um(value):
     return f"{value:.3f}"
+
+
+def lef_words(line, quoted):
+    words = []
+    parts = line.split('"')
+    for index, part in enumerate(parts):
+        inside = quoted != (index % 2 == 1)
+        if inside:
+            continue
+        if "#" in part:
+            words += part.split("#", 1)[0].replace(";", " ; ").split()
+            return words, False
+        words += part.replace(";", " ; ").split()
+    return words, quoted != ((len(parts) - 1) % 2 == 1)
 
 
 # LEF views
@@ -215,11 +253,22 @@ class LefMacro:
         return [pin for pin in self.pins.values() if pin.direction == "OUTPUT" and pin.use not in ("POWER", "GROUND")]
 
 
+class LefVia:
+    def __init__(self, name):
+        self.name = name
+        self.layer = None
+        self.shapes = []
+        self.rule = {}
+
+
 class Library:
     def __init__(self):
         self.macros = {}
         self.sites = {}
         self.flops = set()
+        self.layers = {}
+        self.vias = {}
+        self.via_cache = {}
 
     def read_lef(self, path):
         if not os.path.isfile(path):
@@ -230,8 +279,26 @@ class Library:
         layer = None
         in_obs = False
         skip_until = None
+        block = None
+        statement = []
+        quoted = False
         with open(path, errors="replace") as handle:
-            for line in handle:
+            for number, line in enumerate(handle, 1):
+                if block is not None:
+                    words, quoted = lef_words(line, quoted)
+                    if not statement and words[:2] == ["END", block[1]]:
+                        block = None
+                        continue
+                    for word in words:
+                        if word != ";":
+                            statement.append(word)
+                            continue
+                        try:
+                            self.take_block(block, statement)
+                        except (ValueError, IndexError) as error:
+                            raise ReadError(f"{path}:{number}: cannot read {block[0]} {block[1]} '{' '.join(statement[:8])}': {error}")
+                        statement = []
+                    continue
                 tokens = line.replace(";", " ; ").split()
                 if not tokens or tokens[0].startswith("#"):
                     continue
@@ -245,7 +312,13 @@ class Library:
                         macro = LefMacro(tokens[1])
                     elif word == "SITE" and len(tokens) > 1:
                         site = {"name": tokens[1]}
-                    elif word in ("LAYER", "VIA", "VIARULE", "NONDEFAULTRULE") and len(tokens) > 1:
+                    elif word == "LAYER" and len(tokens) > 1:
+                        block = ("LAYER", tokens[1])
+                        self.layers.setdefault(tokens[1], {"type": None, "width": None, "order": len(self.layers)})
+                    elif word == "VIA" and len(tokens) > 1:
+                        block = ("VIA", tokens[1])
+                        self.vias[tokens[1]] = LefVia(tokens[1])
+                    elif word in ("VIARULE", "NONDEFAULTRULE") and len(tokens) > 1:
                         skip_until = tokens[1]
                     elif word in ("PROPERTYDEFINITIONS", "UNITS", "SPACING"):
                         skip_until = word
@@ -294,8 +367,56 @@ class Library:
                         raise ReadError(f"{path}: macro {macro.name} has no SIZE")
                     self.macros[macro.name] = macro
                     macro = None
-        if macro is not None or pin is not None or site is not None:
+        if macro is not None or pin is not None or site is not None or block is not None:
             raise ReadError(f"{path}: file ends inside a statement")
+
+    def take_block(self, block, words):
+        if not words:
+            return
+        kind, name = block
+        word = words[0]
+        if kind == "LAYER":
+            entry = self.layers[name]
+            if word == "TYPE":
+                entry["type"] = words[1]
+            elif word == "WIDTH" and len(words) == 2 and entry["width"] is None:
+                entry["width"] = float(words[1])
+            return
+        via = self.vias[name]
+        if word == "LAYER":
+            via.layer = words[1]
+        elif word in ("RECT", "POLYGON"):
+            values = words[1:]
+            if values[:1] == ["MASK"]:
+                values = values[2:]
+            values = [float(value) for value in values]
+            if len(values) < 4 or len(values) % 2:
+                raise ValueError(f"{word} needs pairs of coordinates")
+            via.shapes.append((via.layer, min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])))
+        elif word in VIA_RULE_WORDS:
+            via.rule[word] = words[1:]
+
+    def routing_layers(self):
+        return {name for name, entry in self.layers.items() if entry["type"] == "ROUTING"}
+
+    def layer_width(self, name, units):
+        entry = self.layers.get(name)
+        if entry is None or entry["width"] is None:
+            raise ReadError(f"layer {name} has no WIDTH in the LEF files")
+        return round(entry["width"] * units)
+
+    def via(self, name, units):
+        key = (name, units)
+        if key not in self.via_cache:
+            lef = self.vias.get(name)
+            if lef is None:
+                return None
+            if lef.rule:
+                shapes = generated_via(lef.rule, units)
+            else:
+                shapes = [(layer, x1 * units, y1 * units, x2 * units, y2 * units) for layer, x1, y1, x2, y2 in lef.shapes]
+            self.via_cache[key] = Via(name, shapes, self)
+        return self.via_cache[key]
 
     def read_liberty(self, path):
         opener = gzip.open if path.endswith(".gz") else open
@@ -349,8 +470,20 @@ class Component:
         self.halo = None
 
 
+class PortShapes:
+    __slots__ = ("shapes", "vias", "x", "y", "orient", "placed")
+
+    def __init__(self):
+        self.shapes = []
+        self.vias = []
+        self.x = 0
+        self.y = 0
+        self.orient = "N"
+        self.placed = False
+
+
 class Port:
-    __slots__ = ("name", "net", "direction", "use", "layer", "rect", "x", "y", "orient", "placed")
+    __slots__ = ("name", "net", "direction", "use", "layer", "rect", "x", "y", "orient", "placed", "groups")
 
     def __init__(self, name):
         self.name = name
@@ -363,6 +496,7 @@ class Port:
         self.y = 0
         self.orient = "N"
         self.placed = False
+        self.groups = []
 
 
 class Layout:
@@ -370,6 +504,7 @@ class Layout:
         self.path = path
         self.units = None
         self.die = None
+        self.die_points = []
         self.rows = []
         self.components = {}
         self.ports = {}
@@ -441,6 +576,7 @@ class Layout:
                 xs = points[0::2]
                 ys = points[1::2]
                 self.die = (min(xs), min(ys), max(xs), max(ys))
+                self.die_points = points
             elif word == "ROW":
                 self.rows.append(tokens)
             return
@@ -488,6 +624,7 @@ class Layout:
         if tokens[0] != "-":
             raise ValueError("pin does not start with '-'")
         port = Port(tokens[1])
+        group = None
         index = 2
         while index < len(tokens):
             if tokens[index] != "+":
@@ -503,16 +640,41 @@ class Layout:
             elif keyword == "USE":
                 port.use = tokens[index + 2]
                 index += 3
-            elif keyword == "LAYER":
+            elif keyword == "PORT":
+                group = PortShapes()
+                port.groups.append(group)
+                index += 2
+            elif keyword in ("LAYER", "POLYGON"):
+                if group is None:
+                    group = PortShapes()
+                    port.groups.append(group)
                 start = index + 3
                 while tokens[start] != "(":
                     start += 1
-                values = numbers_in(tokens[start:start + 8])
+                end = start
+                while end < len(tokens) and tokens[end] != "+":
+                    end += 1
+                values = numbers_in(tokens[start:end])
+                if len(values) < 4 or len(values) % 2 or (keyword == "LAYER" and len(values) != 4):
+                    raise ValueError(f"{keyword} of pin {port.name} needs pairs of coordinates")
+                rect = (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))
+                group.shapes.append((tokens[index + 2], rect))
                 if port.rect is None:
                     port.layer = tokens[index + 2]
-                    port.rect = tuple(values[:4])
-                index = start + 8
+                    port.rect = rect
+                index = end
+            elif keyword == "VIA":
+                if group is None:
+                    group = PortShapes()
+                    port.groups.append(group)
+                group.vias.append(tokens[index + 2])
+                index += 3
             elif keyword in ("PLACED", "FIXED", "COVER"):
+                if group is not None and not group.placed:
+                    group.placed = True
+                    group.x = int(tokens[index + 3])
+                    group.y = int(tokens[index + 4])
+                    group.orient = tokens[index + 6]
                 if not port.placed:
                     port.placed = True
                     port.x = int(tokens[index + 3])
@@ -639,6 +801,681 @@ def chebyshev_gap(point_box, box):
     dx = max(box[0] - point_box[2], point_box[0] - box[2], 0)
     dy = max(box[1] - point_box[3], point_box[1] - box[3], 0)
     return max(dx, dy)
+
+
+def turn(x, y, orient):
+    if orient == "N":
+        return x, y
+    if orient == "S":
+        return -x, -y
+    if orient == "W":
+        return -y, x
+    if orient == "E":
+        return y, -x
+    if orient == "FN":
+        return -x, y
+    if orient == "FS":
+        return x, -y
+    if orient == "FW":
+        return y, x
+    return -y, -x
+
+
+def turned_box(box, orient, x=0, y=0):
+    corners = [turn(box[0], box[1], orient), turn(box[2], box[3], orient)]
+    xs = [x + corner[0] for corner in corners]
+    ys = [y + corner[1] for corner in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def bounding_box(boxes):
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def overhang(box, limit):
+    reaches = {
+        "west": limit[0] - box[0],
+        "south": limit[1] - box[1],
+        "east": box[2] - limit[2],
+        "north": box[3] - limit[3],
+    }
+    side = max(reaches, key=reaches.get)
+    if reaches[side] <= 0:
+        return None
+    return reaches[side], side
+
+
+def rectangular_die(layout):
+    points = layout.die_points
+    if len(points) not in (4, 8) or len(set(points[0::2])) != 2 or len(set(points[1::2])) != 2:
+        raise ReadError(f"DIEAREA {' '.join(str(value) for value in points)} is not a rectangle")
+    return layout.die
+
+
+def generated_via(rule, scale):
+    def numbers(word, count, default=None):
+        values = rule.get(word)
+        if values is None and default is not None:
+            return default
+        if values is None or len(values) < count:
+            raise ReadError(f"generated via has no {word} with {count} values")
+        return [float(value) * scale for value in values[:count]]
+
+    cut_x, cut_y = numbers("CUTSIZE", 2)
+    space_x, space_y = numbers("CUTSPACING", 2)
+    enclosure = numbers("ENCLOSURE", 4)
+    origin_x, origin_y = numbers("ORIGIN", 2, [0, 0])
+    offset = numbers("OFFSET", 4, [0, 0, 0, 0])
+    layers = rule.get("LAYERS", [])
+    if len(layers) < 3:
+        raise ReadError("generated via has no LAYERS bottom, cut and top")
+    rows, columns = (int(value) for value in rule.get("ROWCOL", ["1", "1"])[:2])
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    shapes = [(layers[1], origin_x - half_x, origin_y - half_y, origin_x + half_x, origin_y + half_y)]
+    for layer, reach_x, reach_y, shift_x, shift_y in ((layers[0], *enclosure[0:2], *offset[0:2]), (layers[2], *enclosure[2:4], *offset[2:4])):
+        x = origin_x + shift_x
+        y = origin_y + shift_y
+        shapes.append((layer, x - half_x - reach_x, y - half_y - reach_y, x + half_x + reach_x, y + half_y + reach_y))
+    return shapes
+
+
+class Via:
+    def __init__(self, name, shapes, library):
+        if not shapes:
+            raise ReadError(f"via {name} has no shapes")
+        self.name = name
+        self.shapes = shapes
+        routing = library.routing_layers()
+        order = {layer: entry["order"] for layer, entry in library.layers.items()}
+        self.metals = sorted({shape[0] for shape in shapes if shape[0] in routing}, key=lambda layer: order[layer])
+        self.boxes = {}
+
+    def box(self, orient):
+        if orient not in self.boxes:
+            self.boxes[orient] = bounding_box([turned_box(shape[1:], orient) for shape in self.shapes])
+        return self.boxes[orient]
+
+    def other_layer(self, layer):
+        if len(self.metals) == 2 and layer in self.metals:
+            return self.metals[1] if layer == self.metals[0] else self.metals[0]
+        return None
+
+
+# Routed wiring
+
+class Wiring:
+    def __init__(self, path, library, units, die):
+        self.path = path
+        self.library = library
+        self.units = units
+        self.die = die
+        self.vias = {}
+        self.rules = {}
+        self.widths = {}
+        self.counts = Counter()
+        self.outside = 0
+        self.faults = []
+        self.marks = []
+        self.read()
+
+    def read(self):
+        if not os.path.isfile(self.path):
+            raise ReadError(f"DEF {self.path} not found")
+        wanted = {"VIAS", "NONDEFAULTRULES", "SPECIALNETS", "NETS"}
+        section = None
+        statement = []
+        ended = False
+        opener = gzip.open if self.path.endswith(".gz") else open
+        with opener(self.path, "rt", errors="replace") as handle:
+            for number, line in enumerate(handle, 1):
+                if section not in wanted:
+                    words = line.split(None, 2)
+                    if not words:
+                        continue
+                    if section is None:
+                        if words[0] == "END" and len(words) > 1 and words[1].rstrip(";") == "DESIGN":
+                            ended = True
+                            break
+                        if words[0] in SECTIONS or words[0] == "BEGINEXT":
+                            section = words[0]
+                            statement = []
+                            self.marks = []
+                    elif section == "BEGINEXT":
+                        if words[0] == "ENDEXT":
+                            section = None
+                    elif words[0] == "END" and len(words) > 1 and words[1].strip() == section:
+                        section = None
+                    continue
+                tokens = line.replace(";", " ; ").split()
+                if not tokens:
+                    continue
+                if not statement and tokens[0] == "END" and len(tokens) > 1 and tokens[1] == section:
+                    section = None
+                    continue
+                self.marks.append((len(statement), number))
+                for token in tokens:
+                    if token != ";":
+                        statement.append(token)
+                        continue
+                    if statement:
+                        try:
+                            self.take(section, statement)
+                        except (ValueError, IndexError, KeyError) as error:
+                            raise ReadError(f"{self.path}:{self.line_of(len(statement) - 1)}: cannot read {section} '{' '.join(statement[:6])}': {error}")
+                    statement = []
+                    self.marks = [(0, number)]
+        if section is not None:
+            raise ReadError(f"{self.path}: file ends inside {section}")
+        if not ended:
+            raise ReadError(f"{self.path}: no END DESIGN, the file is cut short")
+        if not any(count for (special, kind), count in self.counts.items() if not special and kind != "net"):
+            raise ReadError(f"{self.path} has no routed wiring in NETS")
+
+    def line_of(self, index):
+        line = self.marks[0][1] if self.marks else 0
+        for start, number in self.marks:
+            if start > index:
+                break
+            line = number
+        return line
+
+    def fail(self, tokens, index, reason):
+        raise ReadError(f"{self.path}:{self.line_of(index)}: cannot read the wiring of net {unescape(tokens[1])} at '{' '.join(tokens[max(index - 3, 0):index + 4])}': {reason}")
+
+    def take(self, section, tokens):
+        if tokens[0] != "-":
+            raise ValueError("statement does not start with '-'")
+        if section == "VIAS":
+            self.take_via(tokens)
+        elif section == "NONDEFAULTRULES":
+            self.take_rule(tokens)
+        else:
+            self.take_net(tokens, section == "SPECIALNETS")
+
+    # Via and rule definitions
+
+    def take_via(self, tokens):
+        shapes = []
+        rule = {}
+        index = 2
+        while index < len(tokens):
+            if tokens[index] != "+":
+                raise ValueError(f"expected '+', found '{tokens[index]}'")
+            word = tokens[index + 1]
+            index += 2
+            if word in ("RECT", "POLYGON"):
+                layer = tokens[index]
+                index += 1
+                if tokens[index] == "+" and tokens[index + 1] == "MASK":
+                    index += 3
+                end = index
+                while end < len(tokens) and tokens[end] != "+":
+                    end += 1
+                values = numbers_in(tokens[index:end])
+                if len(values) < 4 or len(values) % 2:
+                    raise ValueError(f"{word} on {layer} needs pairs of coordinates")
+                shapes.append((layer, min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])))
+                index = end
+            else:
+                end = index
+                while end < len(tokens) and tokens[end] != "+":
+                    end += 1
+                rule[word] = tokens[index:end]
+                index = end
+        if rule and not shapes:
+            shapes = generated_via(rule, 1)
+        self.vias[tokens[1]] = Via(tokens[1], shapes, self.library)
+
+    def take_rule(self, tokens):
+        layers = {}
+        index = 2
+        while index < len(tokens):
+            if tokens[index] == "+" and tokens[index + 1] == "LAYER":
+                layer = tokens[index + 2]
+                index += 3
+                width = None
+                extension = 0
+                while index < len(tokens) and tokens[index] != "+":
+                    if tokens[index] == "WIDTH":
+                        width = int(tokens[index + 1])
+                    elif tokens[index] == "WIREEXT":
+                        extension = int(tokens[index + 1])
+                    index += 2
+                if width is None:
+                    raise ValueError(f"rule layer {layer} has no WIDTH")
+                layers[layer] = (width, extension)
+            else:
+                index += 1
+        self.rules[tokens[1]] = layers
+
+    def via(self, name):
+        return self.vias.get(name) or self.library.via(name, self.units)
+
+    def size(self, layer, rule):
+        key = (layer, rule)
+        if key not in self.widths:
+            width = self.library.layer_width(layer, self.units)
+            extension = width / 2
+            if rule is not None and layer in self.rules[rule]:
+                width, wire_extension = self.rules[rule][layer]
+                extension = max(width / 2, wire_extension)
+            self.widths[key] = (width, extension)
+        return self.widths[key]
+
+    # Net wiring
+
+    def take_net(self, tokens, special):
+        count = len(tokens)
+        self.counts[(special, "net")] += 1
+        rule = None
+        if "NONDEFAULTRULE" in tokens:
+            at = tokens.index("NONDEFAULTRULE")
+            if tokens[at - 1] == "+":
+                rule = tokens[at + 1]
+                if rule not in self.rules:
+                    self.fail(tokens, at, f"non-default rule {rule} is not in NONDEFAULTRULES")
+        index = 2
+        depth = 0
+        while index < count:
+            token = tokens[index]
+            if token == "(":
+                depth += 1
+            elif token == ")":
+                depth -= 1
+            elif token == "+" and depth == 0:
+                break
+            index += 1
+        while index < count:
+            if tokens[index] != "+" or index + 1 >= count:
+                self.fail(tokens, index, "expected a '+' option")
+            keyword = tokens[index + 1]
+            index += 2
+            if keyword in ROUTE_STATUS:
+                if keyword == "SHIELD":
+                    index += 1
+                if index < count and tokens[index] != "+":
+                    index = self.route(tokens, index, special, rule)
+            elif special and keyword == "RECT":
+                index = self.special_shape(tokens, index, "rect")
+            elif special and keyword == "POLYGON":
+                index = self.special_shape(tokens, index, "polygon")
+            elif special and keyword == "VIA":
+                index = self.special_via(tokens, index)
+            elif keyword in UNREAD_NET_OPTIONS:
+                self.fail(tokens, index - 1, f"{keyword} is not read")
+            else:
+                while index < count and tokens[index] != "+":
+                    index += 1
+
+    def point(self, tokens, index, previous):
+        if tokens[index] != "(":
+            self.fail(tokens, index, "expected '('")
+        close = index + 1
+        while close < len(tokens) and close <= index + 4 and tokens[close] != ")":
+            close += 1
+        values = tokens[index + 1:close]
+        if close >= len(tokens) or tokens[close] != ")" or len(values) not in (2, 3):
+            self.fail(tokens, index, "a point is '( x y )' or '( x y extension )'")
+        if "*" in values[:2] and previous is None:
+            self.fail(tokens, index, "'*' with no point before it")
+        x = previous[0] if values[0] == "*" else int(values[0])
+        y = previous[1] if values[1] == "*" else int(values[1])
+        extension = int(values[2]) if len(values) == 3 else None
+        return (x, y, extension), close + 1
+
+    def route(self, tokens, index, special, rule):
+        count = len(tokens)
+        while True:
+            layer = tokens[index]
+            if layer not in self.library.layers:
+                self.fail(tokens, index, f"unknown layer {layer}")
+            index += 1
+            chosen = rule
+            if special:
+                width = int(tokens[index])
+                index += 1
+                while index + 1 < count and tokens[index] == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                    if tokens[index + 1] == "STYLE":
+                        self.fail(tokens, index, "STYLE shapes are not read")
+                    index += 3
+            else:
+                if index < count and tokens[index] == "TAPER":
+                    chosen = None
+                    index += 1
+                elif index < count and tokens[index] == "TAPERRULE":
+                    chosen = tokens[index + 1]
+                    if chosen not in self.rules:
+                        self.fail(tokens, index, f"taper rule {chosen} is not in NONDEFAULTRULES")
+                    index += 2
+                if index < count and tokens[index] == "STYLE":
+                    self.fail(tokens, index, "STYLE shapes are not read")
+            current = layer
+            previous = None
+            new = False
+            while index < count:
+                token = tokens[index]
+                if token == "(":
+                    point, after = self.point(tokens, index, previous)
+                    if previous is not None:
+                        if current is None:
+                            self.fail(tokens, index, "the wire continues past a via onto an unknown layer")
+                        if special:
+                            size = (width, 0)
+                        else:
+                            size = self.size(current, chosen)
+                        self.segment(tokens, index, previous, point, current, size, special)
+                    previous = point
+                    index = after
+                elif token == "VIRTUAL":
+                    previous, index = self.point(tokens, index + 1, previous)
+                elif token == "MASK":
+                    index += 2
+                elif token == "RECT":
+                    if previous is None:
+                        self.fail(tokens, index, "RECT with no point before it")
+                    if index + 6 >= count or tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                        self.fail(tokens, index, "RECT is 'RECT ( dx1 dy1 dx2 dy2 )'")
+                    dx1, dy1, dx2, dy2 = (int(value) for value in tokens[index + 2:index + 6])
+                    box = (previous[0] + min(dx1, dx2), previous[1] + min(dy1, dy2), previous[0] + max(dx1, dx2), previous[1] + max(dy1, dy2))
+                    self.place(tokens, index, special, "rect", current or layer, box)
+                    index += 7
+                elif token == "NEW":
+                    index += 1
+                    new = True
+                    break
+                elif token == "+":
+                    return index
+                else:
+                    via = self.via(token)
+                    if via is None:
+                        self.fail(tokens, index, f"'{token}' is neither a via nor a wiring keyword")
+                    if previous is None:
+                        self.fail(tokens, index, f"via {token} with no point before it")
+                    at = index
+                    index += 1
+                    orient = "N"
+                    if index < count and tokens[index] in ORIENTS:
+                        orient = tokens[index]
+                        index += 1
+                    columns, rows, step_x, step_y = 1, 1, 0, 0
+                    if special and index < count and tokens[index] == "DO":
+                        if tokens[index + 2] != "BY" or tokens[index + 4] != "STEP":
+                            self.fail(tokens, index, "a via array is 'DO n BY m STEP dx dy'")
+                        columns, rows, step_x, step_y = (int(tokens[index + offset]) for offset in (1, 3, 5, 6))
+                        index += 7
+                    shape = via.box(orient)
+                    spread_x = (columns - 1) * step_x
+                    spread_y = (rows - 1) * step_y
+                    box = (
+                        previous[0] + shape[0] + min(spread_x, 0),
+                        previous[1] + shape[1] + min(spread_y, 0),
+                        previous[0] + shape[2] + max(spread_x, 0),
+                        previous[1] + shape[3] + max(spread_y, 0),
+                    )
+                    self.place(tokens, at, special, "via", via.name, box)
+                    current = via.other_layer(current)
+            if not new:
+                return index
+
+    def segment(self, tokens, index, start, end, layer, size, special):
+        width, extension = size
+        half = width / 2
+        start_extension = extension if start[2] is None else start[2]
+        end_extension = extension if end[2] is None else end[2]
+        if start[:2] == end[:2]:
+            reach = max(half, start_extension, end_extension)
+            box = (start[0] - reach, start[1] - reach, start[0] + reach, start[1] + reach)
+        elif start[1] == end[1]:
+            low, high = (start, end) if start[0] < end[0] else (end, start)
+            low_extension, high_extension = (start_extension, end_extension) if low is start else (end_extension, start_extension)
+            box = (low[0] - low_extension, start[1] - half, high[0] + high_extension, start[1] + half)
+        elif start[0] == end[0]:
+            low, high = (start, end) if start[1] < end[1] else (end, start)
+            low_extension, high_extension = (start_extension, end_extension) if low is start else (end_extension, start_extension)
+            box = (start[0] - half, low[1] - low_extension, start[0] + half, high[1] + high_extension)
+        else:
+            self.fail(tokens, index, "diagonal wires are not read")
+        self.place(tokens, index, special, "wire", layer, box)
+
+    def special_shape(self, tokens, index, kind):
+        layer = tokens[index]
+        index += 1
+        if index + 1 < len(tokens) and tokens[index] == "+" and tokens[index + 1] == "MASK":
+            index += 3
+        points = []
+        previous = None
+        while index < len(tokens) and tokens[index] == "(":
+            previous, index = self.point(tokens, index, previous)
+            points.append(previous)
+        if len(points) < 2 or (kind == "rect" and len(points) != 2):
+            self.fail(tokens, index, f"{kind} on {layer} has too few points")
+        box = (min(point[0] for point in points), min(point[1] for point in points), max(point[0] for point in points), max(point[1] for point in points))
+        self.place(tokens, index, True, kind, layer, box)
+        return index
+
+    def special_via(self, tokens, index):
+        via = self.via(tokens[index])
+        if via is None:
+            self.fail(tokens, index, f"unknown via {tokens[index]}")
+        index += 1
+        if index + 1 < len(tokens) and tokens[index] == "+" and tokens[index + 1] == "MASK":
+            index += 3
+        orient = "N"
+        if index < len(tokens) and tokens[index] in ORIENTS:
+            orient = tokens[index]
+            index += 1
+        previous = None
+        placed = 0
+        while index < len(tokens) and tokens[index] == "(":
+            at = index
+            previous, index = self.point(tokens, index, previous)
+            shape = via.box(orient)
+            self.place(tokens, at, True, "via", via.name, (previous[0] + shape[0], previous[1] + shape[1], previous[0] + shape[2], previous[1] + shape[3]))
+            placed += 1
+        if not placed:
+            self.fail(tokens, index, f"via {via.name} has no point")
+        return index
+
+    def place(self, tokens, index, special, kind, layer, box):
+        self.counts[(special, kind)] += 1
+        result = self.die_overhang(box)
+        if result is None:
+            return
+        self.outside += 1
+        if len(self.faults) < FAULTS_KEPT:
+            distance, side = result
+            corners = " ".join(format_um(value / self.units) for value in box)
+            section = "special net" if special else "net"
+            self.faults.append(f"{section} {unescape(tokens[1])}: {kind} {layer} {corners} reaches {format_um(distance / self.units)} um past the {side} die edge (line {self.line_of(index)})")
+
+    def die_overhang(self, box):
+        die = self.die
+        if box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3]:
+            return None
+        return overhang(box, die)
+
+    def summary(self, special):
+        kinds = ("wire", "via", "rect", "polygon")
+        parts = []
+        for kind in kinds:
+            count = self.counts[(special, kind)]
+            if count or kind in ("wire", "via"):
+                parts.append(f"{count} {kind}" + ("" if count == 1 else "s"))
+        return ", ".join(parts)
+
+    def shapes(self):
+        return sum(count for (special, kind), count in self.counts.items() if kind != "net")
+
+
+# LEF abstract
+
+LEF_BLOCKS = {"UNITS", "PROPERTYDEFINITIONS", "SPACING", "SITE", "LAYER", "VIA", "VIARULE", "NONDEFAULTRULE", "ARRAY"}
+
+
+class Abstract:
+    def __init__(self, path, library, units):
+        self.path = path
+        self.library = library
+        self.units = units
+        self.macros = []
+        self.words = []
+        self.read()
+
+    def read(self):
+        if not os.path.isfile(self.path):
+            raise ReadError(f"LEF abstract {self.path} not found")
+        quoted = False
+        with open(self.path, errors="replace") as handle:
+            for number, line in enumerate(handle, 1):
+                found, quoted = lef_words(line, quoted)
+                self.words += [(word, number) for word in found]
+        index = 0
+        while index < len(self.words):
+            word = self.words[index][0]
+            if word == "MACRO":
+                index = self.take_macro(index + 1)
+            elif word == "UNITS":
+                index = self.take_units(index + 1)
+            elif word in LEF_BLOCKS:
+                index = self.skip_block(index)
+            elif word == "END":
+                index += 2
+            else:
+                index = self.skip_statement(index)
+        if not self.macros:
+            raise ReadError(f"{self.path} has no MACRO")
+
+    def word(self, index):
+        if index >= len(self.words):
+            raise ReadError(f"{self.path}: file ends inside a statement")
+        return self.words[index][0]
+
+    def fail(self, index, reason):
+        line = self.words[min(index, len(self.words) - 1)][1]
+        raise ReadError(f"{self.path}:{line}: {reason}")
+
+    def skip_statement(self, index):
+        while self.word(index) != ";":
+            index += 1
+        return index + 1
+
+    def skip_block(self, index):
+        name = self.word(index) if self.word(index) in ("UNITS", "PROPERTYDEFINITIONS", "SPACING") else self.word(index + 1)
+        index += 1
+        while not (self.word(index) == "END" and self.word(index + 1) == name):
+            index += 1
+        return index + 2
+
+    def take_units(self, index):
+        while not (self.word(index) == "END" and self.word(index + 1) == "UNITS"):
+            if self.word(index) == "DATABASE" and self.word(index + 1) == "MICRONS":
+                self.units = int(float(self.word(index + 2)))
+            index += 1
+        return index + 2
+
+    def number(self, index):
+        try:
+            return round(float(self.word(index)) * self.units)
+        except ValueError:
+            self.fail(index, f"'{self.word(index)}' is not a number")
+
+    def take_macro(self, index):
+        macro = {"name": self.word(index), "size": None, "origin": (0, 0), "pins": 0, "shapes": [], "line": self.words[index][1]}
+        index += 1
+        while True:
+            word = self.word(index)
+            if word == "END":
+                if self.word(index + 1) != macro["name"]:
+                    self.fail(index, f"END {self.word(index + 1)} inside macro {macro['name']}")
+                index += 2
+                break
+            if word == "PIN":
+                index = self.take_pin(index + 1, macro)
+            elif word == "OBS":
+                index = self.take_geometry(index + 1, "OBS", macro)
+            elif word == "DENSITY":
+                while self.word(index) != "END":
+                    index += 1
+                index += 1
+            elif word == "SIZE":
+                if self.word(index + 2) != "BY":
+                    self.fail(index, "SIZE is 'SIZE width BY height'")
+                macro["size"] = (self.number(index + 1), self.number(index + 3))
+                index = self.skip_statement(index)
+            elif word == "ORIGIN":
+                macro["origin"] = (self.number(index + 1), self.number(index + 2))
+                index = self.skip_statement(index)
+            else:
+                index = self.skip_statement(index)
+        if macro["size"] is None:
+            self.fail(index - 1, f"macro {macro['name']} has no SIZE")
+        self.macros.append(macro)
+        return index
+
+    def take_pin(self, index, macro):
+        name = self.word(index)
+        macro["pins"] += 1
+        index += 1
+        while True:
+            word = self.word(index)
+            if word == "END":
+                if self.word(index + 1) != name:
+                    self.fail(index, f"END {self.word(index + 1)} inside pin {name}")
+                return index + 2
+            if word == "PORT":
+                index = self.take_geometry(index + 1, f"PIN {name}", macro)
+            else:
+                index = self.skip_statement(index)
+
+    def take_geometry(self, index, owner, macro):
+        layer = None
+        width = None
+        while True:
+            word = self.word(index)
+            if word == "END":
+                return index + 1
+            end = index
+            while self.word(end) != ";":
+                end += 1
+            words = [self.word(at) for at in range(index + 1, end)]
+            if "ITERATE" in words:
+                self.fail(index, f"{word} ITERATE in {owner} is not read")
+            start = index + 1
+            if words[:1] == ["MASK"]:
+                start += 2
+            if word == "LAYER":
+                layer = words[0]
+                width = None
+            elif word == "WIDTH":
+                width = self.number(index + 1)
+            elif word in ("RECT", "POLYGON", "PATH"):
+                values = [self.number(at) for at in range(start, end)]
+                if len(values) < 4 or len(values) % 2 or (word == "RECT" and len(values) != 4):
+                    self.fail(index, f"{word} in {owner} needs pairs of coordinates")
+                if layer is None:
+                    self.fail(index, f"{word} in {owner} comes before any LAYER")
+                if word == "PATH":
+                    half = (width if width is not None else self.library.layer_width(layer, self.units)) / 2
+                    points = list(zip(values[0::2], values[1::2]))
+                    for first, second in zip(points, points[1:]):
+                        box = (min(first[0], second[0]) - half, min(first[1], second[1]) - half, max(first[0], second[0]) + half, max(first[1], second[1]) + half)
+                        macro["shapes"].append((owner, layer, word, box))
+                else:
+                    macro["shapes"].append((owner, layer, word, (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))))
+            elif word == "VIA":
+                if end - start != 3:
+                    self.fail(index, f"VIA in {owner} is 'VIA x y name'")
+                via = self.library.via(self.word(start + 2), self.units)
+                if via is None:
+                    self.fail(index, f"via {self.word(start + 2)} in {owner} is not in the LEF files")
+                x = self.number(start)
+                y = self.number(start + 1)
+                shape = via.box("N")
+                macro["shapes"].append((owner, via.name, word, (x + shape[0], y + shape[1], x + shape[2], y + shape[3])))
+            elif word != "CLASS":
+                self.fail(index, f"cannot read {word} in {owner}")
+            index = end + 1
 
 
 # Design view
@@ -958,35 +1795,25 @@ def port_side(name):
     return None
 
 
+def port_shapes(port):
+    shapes = []
+    for group in port.groups:
+        if group.vias:
+            raise ReadError(f"pin {unescape(port.name)} has a VIA shape, which this check does not read")
+        if not group.placed:
+            continue
+        for layer, rect in group.shapes:
+            shapes.append((layer, turned_box(rect, group.orient, group.x, group.y)))
+    return shapes
+
+
 def port_box(port):
-    x1, y1, x2, y2 = port.rect
-    corners = [(x1, y1), (x2, y2)]
-    turned = []
-    for x, y in corners:
-        if port.orient == "N":
-            turned.append((x, y))
-        elif port.orient == "S":
-            turned.append((-x, -y))
-        elif port.orient == "W":
-            turned.append((-y, x))
-        elif port.orient == "E":
-            turned.append((y, -x))
-        elif port.orient == "FN":
-            turned.append((-x, y))
-        elif port.orient == "FS":
-            turned.append((x, -y))
-        elif port.orient == "FW":
-            turned.append((y, x))
-        else:
-            turned.append((-y, -x))
-    xs = [port.x + x for x, y in turned]
-    ys = [port.y + y for x, y in turned]
-    return (min(xs), min(ys), max(xs), max(ys))
+    return bounding_box([box for layer, box in port_shapes(port)])
 
 
 def check_pins(design, report):
     layout = design.layout
-    die = layout.die
+    die = rectangular_die(layout)
     faults = []
     placed = {"west": [], "east": [], "north": [], "south": []}
     signal_ports = [port for port in layout.ports.values() if port.use not in ("POWER", "GROUND")]
@@ -998,7 +1825,7 @@ def check_pins(design, report):
         wanted = port_side(name)
         if wanted is None:
             faults.append(f"{name} has no side rule")
-        if not port.placed or port.rect is None:
+        if not port.placed or port.rect is None or not all(group.placed for group in port.groups):
             faults.append(f"{name} is not placed")
             continue
         box = port_box(port)
@@ -1009,7 +1836,7 @@ def check_pins(design, report):
             "north": die[3] - box[3],
         }
         side = min(distances, key=distances.get)
-        if distances[side] > round(0.1 * design.units):
+        if distances[side] > 0:
             faults.append(f"{name} is {format_um(design.um(distances[side]))} um inside the {side} die edge")
         if wanted is not None and side != wanted:
             faults.append(f"{name} is on the {side} side, not {wanted}")
@@ -1020,6 +1847,18 @@ def check_pins(design, report):
         placed[side].append((position, name, port.layer))
         if name == design.options.clock_port:
             clock = (box[1] + box[3]) / 2
+
+    # Hold every port shape inside the die
+    shapes = 0
+    for port in layout.ports.values():
+        for layer, box in port_shapes(port):
+            shapes += 1
+            result = overhang(box, die)
+            if result:
+                distance, side = result
+                corners = " ".join(format_um(design.um(value)) for value in box)
+                faults.append(f"{unescape(port.name)} {layer} shape {corners} reaches {format_um(design.um(distance))} um past the {side} die edge")
+    report.note(f"{shapes} port shapes of {len(layout.ports)} ports checked against the die")
     if clock is None:
         faults.append(f"clock port {design.options.clock_port} is missing or not placed")
     else:
@@ -1415,6 +2254,56 @@ def check_macro_clocks(design, report):
     report.record("macro_clocks", not faults, f"{len(faults)}_faults", "0_faults", value={"faults": len(faults), "pins": checked}, faults=faults)
 
 
+def check_boundary(design, report):
+    layout = design.layout
+    options = design.options
+    die = rectangular_die(layout)
+    units = layout.units
+    report.note(f"die {' '.join(format_um(value / units) for value in die)} um")
+
+    # Hold the routed wiring inside the die
+    wiring = Wiring(layout.path, design.library, units, die)
+    report.note(f"{layout.path}: {wiring.counts[(False, 'net')]} nets with {wiring.summary(False)}, {wiring.counts[(True, 'net')]} special nets with {wiring.summary(True)}, {wiring.outside} outside the die")
+    faults = list(wiring.faults)
+    if wiring.outside > len(wiring.faults):
+        faults.append(f"{wiring.outside - len(wiring.faults)} more shapes outside the die are not listed")
+    if not options.abstract:
+        list_faults(report, faults)
+        raise ReadError("no LEF abstract given (--abstract), so its pins and obstructions are unchecked")
+
+    # Hold the abstract's shapes inside its SIZE
+    abstract = Abstract(options.abstract, design.library, units)
+    abstract_faults = 0
+    shapes = 0
+    for macro in abstract.macros:
+        width, height = macro["size"]
+        origin_x, origin_y = macro["origin"]
+        limit = (0, 0, width, height)
+        size = f"SIZE {format_um(width / abstract.units)} BY {format_um(height / abstract.units)}"
+        if abs(width / abstract.units - (die[2] - die[0]) / units) > 0.5 / units or abs(height / abstract.units - (die[3] - die[1]) / units) > 0.5 / units:
+            faults.append(f"macro {macro['name']} has {size}, not the die's {format_um((die[2] - die[0]) / units)} BY {format_um((die[3] - die[1]) / units)}")
+            abstract_faults += 1
+        missed = 0
+        for owner, layer, kind, box in macro["shapes"]:
+            shifted = (box[0] + origin_x, box[1] + origin_y, box[2] + origin_x, box[3] + origin_y)
+            result = overhang(shifted, limit)
+            if result is None:
+                continue
+            missed += 1
+            distance, side = result
+            corners = " ".join(format_um(value / abstract.units) for value in box)
+            if missed <= FAULTS_KEPT:
+                faults.append(f"{owner} {layer} {kind} {corners} reaches {format_um(distance / abstract.units)} um past the {side} edge of {size}")
+        shapes += len(macro["shapes"])
+        abstract_faults += missed
+        obstructions = sum(1 for shape in macro["shapes"] if shape[0] == "OBS")
+        report.note(f"{options.abstract}: macro {macro['name']} {size}, {macro['pins']} pins, {len(macro['shapes']) - obstructions} pin shapes and {obstructions} obstructions, {missed} outside SIZE")
+    list_faults(report, faults)
+    count = wiring.outside + abstract_faults
+    value = {"faults": count, "def_shapes": wiring.shapes(), "def_outside": wiring.outside, "abstract_shapes": shapes, "abstract_faults": abstract_faults}
+    report.record("boundary", count == 0, f"{count}_faults", "0_faults", value=value, faults=faults)
+
+
 RUNNERS = {
     "utilization": check_utilization,
     "keepouts": check_keepouts,
@@ -1424,6 +2313,7 @@ RUNNERS = {
     "scan": check_scan,
     "spares": check_spares,
     "macro_clocks": check_macro_clocks,
+    "boundary": check_boundary,
 }
 
 
@@ -1438,7 +2328,8 @@ def parse_arguments(argv):
         epilog=EPILOG,
         formatter_class=argparse.RawDescriptionHelpFormatter,
     )
-    parser.add_argument("--def", dest="def_file", help="placed DEF, before the clock tree (build/rcfe/place.def)")
+    parser.add_argument("--def", dest="def_file", help="placed DEF, before the clock tree (build/rcfe/place.def), or the routed final.def for pins and boundary")
+    parser.add_argument("--abstract", help="LEF abstract of the block (final.lef) for the boundary check")
     parser.add_argument("--settings", action="append", help="flow settings file (Tcl) that sets the routing layers or their variables (repeat)")
     parser.add_argument("--pin-order", help="file to write the pin order of each side to")
     parser.add_argument("--spare-map", help="file to write the spare groups and their cells to")

@@ -450,3 +450,300 @@ def test_macro_clocks_catch_an_ungated_pin(text, design, baseline, tmp_path):
     broken = rewrite_section(text, "NETS", move_pin)
     completed, results = run_checks(write_copy(tmp_path, broken), "macro_clocks", tmp_path)
     assert_caught("macro_clocks", baseline, completed, results)
+
+
+# Die boundary on a small synthetic block
+# The block is 20 x 10 um with one port on each side, a power stripe and a
+# routed clock net that uses every kind of wiring item the checker reads.
+
+TECH_LEF = """\
+VERSION 5.8 ;
+UNITS
+  DATABASE MICRONS 1000 ;
+END UNITS
+
+SITE core
+  CLASS CORE ;
+  SIZE 0.054 BY 0.27 ;
+END core
+
+LAYER M3
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  WIDTH 0.018 ;
+END M3
+
+LAYER V3
+  TYPE CUT ;
+  WIDTH 0.018 ;
+END V3
+
+LAYER M4
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PROPERTY LEF58_CORNERSPACING "
+  CORNERSPACING CONVEXCORNER CORNERONLY 0.048
+  WIDTH 0.0 SPACING 0.04 ;
+  " ;
+  WIDTH 0.024 ; # the layer width follows a quoted rule that also says WIDTH
+END M4
+
+LAYER V4
+  TYPE CUT ;
+  WIDTH 0.024 ;
+END V4
+
+LAYER M5
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  WIDTH 0.024 ;
+END M5
+
+VIA VIA34 DEFAULT
+  LAYER M3 ;
+    RECT -0.009 -0.017 0.009 0.017 ;
+  LAYER M4 ;
+    RECT -0.02 -0.012 0.02 0.012 ;
+  LAYER V3 ;
+    RECT -0.009 -0.012 0.009 0.012 ;
+END VIA34
+
+VIA VIA45 DEFAULT
+  LAYER M4 ;
+    RECT -0.023 -0.012 0.023 0.012 ;
+  LAYER M5 ;
+    RECT -0.012 -0.023 0.012 0.023 ;
+  LAYER V4 ;
+    RECT -0.012 -0.012 0.012 0.012 ;
+END VIA45
+
+END LIBRARY
+"""
+
+CELLS_LIB = """\
+library (tiny) {
+  cell (DFFHQNx1_ASAP7_75t_R) {
+    ff (IQN, IQNN) {
+      clocked_on : "CLK" ;
+    }
+  }
+}
+"""
+
+CLOCK_WIRING = """\
+      + ROUTED M4 TAPER ( 12 5004 ) ( 2000 * ) ( * 6000 0 )
+      NEW M4 ( 2000 5004 ) VIA45 ( * 4000 ) MASK 2 ( 2400 * )
+      NEW M5 ( 2400 4000 ) RECT ( -12 -30 12 30 )
+      NEW M4 MASK 1 ( 3000 5004 ) ( 4000 * ) VIA45_PATCH
+      NEW M4 ( 4000 5004 ) via4_5_gen N
+      NEW M3 ( 3000 5004 ) VIA34
+      NEW M5 ( 23 7000 ) VIA45"""
+
+BLOCK_DEF = """\
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tiny ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 10000 ) ;
+ROW ROW_0 core 2160 2160 N DO 100 BY 1 STEP 54 0 ;
+VIAS 2 ;
+    - via4_5_gen + VIARULE M5_M4 + CUTSIZE 24 24 + LAYERS M4 V4 M5 + CUTSPACING 24 24 + ENCLOSURE 10 0 0 10 + ROWCOL 1 2 ;
+    - VIA45_PATCH + RECT M4 ( -30 -12 ) ( 30 12 ) + RECT M5 ( -12 -30 ) ( 12 30 ) + RECT V4 ( -12 -12 ) ( 12 12 ) ;
+END VIAS
+COMPONENTS 0 ;
+END COMPONENTS
+PINS 5 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -120 -12 ) ( 120 12 ) + FIXED ( {clk_x} 5004 ) N ;
+    - eq_out[0] + NET eq_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -120 -12 ) ( 120 12 ) + FIXED ( 19880 5100 ) N ;
+    - axi_ready + NET axi_ready + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -120 ) ( 12 120 ) + FIXED ( 10008 9880 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -120 ) ( 12 120 ) + FIXED ( 8844 120 ) N ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT + LAYER M5 ( -60 -3000 ) ( 60 3000 ) + FIXED ( 1000 5000 ) N ;
+END PINS
+SPECIALNETS 1 ;
+    - VDD ( PIN VDD ) + USE POWER
+      + ROUTED M5 120 + SHAPE STRIPE ( {stripe_x} {stripe_low} ) ( {stripe_x} 8000 )
+      NEW M4 0 + SHAPE STRIPE ( 1000 3000 ) via4_5_gen DO 1 BY 3 STEP 0 2000 ;
+END SPECIALNETS
+NETS 4 ;
+    - clk ( PIN clk ) + USE CLOCK
+{clock_wiring} ;
+    - eq_out[0] ( PIN eq_out[0] ) + USE SIGNAL ;
+    - axi_ready ( PIN axi_ready ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) + USE SIGNAL ;
+END NETS
+END DESIGN
+"""
+
+ABSTRACT_LEF = """\
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO tiny
+  FOREIGN tiny 0 0 ;
+  CLASS BLOCK ;
+  SIZE 20 BY 10 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT {clk_rect} ;
+    END
+  END clk
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M5 ;
+        POLYGON 0.94 2 1.06 2 1.06 8 0.94 8 ;
+    END
+  END VDD
+  OBS
+    LAYER M4 ;
+      RECT {obstruction} ;
+    LAYER M5 ;
+      PATH 0.012 1 0.012 9 ;
+  END
+END tiny
+
+END LIBRARY
+"""
+
+GOOD_CLOCK_RECT = "0 4.992 0.24 5.016"
+GOOD_OBSTRUCTION = "0.3 0.3 19.7 9.7"
+
+
+def write_block(folder, clk_x=120, stripe_x=1000, stripe_low=2000, clock_wiring=CLOCK_WIRING, clk_rect=GOOD_CLOCK_RECT, obstruction=GOOD_OBSTRUCTION):
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "tech.lef").write_text(TECH_LEF)
+    (folder / "cells.lib").write_text(CELLS_LIB)
+    (folder / "block.def").write_text(BLOCK_DEF.format(clk_x=clk_x, stripe_x=stripe_x, stripe_low=stripe_low, clock_wiring=clock_wiring))
+    (folder / "block.lef").write_text(ABSTRACT_LEF.format(clk_rect=clk_rect, obstruction=obstruction))
+    return folder
+
+
+def block_checks(folder, only, abstract=True):
+    extra = ["--lef", str(folder / "tech.lef"), "--liberty", str(folder / "cells.lib")]
+    if abstract:
+        extra += ["--abstract", str(folder / "block.lef")]
+    return run_checks(folder / "block.def", only, folder, extra)
+
+
+def assert_block(folder, only, status, wanted=None):
+    completed, results = block_checks(folder, only)
+    assert check_line(completed.stdout, only) == status, f"{only} gives {check_line(completed.stdout, only)}, not {status}"
+    assert (completed.returncode == 0) == (status == "PASS")
+    if wanted:
+        assert any(wanted in fault for fault in results[only]["faults"]), f"no fault says '{wanted}'"
+    return results[only]
+
+
+def test_block_passes_with_everything_inside(tmp_path):
+    folder = write_block(tmp_path)
+    completed, results = block_checks(folder, "pins,boundary")
+    assert check_line(completed.stdout, "pins") == "PASS"
+    assert check_line(completed.stdout, "boundary") == "PASS"
+    assert completed.returncode == 0
+    value = results["boundary"]["value"]
+    assert value["def_shapes"] == 13, "the clock net holds 5 wires, 5 vias and a patch, the power net a stripe and a via array"
+    assert value["abstract_shapes"] == 4
+
+
+# Pins on the die edge
+
+def test_pins_pass_a_port_set_in_by_half_its_depth(tmp_path):
+    assert_block(write_block(tmp_path), "pins", "PASS")
+
+
+@pytest.mark.parametrize("clk_x, overhang", [(0, "0.120"), (119, "0.001")])
+def test_pins_catch_a_port_straddling_the_edge(tmp_path, clk_x, overhang):
+    print(f"placing clk at x = {clk_x} DBU", flush=True)
+    folder = write_block(tmp_path, clk_x=clk_x, clock_wiring=CLOCK_WIRING.replace("( 12 5004 )", f"( {clk_x} 5004 )"))
+    assert_block(folder, "pins", "FAIL", f"reaches {overhang} um past the west die edge")
+
+
+@pytest.mark.parametrize("clk_x, gap", [(121, "0.001"), (168, "0.048")])
+def test_pins_catch_a_port_set_in_from_the_edge(tmp_path, clk_x, gap):
+    print(f"placing clk at x = {clk_x} DBU", flush=True)
+    assert_block(write_block(tmp_path, clk_x=clk_x), "pins", "FAIL", f"clk is {gap} um inside the west die edge")
+
+
+# Routed wiring and the abstract
+
+def test_boundary_passes_a_wire_ending_on_the_edge(tmp_path):
+    assert_block(write_block(tmp_path), "boundary", "PASS")
+
+
+@pytest.mark.parametrize("start, overhang", [(-108, "0.120"), (11, "0.001")])
+def test_boundary_catches_a_wire_past_the_edge(tmp_path, start, overhang):
+    wiring = CLOCK_WIRING.replace("( 12 5004 )", f"( {start} 5004 )")
+    assert_block(write_block(tmp_path, clock_wiring=wiring), "boundary", "FAIL", f"net clk: wire M4 {start / 1000 - 0.012:.3f}")
+    assert_block(tmp_path, "boundary", "FAIL", f"reaches {overhang} um past the west die edge")
+
+
+def test_boundary_passes_a_special_wire_on_the_edge(tmp_path):
+    assert_block(write_block(tmp_path, stripe_x=60, stripe_low=0), "boundary", "PASS")
+
+
+@pytest.mark.parametrize("stripe_x, stripe_low", [(1000, -1), (59, 2000)])
+def test_boundary_catches_a_special_wire_past_the_edge(tmp_path, stripe_x, stripe_low):
+    assert_block(write_block(tmp_path, stripe_x=stripe_x, stripe_low=stripe_low), "boundary", "FAIL", "special net VDD: wire M5")
+
+
+def test_boundary_passes_a_via_inside_the_edge(tmp_path):
+    wiring = CLOCK_WIRING + "\n      NEW M4 ( 23 3000 ) VIA45"
+    assert_block(write_block(tmp_path, clock_wiring=wiring), "boundary", "PASS")
+
+
+@pytest.mark.parametrize("via, x", [("VIA45", 22), ("VIA45_PATCH", 29), ("via4_5_gen", 40)])
+def test_boundary_catches_a_via_past_the_edge(tmp_path, via, x):
+    print(f"placing {via} at x = {x} DBU", flush=True)
+    wiring = CLOCK_WIRING + f"\n      NEW M4 ( {x} 3000 ) {via}"
+    assert_block(write_block(tmp_path, clock_wiring=wiring), "boundary", "FAIL", f"net clk: via {via}")
+
+
+def test_boundary_catches_an_abstract_pin_past_its_size(tmp_path):
+    assert_block(write_block(tmp_path, clk_rect="-0.12 4.992 0.12 5.016"), "boundary", "FAIL", "PIN clk M4 RECT -0.120 4.992 0.120 5.016 reaches 0.120 um past the west edge")
+
+
+def test_boundary_catches_an_abstract_obstruction_past_its_size(tmp_path):
+    assert_block(write_block(tmp_path, obstruction="0.3 0.3 19.7 10.001"), "boundary", "FAIL", "OBS M4 RECT")
+
+
+@pytest.mark.parametrize("line", [
+    "NEW M4 ( 3000 5004 ) ( 4000 * ) VIA99",
+    "NEW M4 ( 3000 5004 ( 4000 * )",
+    "NEW M4 ( 3000 5004 ) RECT ( -12 -12 12 )",
+    "NEW M4 ( 3000 5004 ) ( 4000 4000 )",
+    "NEW M4 STYLE 1 ( 3000 5004 ) ( 4000 * )",
+])
+def test_boundary_fails_on_a_wire_line_it_cannot_read(tmp_path, line):
+    print(f"adding '{line}'", flush=True)
+    folder = write_block(tmp_path, clock_wiring=CLOCK_WIRING + "\n      " + line)
+    result = assert_block(folder, "boundary", "FAIL")
+    assert result["figure"] == "unread"
+    assert re.search(r"block\.def:\d+: cannot read the wiring of net clk", result["faults"][0])
+
+
+def test_boundary_fails_without_an_abstract(tmp_path):
+    folder = write_block(tmp_path)
+    completed, results = block_checks(folder, "boundary", abstract=False)
+    assert check_line(completed.stdout, "boundary") == "FAIL"
+    assert completed.returncode != 0
+    assert "--abstract" in results["boundary"]["faults"][0]
+
+
+def test_boundary_fails_on_an_unrouted_def(tmp_path):
+    folder = write_block(tmp_path, clock_wiring="      + SOURCE NETLIST")
+    result = assert_block(folder, "boundary", "FAIL")
+    assert "no routed wiring" in result["faults"][0]
