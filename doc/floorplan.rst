@@ -77,9 +77,9 @@ phase detector, the loop filter and the servo detector fill the east end.
 The gain and offset loops, the timing loop's transport register and all PHY
 code registers were placed there as well, beside the loop-state macros 12
 and 13 that they load from. The ``phy_`` outputs therefore cross the block
-from the east end to their west pins, about 170 um. They meet their 370 ps
-budget with 84 ps of slack at the slow corner by the flow's extraction and
-108 ps in sign-off. Because the placer chose these places, the distances
+from the east end to their west pins, about 170 um. In release 1.0 they met
+their 370 ps budget with 84 ps of slack at the slow corner by the flow's
+extraction and 108 ps in sign-off (run r06). Because the placer chose these places, the distances
 here are results of the run and not a rule that the flow enforces.
 
 Pins
@@ -95,7 +95,11 @@ south        ``scan_*``
 ============ ===================================================================
 
 ``flow/floorplan.py`` orders the pins by bus and bit from the port list and
-writes their positions. ``make checks`` writes the order as placed to
+writes their positions. Each pin is a shape of 0.240 by 0.024 um, on M4 on
+the west and east edges and on M5 on the north and south edges, whose outer
+edge lies on the die boundary, so that no pin metal and no wire reaches into
+an abutting block. The own layout check holds every pin, wire and abstract
+shape inside the die. ``make checks`` writes the order as placed to
 ``build/rcfe/pin_order.tsv``, which is part of the hand-off.
 
 Routing layers
