@@ -133,7 +133,13 @@ define copy_views
 	cp $(1)/final_fast.lib $(1)/views/$(DESIGN)_fast.lib
 	cp $(1)/final.v $(1)/views/$(DESIGN).v
 	cp $(1)/final.spef $(1)/views/$(DESIGN).spef
-	cp $(CONSTRAINTS) $(1)/views/
+	@mkdir -p $(1)/logs
+	for mode in func shift; do for corner in slow typical fast; do \
+		BUILD_DIR=$(CURDIR)/$(1) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(RUN_PNR) flow/clock_arrival.tcl \
+			> $(1)/logs/arrival_$${mode}_$${corner}.log 2>&1 || { tail -20 $(1)/logs/arrival_$${mode}_$${corner}.log; exit 1; }; \
+		grep '^arrival:' $(1)/logs/arrival_$${mode}_$${corner}.log; \
+	done; done
+	python3 scripts/sdc_views.py --constraints $(CONSTRAINTS) --reports $(1)/reports --output $(1)/views
 	python3 scripts/check_layout.py --def $(1)/final.def --abstract $(1)/final.lef --only pins,spares,boundary \
 		--pin-order $(1)/views/pin_order.tsv --spare-map $(1)/views/spare_map.tsv
 	@echo "views: $(1)/views"
@@ -141,6 +147,11 @@ endef
 
 views: $(BUILD)/final.gds
 	$(call copy_views,$(BUILD))
+
+# The SDC views read alone in the open timer, against the own constraints
+.PHONY: view-check
+view-check: views
+	python3 scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/reports/views --jobs 8
 
 # Worst paths and clock figures of the final layout, one mode and corner a session
 .PHONY: paths
@@ -201,7 +212,8 @@ reset-check: $(BUILD)/final.gds
 # Revision A is built to GDS, then revision B by its metal-only change; the
 # own checks, the proofs and the XOR run first, then the sign-off command on
 # each configuration, one after the other.
-signoff: final views checks scan-sim reset-check equiv revb-sim-all revb-model-test revb-views revb-checks revb-equiv xor
+signoff: final views view-check checks scan-sim reset-check equiv revb-sim-all revb-model-test revb-views \
+		revb-view-check revb-checks revb-equiv xor
 	signoff run signoff/rcfe.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_revb.toml -j 8 $(SIGNOFF_FLAGS)
 
@@ -215,7 +227,7 @@ ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_CHANGES = $(patsubst %.patch,%.tcl,$(ECO_PATCHES))
 REVB_BASE_FILES = $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort)
 ECO_INPUTS = $(STAMPS)/final.sha256 flow/eco.tcl flow/eco_final.tcl $(ECO_CHANGES) $(FLOW_COMMON)
-.PHONY: revb-src revb-synth revb revb-views revb-equiv revb-sim-all revb-model-test revb-checks xor
+.PHONY: revb-src revb-synth revb revb-views revb-view-check revb-equiv revb-sim-all revb-model-test revb-checks xor
 
 $(REVB)/stamps/src.sha256: FORCE
 	$(call content_stamp,$(ECO_PATCHES) $(REVB_BASE_FILES) scripts/revb_design.py signoff/rcfe_revb.toml design.json,TAPS=$(TAPS))
@@ -259,6 +271,8 @@ $(REVB)/final.gds: $(REVB)/stamps/eco.sha256
 revb-views: $(REVB)/final.gds
 	$(call copy_views,$(REVB))
 	cp $(REVB)/eco_spares.tsv $(REVB)/views/
+revb-view-check: revb-views
+	python3 scripts/check_views.py --views $(REVB)/views --out $(REVB)/reports/views --jobs 8
 revb-equiv: $(REVB)/final.gds $(REVB)/synth.v
 	$(MAKE) --no-print-directory equiv BUILD=$(REVB) FILE_LIST=$(REVB)/src/rtl/files.f EQUIV_UNHINTED=final
 revb-sim-all: $(REVB)/design.json

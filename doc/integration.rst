@@ -133,6 +133,71 @@ take their budgets in shift mode at 100 MHz. In functional mode they keep
 hold checks with a 0 ps delay, because the scan flops still sample
 ``scan_in`` there.
 
+Constraints and views
+---------------------
+
+The block is timed in two modes, functional and scan shift, each with its
+own constraint file in ``constraints/``. These files count every port budget
+from the mean arrival of the port's clock at the block's registers, which
+they measure on the layout when they are read after the clock tree. They
+need Tcl and a helper of the block's sign-off tools to do that, so they serve
+only the block's own flow and sign-off.
+
+The hand-off views hold the same two modes as plain SDC (``rcfe_func.sdc``
+and ``rcfe_shift.sdc``), for the routed netlist and SPEF of the same
+revision. They have the same clocks, uncertainties, derates, case analysis,
+drivers, loads, budgets and exceptions as the block's own files, with the
+reason of each exception, and every clock is propagated. Each budget is
+written as a number against its clock
+(``set_input_delay -clock clk -max 300``), so in your timer it counts from
+the clock's edge where the clock is defined. For ``clk`` that is the ``clk``
+port. For ``axi_clk`` it is the output of the divider's clock gate
+(``u_clk_div/u_gate/u_icg/GCLK``), which the edge reaches through the first
+part of the tree. The views are written
+by ``scripts/sdc_views.py`` from the constraint files and the arrivals that
+``flow/clock_arrival.tcl`` measures on the final layout at each corner, and
+each view's header names its generator and repeats these arrivals.
+
+The arrivals of revision A's final layout, in ps after the clock edge at the
+``clk`` port, are given below (run r13). Each is the mean of its early and
+late arrival, with the derates of the constraints. In shift mode the mean
+arrival of ``clk`` is at most 0.3 ps later than in functional mode.
+
+================================ ========= ========= =========
+arrival                          slow      typical   fast
+================================ ========= ========= =========
+``clk`` at its registers         274.3     194.6     150.3
+``axi_clk`` at its registers     281.5     199.3     154.2
+``axi_clk`` at the gate output   227.8     160.8     124.2
+================================ ========= ========= =========
+
+In your own timing the propagated clocks carry the arrival of your clock
+tree at the ``clk`` pin into the block, and the ports are timed through your
+interface registers. Balance the clock of those registers against the
+arrival at the ``clk`` pin plus the mean arrival at the block's registers
+from the table, as the budgets above assume.
+
+When you time the block alone with a view, its port budgets count from the
+clock's definition point and not from the mean arrival. Input hold and
+output setup slack are then lower, and input setup and output hold slack
+higher, by about the mean arrival less the arrival at that point (the whole
+mean arrival for ``clk``, 30 to 54 ps for ``axi_clk``). To time the ports as
+the block's own runs do, add that difference at your corner to every input
+delay of the clock, maximum and minimum, and subtract it from every output
+delay. The bound on ``rst_n`` moves like an input, because its input delay
+counts from the same arrival. Paths from register to register are timed the
+same with a view and with the block's own constraints.
+
+``scripts/check_views.py`` shows this for every mode and corner. It reads
+only the netlist, the SPEF and the view of the views folder with the kit's
+Liberty in OpenSTA, and then the block's own constraints on the same
+netlist and SPEF, and compares the worst setup and hold slack of each clock.
+It fails on a view that needs Tcl or another file, on a timer error, and on
+any difference between register paths.
+
+The macros have typical views only, so every path through a context or
+capture macro is an estimate at the slow and fast corners.
+
 Bringing the block up
 ---------------------
 
@@ -290,11 +355,12 @@ GDS files, is in the run record of the change.
 The hand-off views of each revision come from ``make views`` (revision A,
 ``build/rcfe/views``) and ``make revb-views`` (revision B,
 ``build/revb/views``): the routed database and DEF, GDS, LEF, Liberty at the
-slow and fast corners, the netlist, SPEF, the SDC of both modes, the pin
-order and the spare-cell map. Revision B adds ``eco_spares.tsv``, which
-names the spare cell of each gate of each change. Take the scan chain order
-from the netlist of the revision you test, because the spare flops that
-revision B uses stay in their chains.
+slow and fast corners, the netlist, SPEF, the plain SDC of both modes
+(section Constraints and views), the pin order and the spare-cell map.
+Revision B adds ``eco_spares.tsv``, which names the spare cell of each gate
+of each change. Take the scan chain order from the netlist of the revision
+you test, because the spare flops that revision B uses stay in their
+chains.
 
 The macros have a typical view only. Every figure that rests on their timing
 (the paths through the context and capture macros at the slow and fast
