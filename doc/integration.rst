@@ -161,14 +161,15 @@ each view's header names its generator and repeats these arrivals.
 The arrivals of revision A's final layout, in ps after the clock edge at the
 ``clk`` port, are given below (run r13). Each is the mean of its early and
 late arrival, with the derates of the constraints. In shift mode the mean
-arrival of ``clk`` is at most 0.3 ps later than in functional mode.
+arrival of ``clk`` is within 0.1 ps of the functional one. Revision B's own
+figures are in the header of its views.
 
 ================================ ========= ========= =========
 arrival                          slow      typical   fast
 ================================ ========= ========= =========
-``clk`` at its registers         274.3     194.6     150.3
-``axi_clk`` at its registers     281.5     199.3     154.2
-``axi_clk`` at the gate output   227.8     160.8     124.2
+``clk`` at its registers         334.9     237.4     181.9
+``axi_clk`` at its registers     336.9     237.6     181.1
+``axi_clk`` at the gate output   281.0     197.4     149.6
 ================================ ========= ========= =========
 
 In your own timing the propagated clocks carry the arrival of your clock
@@ -181,7 +182,7 @@ When you time the block alone with a view, its port budgets count from the
 clock's definition point and not from the mean arrival. Input hold and
 output setup slack are then lower, and input setup and output hold slack
 higher, by about the mean arrival less the arrival at that point (the whole
-mean arrival for ``clk``, 30 to 54 ps for ``axi_clk``). To time the ports as
+mean arrival for ``clk``, 32 to 56 ps for ``axi_clk``). To time the ports as
 the block's own runs do, add that difference at your corner to every input
 delay of the clock, maximum and minimum, and subtract it from every output
 delay. The bound on ``rst_n`` moves like an input, because its input delay
