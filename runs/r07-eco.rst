@@ -56,6 +56,13 @@ nothing:
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
+The diagnosis above was wrong in its detail. Seven of the eight nets had
+lost all of their wire in the detailed route and were reported open at
+their far cell pins, well inside the die, and only the tie on
+``scan_out[0]``'s net lay at the edge. Run r12 (:doc:`r12-eco-router`)
+traced them to held port wires past the die, which the router reworked,
+and removed the splice once the port shapes lay inside the die.
+
 Slack of the changed paths
 --------------------------
 

@@ -117,6 +117,8 @@ GDS XOR below V1                            empty                empty
 =========================================== ==================== ====================
 
 The slack figures are the flow's own extraction at the slow corner. The
+sign-off command counts 65 nets rerouted by the change in 1.1, against 143
+in 1.0, where the router also reworked port nets. The
 change took other spares than in 1.0 because the rebuilt placement differs
 (the loop hold's flop is now in group 10_3, the flag in 10_5). The XOR of
 the rebuilt pair found the 20 layers below V1 identical, with M2 to M7 and
