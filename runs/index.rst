@@ -26,6 +26,11 @@ r07   dbe52d4   18     ECO       +12.7    0       +6.3    n/a        0     6,170
 r08   dbe52d4   18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2    :doc:`r08-revb-signoff`
 r09   94474c1   18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2    :doc:`r09-release`, revision A
 r09   94474c1   18     sign-off  +17.5    0       +7.3    n/a        0     6,181 um2    :doc:`r09-release`, revision B
+r10   8fabbe1   18     place     +15.0    0       n/a     0.099      n/a   5,991 um2    :doc:`r10-pins-inside`
+r10             18     final     +26.2    0       +7.9    31 (adj.)  0     6,208 um2
+r12   dbbd84e   18     ECO       +26.2    0       +8.0    n/a        0     6,208 um2    :doc:`r12-eco-router`
+r14   3176c44   18     sign-off  +31.0    0       +9.0    n/a        0     6,262 um2    :doc:`r14-release`, revision A
+r14   3176c44   18     sign-off  +31.0    0       +9.0    n/a        0     6,262 um2    :doc:`r14-release`, revision B
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -41,7 +46,13 @@ Rows r07 and r08 are revision B, made from the r05 layout by the metal-only
 change; its cells are revision A's. Run r09 rebuilt both revisions from a
 clean checkout and signed both off, with the release bars.
 
-``rcfe-layout.png`` is the routed layout of r05, drawn by ``make image`` and
+Run r10 rebuilt revision A with the port shapes inside the die, and r12
+made revision B from it. The worst paths of both revisions before and after
+that change are read in :doc:`r11-paths`, and the SDC views of the r14
+build in :doc:`r13-sdc-views`, without new runs of the flow. Run r14 rebuilt
+both revisions from a clean checkout and signed both off as release 1.1.
+
+``rcfe-layout.png`` is the routed layout of r10, drawn by ``make image`` and
 reduced to 720 pixels wide with 64 colours for the README. ``signoff.csv``
-holds the main figures of the r09 sign-off of both revisions, written by the
+holds the main figures of the r14 sign-off of both revisions, written by the
 sign-off command's ``--record``.

@@ -1,5 +1,5 @@
 r12: the metal-only change routed by the router alone
-====================================================
+=====================================================
 
 In release 1.0 the router left eight nets with violations on every run of
 the ECO stage, and ``scripts/eco_splice.py`` copied their wiring back from

@@ -4,35 +4,35 @@ rcfe,bench_adc_to_phase_clocks,10
 rcfe,bench_cycles,71817
 rcfe,bench_eq_samples_per_clock,2
 rcfe,bench_gate_to_context_clocks,4
-rcfe,cell_area_um2,6181.05
+rcfe,cell_area_um2,6261.57
 rcfe,core_area_um2,17253.4
 rcfe,die_area_um2,18475.8
 rcfe,excepted_endpoints,157
 rcfe,exceptions,11
-rcfe,hold_slack_ns,0.007252
+rcfe,hold_slack_ns,0.009031
 rcfe,max_delays_ns,0.74
 rcfe,period_ns,0.7405
-rcfe,power_mw,75.9778
-rcfe,setup_slack_ns,0.017527
+rcfe,power_mw,77.4518
+rcfe,setup_slack_ns,0.030968
 rcfe,synth_cells,36223
 rcfe,timed_endpoints,26799
-rcfe,wire_length_um,375995
+rcfe,wire_length_um,371478
 rcfe-revb,bench_adc_to_eq_clocks,7
 rcfe-revb,bench_adc_to_phase_clocks,10
 rcfe-revb,bench_cycles,71817
 rcfe-revb,bench_eq_samples_per_clock,2
 rcfe-revb,bench_gate_to_context_clocks,4
-rcfe-revb,cell_area_um2,6181.05
+rcfe-revb,cell_area_um2,6261.57
 rcfe-revb,core_area_um2,17253.4
 rcfe-revb,die_area_um2,18475.8
 rcfe-revb,excepted_endpoints,157
 rcfe-revb,exceptions,11
-rcfe-revb,hold_slack_ns,0.007251
+rcfe-revb,hold_slack_ns,0.009031
 rcfe-revb,max_delays_ns,0.74
 rcfe-revb,period_ns,0.7405
-rcfe-revb,power_mw,75.9793
-rcfe-revb,respin_nets_rerouted,143
-rcfe-revb,setup_slack_ns,0.017527
+rcfe-revb,power_mw,77.4531
+rcfe-revb,respin_nets_rerouted,65
+rcfe-revb,setup_slack_ns,0.030968
 rcfe-revb,synth_cells,35835
 rcfe-revb,timed_endpoints,26807
-rcfe-revb,wire_length_um,376615
+rcfe-revb,wire_length_um,372103
