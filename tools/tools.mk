@@ -28,4 +28,5 @@ include tools/equiv.mk
 # Simulation from a generated file list, for the scripts run from Python
 SIM = $(SIM_TOOL) sim --threads 4 -f {files} --top {top} --seed {seed}
 SIM_NETLIST = $(SIM_TOOL) sim --threads 4 -nospecify -f {files} --top {top} --seed {seed}
-export SIM SIM_NETLIST
+SIM_ACTIVITY = --activity {activity} --activity-scope {scope}
+export SIM SIM_NETLIST SIM_ACTIVITY
