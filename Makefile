@@ -33,10 +33,12 @@ SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl flow/settings.tcl constraints/rcfe
 FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
 PLACE_INPUTS = $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON)
 CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
-ROUTE_INPUTS = $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
+GROUTE_INPUTS = $(BUILD)/cts.odb flow/groute.tcl $(FLOW_COMMON)
+RECOVER_INPUTS = $(BUILD)/groute.odb flow/recover.tcl $(FLOW_COMMON)
+ROUTE_INPUTS = $(BUILD)/recover.odb flow/route.tcl $(FLOW_COMMON)
 FINAL_INPUTS = $(BUILD)/route.odb flow/final.tcl flow/gds.py flow/timing_model.tcl $(FLOW_COMMON)
 
-.PHONY: all deps synth floorplan place cts route final image views clean FORCE
+.PHONY: all deps synth floorplan place cts groute recover route final image views clean FORCE
 all: final
 
 # Packages that the build needs beyond the installed tools
@@ -65,7 +67,11 @@ $(STAMPS)/place.sha256: $(BUILD)/floorplan.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
 $(STAMPS)/cts.sha256: $(BUILD)/place.odb FORCE
 	$(call content_stamp,$(CTS_INPUTS))
-$(STAMPS)/route.sha256: $(BUILD)/cts.odb FORCE
+$(STAMPS)/groute.sha256: $(BUILD)/cts.odb FORCE
+	$(call content_stamp,$(GROUTE_INPUTS))
+$(STAMPS)/recover.sha256: $(BUILD)/groute.odb FORCE
+	$(call content_stamp,$(RECOVER_INPUTS))
+$(STAMPS)/route.sha256: $(BUILD)/recover.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 $(STAMPS)/final.sha256: $(BUILD)/route.odb FORCE
 	$(call content_stamp,$(FINAL_INPUTS))
@@ -97,7 +103,19 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(LOGS)
 	$(RUN_PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-# Routing
+# Global route and repair
+groute: $(BUILD)/groute.odb
+$(BUILD)/groute.odb: $(STAMPS)/groute.sha256
+	@mkdir -p $(LOGS)
+	$(RUN_PNR) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+
+# Threshold-voltage and size recovery
+recover: $(BUILD)/recover.odb
+$(BUILD)/recover.odb: $(STAMPS)/recover.sha256
+	@mkdir -p $(LOGS)
+	$(RUN_PNR) flow/recover.tcl 2>&1 | tee $(LOGS)/recover.log
+
+# Detailed routing
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
@@ -207,6 +225,23 @@ scan-sim: $(BUILD)/final.gds
 reset-check: $(BUILD)/final.gds
 	python3 scripts/reset_x_check.py --netlist $(BUILD)/final.v --out $(BUILD)/reset_check
 
+# Standard-cell power at the workload
+# It takes the final files of the build folder as they stand, so build them
+# first. POWER_REFERENCE_MW takes sign-off's standard-cell figure of the same
+# layout (power_mw less macro_power_mw), to which the total is compared.
+POWER_REFERENCE_MW ?=
+POWER_BENCH_ROOT ?=
+POWER_DIR = $(abspath $(BUILD))/power
+.PHONY: power
+power:
+	@mkdir -p $(POWER_DIR) $(LOGS)
+	python3 scripts/power_breakdown.py activity --netlist $(BUILD)/final.v --out $(POWER_DIR) \
+		$(if $(POWER_BENCH_ROOT),--bench-root $(POWER_BENCH_ROOT)) 2>&1 | tee $(LOGS)/power.log
+	BUILD_DIR=$(abspath $(BUILD)) POWER_DIR=$(POWER_DIR) $(RUN_PNR) flow/power_report.tcl 2>&1 | tee -a $(LOGS)/power.log
+	python3 scripts/power_breakdown.py report --netlist $(BUILD)/final.v --power-dir $(POWER_DIR) \
+		--saif $(POWER_DIR)/activity_nets.saif --out $(POWER_DIR)/power_breakdown \
+		$(if $(POWER_REFERENCE_MW),--reference-mw $(POWER_REFERENCE_MW)) 2>&1 | tee -a $(LOGS)/power.log
+
 # Whole sign-off of both revisions from a clean build
 # SIGNOFF_FLAGS passes options such as --record or --release to both runs.
 # Revision A is built to GDS, then revision B by its metal-only change; the
@@ -285,6 +320,15 @@ revb-checks: $(REVB)/final.gds $(REVB)/design.json
 		--settings flow/common.tcl --only keepouts,macros,pins,routing_layers,vt_mix,scan,spares,macro_clocks,boundary
 	python3 scripts/scan_shift.py --netlist $(REVB)/final.v --out $(REVB)/scan_sim
 	python3 scripts/reset_x_check.py --netlist $(REVB)/final.v --rtl-list $(REVB)/src/rtl/files.f --out $(REVB)/reset_check
+
+# Standard-cell power of revision B at the workload
+# The workload runs in the patched bench. Sign-off's figure for revision B
+# goes in REVB_POWER_REFERENCE_MW.
+REVB_POWER_REFERENCE_MW ?=
+.PHONY: revb-power
+revb-power: $(REVB)/design.json
+	$(MAKE) --no-print-directory power BUILD=$(REVB) POWER_BENCH_ROOT=$(REVB)/src \
+		POWER_REFERENCE_MW=$(REVB_POWER_REFERENCE_MW)
 
 # XOR of the base layers against revision A
 # The device layers and M1 must not differ; the layers from V1 up that do are

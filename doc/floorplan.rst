@@ -109,64 +109,101 @@ Signals route on M2 to M7 and the clock nets on M4 to M7. M1 holds only
 cell internals and rails, so that a metal-only change never needs it. M8 and
 M9 carry power only.
 
-Clock tree
-----------
+Clock
+-----
 
-The clock enters at the west centre. The tree is built from ``BUFx12`` at the
-root with ``BUFx4``, ``BUFx8`` and ``BUFx12`` below it, and a skew bound of
-30 ps, since the port registers must stay near the mean arrival. Its wires
-are estimated on M5, which its trunk uses. The 60 clock gates are sinks of
-this one tree: the tap and stage gates of the five tap groups of each reader,
-one gate for each reader's LMS, one for the servo detector, a read and a
-write gate on each context macro, one gate on each capture macro and the
-divider's gate. The macros' clock pins therefore hang on the register tree
-and not on a tree of their own. ``axi_clk`` comes out of the divider's clock
-gate as one more branch. The final stage reports skew and insertion delay of
-each clock at the slow and the fast corner
-(``build/rcfe/reports/final_*_clock_*.rpt``).
+The clock enters at the west centre, at mid-height, and the registers fill
+the whole core, so the tree is planned from that pin towards the middle of
+the block. The root buffer stands beside the ``clk`` pin and drives a trunk
+on M5 and M6 into the core. The trunk and the branch buffers are LVT
+``BUFx8`` and ``BUFx12``, which take about a fifth off each upper stage
+compared with RVT. The leaf buffers, which are most of the tree, stay RVT
+(``BUFx4``, ``BUFx8`` and ``BUFx12``), because a leaf's delay hardly changes
+the insertion delay but its internal power is paid on every edge. The clock
+nets route on M4 to M7, and the upper half of the levels gets the builder's
+double-spacing rule, while the leaf nets keep the default rule.
+
+=============================== ===============================================
+item                            plan
+=============================== ===============================================
+root                            LVT ``BUFx12`` beside the ``clk`` pin
+trunk and branches              LVT ``BUFx8`` and ``BUFx12`` on M5 and M6
+leaves                          RVT ``BUFx4``, ``BUFx8``, ``BUFx12``
+sink clusters                   up to 64 sinks, at most 30 um across
+slew aim at the registers       55 ps at the slow corner (60 ps bar at typical)
+clock gates                     moved to the middle of their sinks
+levels                          4 to 6 from the pin to a register
+=============================== ===============================================
+
+The 60 clock gates are sinks of this one tree: the tap and stage gates of the
+five tap groups of each reader, one gate for each reader's LMS, one for the
+servo detector, a read and a write gate on each context macro, one gate on
+each capture macro and the divider's gate. The placer puts a gate beside its
+enable logic, which left some up to 75 um from the registers that they clock,
+so each gate is moved to the middle of its sinks before the tree is built,
+and the branch behind it needs no levels of its own. The macros' clock pins
+therefore hang on the register tree behind their gates, and ``axi_clk`` comes
+out of the divider's gate as one more branch.
+
+Clusters of up to 64 sinks over 30 um halve the leaves of the builder's
+default, whose leaves aimed at 37.5 ps and drove 12 registers on average. No
+skew bound is given to the builder, because with one it balances whole
+branches with delay buffers, which raised the tree from 313 to 588 buffers
+and 7 levels in a trial. Its own tree leaves about 30 ps between the earliest
+clusters and the latest sinks, which are the macros behind their gates. The
+tree stage then evens out the leaves: a leaf whose sinks arrive more than
+24 ps before the latest sink goes one drive down, as long as its edge stays
+under 70 ps at the slow corner, which moves the early tail towards the late
+one and also saves the leaves' power.
+
+The placer prices the registers' clock pins, so that registers that share a
+clock line up and the leaf nets are short. The tree stage reports its
+buffers, levels, arrivals, skew and slew (``flow/clock_report.tcl``, in
+``build/rcfe/reports/clock_*.rpt``), without the derates of the
+constraints, which sign-off adds on top. Skew there is the spread of the
+arrival over every register and macro clock pin of ``clk``.
 
 Power grid
 ----------
 
-============ ========= ========= =========================================
+============ ========= ========= ==========================================
 layer        width um  pitch um  use
-============ ========= ========= =========================================
+============ ========= ========= ==========================================
 M1, M2       0.018     row       rails under every row
-M5           0.12      5.4       vertical straps
-M6           0.288     5.4       horizontal straps
+M5           0.12      10.8      vertical straps over the cell band
+M6           0.288     10.8      horizontal straps over the cell band
+M5 (macros)  0.12      2.16      over each macro, on its M4 rails
+M6 (macros)  0.288     5.4       over each macro
 M7           0.544     10.8      vertical straps
 M8           1.6       12.5      horizontal mesh
 M9           1.6       12.5      vertical mesh and block pins
-============ ========= ========= =========================================
+============ ========= ========= ==========================================
 
 Each pitch holds one VDD and one VSS strap. The M9 straps are the block
-pins, 15 for each supply, and stand for the SoC's bumps over the block. Over
-each macro M5 straps at 2.16 um pick up its M4 rails. The vias between M6
-and M7 and between M8 and M9 use wider cut pitches than the defaults,
-because the default pitches break the kit's via spacing rules.
+pins, 15 for each supply, and stand for the SoC's bumps over the block. The
+vias between M6 and M7 and between M8 and M9 use wider cut pitches than the
+defaults, because the default pitches break the kit's via spacing rules.
 
-The pitches are set by the static drop, whose limit is 3% per rail. The
-macros draw most of the current. Each context macro is taken at 3 mW during
-a swap and each capture macro at 4 mW while it writes, 64 mW of the 76 mW of
-the block. A context macro draws its share through a footprint 8.36 um wide,
-narrower than one M5 pitch of the first grid (10.8 um). With M5 and M6 at
-10.8 um, M7 at 21.6 um and M8 and M9 at 25 um, the drop was 4.06% (28.4 mV)
-on VDD and 3.99% on VSS. The worst tiles lay over the context macros, at 21
-to 28 mV, while the cell band between them stayed at 7 to 13 mV, so the cells
-alone would have met the limit with that grid.
+The pitches are set by the static drop, whose limit is 3% per rail, of which
+the block takes 1.5% (see Integration notes, section Power). The macros draw
+most of the current. Each context macro is taken at 3 mW during a swap and
+each capture macro at 4 mW while it writes, 64 mW of the 77 mW of the block.
+A context macro draws its share through a footprint 8.36 um wide, narrower
+than one M5 pitch of the cell band. With M5 and M6 at 10.8 um everywhere, M7
+at 21.6 um and M8 and M9 at 25 um, the drop was 4.06% (28.4 mV) on VDD and
+3.99% on VSS, with the worst tiles over the context macros at 21 to 28 mV
+and the cell band between them at 7 to 13 mV.
 
-To first order the drop of a strap mesh scales with its pitch, because the
-current of a load spreads over the straps that cross it. A pitch of 3/4.06 =
-0.74 of the old one would just meet the limit, with nothing left for the
-SoC's own grid, whose drop adds to the block's (see Integration notes,
-section Power). Every pitch from M5 up was therefore halved, which also
-raises the M9 pins from 8 to 15 for each supply. The first-order estimate
-is 2.0%. The drop analysis of the final layout gives 1.00% (7.0 mV) on VSS
-and 0.91% (6.4 mV) on VDD, with the worst point over context macro 0, so
-about two thirds of the limit is left to the SoC. The extra pins, which
-shorten the path from each macro to a feed point, are the likely reason that
-the drop fell by three quarters rather than by half. The denser M5 and M6
-straps take signal tracks, which cost about 4.5 ps of setup slack.
+Release 1.1 halved every pitch from M5 up, which gave a drop of 1.01% but
+took signal tracks on M5 and M6 over the whole core. The grid now keeps the
+fine pitch only where the macros draw their current. Over each macro a grid
+of its own picks up the M4 rails with M5 straps at 2.16 um and crosses the
+macro with M6 straps at 5.4 um, which hand the current to the M7 straps at
+10.8 um and the M8 and M9 mesh at 12.5 um, as dense as in release 1.1. The
+cell band, where the cells draw about 10 mW over most of the core, takes the
+first grid's M5 and M6 pitch of 10.8 um. The M7 to M9 pitches stay, because
+M8 and M9 carry no signals, the M9 straps are the feed points, and M7 is the
+least used signal layer.
 
 Spare cells
 -----------

@@ -13,7 +13,7 @@ buffer_ports -inputs -outputs
 puts "place: port buffers inserted"
 
 # First global placement
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 puts "place: global placement done"
 
 # Spare groups, then chains by location

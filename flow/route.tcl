@@ -1,23 +1,15 @@
-# rcfe routing
+# rcfe detailed route
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source $flow_dir/common.tcl
 
 set ::clock_tree_built 1
-open_stage cts slow fast
+open_stage recover slow fast
 run_hook route_start
 
-# Global route
+# Global route again for the guides
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
-estimate_parasitics -global_routing
-
-# Repair on global wires
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
+global_route -congestion_report_file $build_dir/reports/route_congestion_final.rpt
 estimate_parasitics -global_routing
 report_stage route_global
 

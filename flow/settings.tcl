@@ -66,6 +66,7 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.70
+set place_options {}
 set max_fanout 24
 set scan_chains 16
 set flop_scan_map {
@@ -87,9 +88,17 @@ set spare_masters {
 }
 
 # Clock tree
-set clock_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_max_skew 30
+set clock_gate_pattern ICG*
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_leaf_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_cluster_size 64
+# Leaf drives from slowest to fastest, for evening out the leaves
+set clock_leaf_steps {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L}
+set clock_skew_aim 24.0
+set clock_leaf_slew 70.0
+set clock_cluster_diameter 30
+set clock_tree_options {}
 set hold_margin 10
 
 # Wire values of the layers above M7
