@@ -28,29 +28,44 @@ read_db $build_dir/final.odb
 read_sdc $root_dir/constraints/rcfe_$mode.sdc
 read_spef $build_dir/final.spef
 
-# Write the mean arrival of each clock at its registers and at its source
+# Write the arrivals of each clock
 # A generated clock's port budgets count from its edge at its source pin, which
-# the tree before it delays, so that arrival is written beside the mean.
+# the tree before it delays, so that arrival is written beside the mean. The
+# own budgets count from the register that at_mean_arrival picks, late for
+# setup and early for hold, so its two arrivals are written too.
 set reports $build_dir/reports
 file mkdir $reports
 set file $reports/clock_arrival_${mode}_$corner.rpt
 set handle [open $file w]
 puts $handle "mode $mode"
 puts $handle "corner $corner"
+foreach library [concat $lib_files($corner) $macro_libs] {
+    puts $handle "liberty [file tail $library]"
+}
 foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
     set mean [mean_clock_arrival $clock]
     set sources [get_property [get_clocks $clock] sources]
-    if {$mean <= 0.0 || [llength $sources] != 1} {
+    set reference [at_mean_arrival $clock]
+    if {$mean <= 0.0 || [llength $sources] != 1 || [llength $reference] != 4} {
         close $handle
         file delete $file
-        error "arrival: $clock has no propagated arrival or not one source in $mode mode at $corner"
+        error "arrival: $clock has no propagated arrival, no reference register or not one source in $mode mode at $corner"
     }
     set early [get_property $sources arrival_min_rise]
     set late [get_property $sources arrival_max_rise]
     set source [expr {($early + $late) / 2.0}]
+    set pin [lindex $reference end]
+    set reference_early [get_property $pin arrival_min_rise]
+    set reference_late [get_property $pin arrival_max_rise]
     puts $handle [format "%s_ps %.1f" $clock $mean]
     puts $handle [format "%s_source_ps %.1f" $clock $source]
+    puts $handle [format "%s_source_early_ps %.1f" $clock $early]
+    puts $handle [format "%s_source_late_ps %.1f" $clock $late]
+    puts $handle [format "%s_reference_early_ps %.1f" $clock $reference_early]
+    puts $handle [format "%s_reference_late_ps %.1f" $clock $reference_late]
+    puts $handle "${clock}_reference_pin [get_full_name $pin]"
     puts [format "arrival: %s %s %s mean %.1f ps, %.1f ps at %s" $mode $corner $clock $mean $source [get_full_name $sources]]
+    puts [format "arrival: %s %s %s reference %s, early %.1f ps, late %.1f ps" $mode $corner $clock [get_full_name $pin] $reference_early $reference_late]
 }
 close $handle
 puts "arrival: wrote $file"

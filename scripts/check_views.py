@@ -9,23 +9,28 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from sdc_views import CORNERS, plain_problems  # noqa: E402
+from sdc_views import CORNERS, Command, TranslateError, plain_problems, split_script  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
 DESIGN = "rcfe"
 MODES = ("func", "shift")
-KINDS = ("all", "internal", "input", "output")
+KINDS = ("all", "internal", "input", "output", "through")
 CHECKS = {"max": "setup", "min": "hold"}
+CHECKS_ORDER = {"setup": 0, "hold": 1}
+VIEW_NAME = DESIGN + "_{mode}_{corner}.sdc"
 
 # Register-to-register slack must agree to the timer's rounding
 INTERNAL_TOLERANCE_PS = 0.05
 
-# A port path moves by the latency from the clock's own pin to the reference
-# register that the block's own budget counts from. That register is only near
-# the mean, and its arrival is derated early or late and less the common path
-# credit, so the move is held to a band around the mean less the source arrival.
-PORT_BAND = (0.75, 1.25)
-PORT_ALLOWANCE_PS = 5.0
+# A port path may differ by the choice of the reference register, which the
+# router's session and the timer each make from their own list of sinks. The
+# registers within 0.05 ps of the mean at the slow corner differ by up to
+# 2.9 ps in their late arrival, and the view rounds to 0.1 ps. A wrong
+# reference moves a port by 29 ps or more.
+PORT_TOLERANCE_PS = 3.0
+
+# Timer sessions at once, one thread each
+MAXIMUM_JOBS = 4
 
 # Cells without timing that the routed netlist holds
 PHYSICAL_CELLS = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_ASAP7_75t_\w+$")
@@ -34,6 +39,7 @@ SESSION = """\
 source {{{settings}}}
 puts "check: liberty [clock seconds]"
 foreach file [concat $lib_files({corner}) $macro_libs] {{
+    puts "library|[file tail $file]"
     read_liberty $file
 }}
 
@@ -49,44 +55,46 @@ puts "check: constraints [clock seconds]"
 read_spef {{{spef}}}
 
 puts "check: timing [clock seconds]"
+proc clock_name {{clock}} {{
+    expr {{$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}}
+}}
 proc report_worst {{kind delay count args}} {{
     set worst {{}}
     set seen {{}}
     foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack {{*}}$args] {{
-        if {{[$path is_path_delay]}} {{
-            set group "path delay"
-        }} elseif {{$kind eq "input"}} {{
-            set group [get_name [get_property $path startpoint_clock]]
-        }} elseif {{[$path target_clk] eq "NULL"}} {{
-            set group unclocked
-        }} else {{
-            set group [get_name [$path target_clk]]
-        }}
-        dict incr seen $group
+        set start [get_property $path startpoint]
         set end [get_property $path endpoint]
-        if {{$kind eq "internal" && [get_property $end is_port]}} {{
+        set launch [clock_name [get_property $path startpoint_clock]]
+        set capture [clock_name [$path target_clk]]
+        set delayed [$path is_path_delay]
+        dict incr seen $capture
+        if {{$kind in {{internal output}} && [get_property $start is_port]}} {{
             continue
         }}
+        if {{$kind in {{internal input}} && [get_property $end is_port]}} {{
+            continue
+        }}
+        set group [list $launch $capture $delayed]
         if {{![dict exists $worst $group]}} {{
-            set launch [get_property $path startpoint_clock]
-            set launch [expr {{$launch eq "" ? "-" : [get_name $launch]}}]
-            dict set worst $group [list [get_property $path slack] $launch [get_full_name [get_property $path startpoint]] [get_full_name $end]]
+            dict set worst $group [list [get_property $path slack] [get_full_name $start] [get_full_name $end]]
         }}
     }}
-    dict for {{group number}} $seen {{
-        if {{$kind eq "internal" && ![dict exists $worst $group] && $number >= $count}} {{
-            error "check: the worst $count $kind paths of $group end at ports only"
+    dict for {{capture number}} $seen {{
+        set found [llength [lsearch -all -index 1 [dict keys $worst] $capture]]
+        if {{$kind ne "all" && !$found && $number >= $count}} {{
+            error "check: the worst $count paths of $capture are none of kind $kind"
         }}
     }}
     dict for {{group values}} $worst {{
-        puts "result|$kind|$delay|$group|[join $values |]"
+        puts "result|$kind|$delay|[join $group |]|[join $values |]"
     }}
 }}
 foreach delay {{max min}} {{
     report_worst all $delay 1
     report_worst internal $delay 500 -from [all_registers -clock_pins]
     report_worst input $delay 500 -from [all_inputs]
-    report_worst output $delay 1 -to [all_outputs]
+    report_worst output $delay 500 -to [all_outputs]
+    report_worst through $delay 1 -from [all_inputs] -to [all_outputs]
 }}
 
 puts "check: setup [clock seconds]"
@@ -103,28 +111,38 @@ def say(text=""):
     print(text, flush=True)
 
 
-def header_arrivals(path):
-    """{clock: {'registers' or 'source': {corner: ps}}} from the table in a view's header."""
-    arrivals = {}
-    corners = None
+def view_header(path):
+    """Corner, Liberty files and {reference clock: clock} from the header of a view."""
+    corner = None
+    libraries = []
+    references = {}
+    in_table = False
     for row in Path(path).read_text().splitlines():
         if not row.startswith("#"):
             break
         parts = row[1:].split()
-        if parts[:2] == ["clock", "at"] and parts[2:] == list(CORNERS):
-            corners = parts[2:]
-            continue
-        if not corners or len(parts) < 2 + len(corners):
-            continue
-        try:
-            times = dict(zip(corners, map(float, parts[-len(corners):])))
-        except ValueError:
-            continue
-        where = "registers" if parts[1:-len(corners)] == ["registers"] else "source"
-        arrivals.setdefault(parts[0], {})[where] = times
-    if not arrivals or any(set(places) != {"registers", "source"} for places in arrivals.values()):
-        raise CheckError(f"{path} has no clock arrival table in its header")
-    return arrivals
+        if len(parts) == 2 and parts[0] == "corner":
+            corner = parts[1]
+        elif len(parts) == 2 and parts[0] == "liberty":
+            libraries.append(parts[1])
+        elif parts[:3] == ["reference", "clock", "clock"]:
+            in_table = True
+        elif in_table and len(parts) == 4:
+            references[parts[0]] = parts[1]
+        else:
+            in_table = False
+    return corner, libraries, references
+
+
+def virtual_clocks(path):
+    """Names of the clocks that a view creates without a source object."""
+    names = []
+    for item in split_script(Path(path).read_text()):
+        if isinstance(item, Command) and item.name == "create_clock" and not item.words[-1].startswith("["):
+            if "-name" not in item.words:
+                raise CheckError(f"{path}:{item.line}: a virtual clock without a name")
+            names.append(item.words[item.words.index("-name") + 1])
+    return names
 
 
 def session(args, mode, corner, source, sdc, out):
@@ -139,23 +157,40 @@ def session(args, mode, corner, source, sdc, out):
     with open(log, "w") as handle:
         completed = subprocess.run([args.timer, "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
                                    stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
+    say(f"check: {name} ended with {completed.returncode}")
     return name, completed.returncode, log
 
 
-def parse(name, returncode, log):
-    """Results, unconstrained endpoints and listed warnings of one session."""
+def parse(name, returncode, log, references):
+    """Worst slack by kind, check and clock pair, unconstrained endpoints, listed warnings and Liberty files of one session."""
     phase = "start"
     results = {}
     warnings = []
     errors = []
+    libraries = []
     unconstrained = 0
     for row in log.read_text(errors="replace").splitlines():
         if row.startswith("check: "):
             phase = row.split()[1]
             continue
+        if row.startswith("library|"):
+            libraries.append(row.split("|")[1])
+            continue
         if row.startswith("result|"):
-            kind, delay, group, slack, launch, start, end = row.split("|")[1:]
-            results[(kind, CHECKS[delay], group)] = (float(slack), launch, start, end)
+            fields = row.split("|")[1:]
+            if len(fields) != 8:
+                errors.append(f"unreadable result line {row}")
+                continue
+            kind, delay, launch, capture, delayed, slack, start, end = fields
+            if delayed == "1":
+                group = "path delay"
+            elif kind == "all":
+                group = references.get(capture, capture)
+            else:
+                group = f"{references.get(launch, launch)}>{references.get(capture, capture)}"
+            key = (kind, CHECKS[delay], group)
+            if key not in results or float(slack) < results[key][0]:
+                results[key] = (float(slack), start, end)
             continue
         if re.match(r"^(Error|\[ERROR)", row):
             errors.append(row)
@@ -175,89 +210,111 @@ def parse(name, returncode, log):
         errors.append(f"the session stopped in its {phase} step")
     if errors:
         raise CheckError(f"{name}: timer error, see {log}:\n  " + "\n  ".join(errors[:10]))
-    return results, unconstrained, warnings
+    return results, unconstrained, warnings, libraries
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", type=Path, required=True, help="views folder with the netlist, SPEF and mode SDC")
+    parser.add_argument("--views", type=Path, required=True, help="views folder with the netlist, SPEF and SDC views")
+    parser.add_argument("--view-name", default=VIEW_NAME,
+                        help="file name of the view of a mode and corner; without {corner} one view serves every corner")
     parser.add_argument("--constraints", type=Path, default=ROOT / "constraints", help="the block's own constraints")
     parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl")
     parser.add_argument("--out", type=Path, required=True, help="folder for the sessions and the report")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
-    parser.add_argument("--jobs", type=int, default=4, help="timer sessions at once, one thread each")
+    parser.add_argument("--jobs", type=int, default=MAXIMUM_JOBS, help=f"timer sessions at once, at most {MAXIMUM_JOBS}")
     parser.add_argument("--timer", default="sta")
     args = parser.parse_args()
 
     try:
         run(args)
-    except CheckError as error:
+    except (CheckError, TranslateError) as error:
         say(f"check: FAIL {error}")
         sys.exit(1)
 
 
 def run(args):
+    per_corner = "{corner}" in args.view_name
+    views = {(mode, corner): args.views / args.view_name.format(mode=mode, corner=corner)
+             for mode in args.modes for corner in args.corners}
+
     # Find every input
     needed = [args.views / f"{DESIGN}.v", args.views / f"{DESIGN}.spef", args.settings]
-    for mode in args.modes:
-        needed += [args.views / f"{DESIGN}_{mode}.sdc", args.constraints / f"{DESIGN}_{mode}.sdc"]
+    needed += [args.constraints / f"{DESIGN}_{mode}.sdc" for mode in args.modes]
+    needed += sorted(set(views.values()))
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         raise CheckError("missing " + ", ".join(missing))
 
     # Refuse a view that needs Tcl or a file of the block's machine
     problems = []
-    arrivals = {}
-    for mode in args.modes:
-        view = args.views / f"{DESIGN}_{mode}.sdc"
+    for view in sorted(set(views.values())):
         for line, reason in plain_problems(view.read_text()):
             problems.append(f"{view}:{line}: {reason}")
-        if not problems:
-            arrivals[mode] = header_arrivals(view)
     if problems:
         for problem in problems:
             say(f"check: {problem}")
         raise CheckError(f"{len(problems)} lines of the views are no plain SDC")
     say("check: the views are plain SDC")
 
+    # Read each view's corner, Liberty files and reference clocks
+    headers = {}
+    for (mode, corner), view in views.items():
+        named, libraries, references = view_header(view)
+        if per_corner and (named != corner or not libraries):
+            raise CheckError(f"{view} names the corner {named} and {len(libraries)} Liberty files, not the {corner} corner and its Liberty")
+        if not per_corner and named is not None:
+            raise CheckError(f"{view} is of the {named} corner and can't serve every corner")
+        unknown = [name for name in virtual_clocks(view) if name not in references]
+        if unknown:
+            raise CheckError(f"{view} creates virtual clocks that its header doesn't tie to a clock: {', '.join(unknown)}")
+        headers[mode, corner] = (libraries, references)
+        say(f"check: {view.name} for {mode} mode at {corner}, "
+            f"{len(references)} reference clocks{'' if per_corner else ', taken for every corner'}")
+
     # Time each mode and corner with the view and with the own constraints
     args.out.mkdir(parents=True, exist_ok=True)
     jobs = []
     for mode in args.modes:
         for corner in args.corners:
-            jobs.append((mode, corner, "view", args.views / f"{DESIGN}_{mode}.sdc"))
+            jobs.append((mode, corner, "view", views[mode, corner]))
             jobs.append((mode, corner, "own", args.constraints / f"{DESIGN}_{mode}.sdc"))
-    with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
+    with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, MAXIMUM_JOBS))) as pool:
         finished = list(pool.map(lambda job: session(args, *job, args.out), jobs))
-    parsed = {name: parse(name, code, log) for name, code, log in finished}
+    parsed = {}
+    for (mode, corner, source, sdc), (name, code, log) in zip(jobs, finished):
+        parsed[name] = parse(name, code, log, headers[mode, corner][1] if source == "view" else {})
 
     # Compare the two side by side
-    table = [f"{'mode':<6} {'corner':<8} {'check':<6} {'clock':<11} {'paths':<9} {'view':>8} {'own':>8} {'diff':>8} {'latency':>8}  verdict"]
+    table = [f"{'mode':<6} {'corner':<8} {'check':<6} {'clocks':<17} {'paths':<9} {'view':>8} {'own':>8} {'diff':>8}  verdict"]
     failures = []
     for mode in args.modes:
         for corner in args.corners:
-            view, view_free, view_warnings = parsed[f"{mode}_{corner}_view"]
-            own, own_free, own_warnings = parsed[f"{mode}_{corner}_own"]
-            if set(view) != set(own):
-                failures.append(f"{mode} {corner}: the path groups differ, view {sorted(set(view) - set(own))}, own {sorted(set(own) - set(view))}")
-            for key in sorted(set(view) & set(own), key=lambda key: (CHECKS_ORDER[key[1]], key[2], KINDS.index(key[0]))):
+            view, view_free, view_warnings, view_libraries = parsed[f"{mode}_{corner}_view"]
+            own, own_free, own_warnings, own_libraries = parsed[f"{mode}_{corner}_own"]
+            libraries = headers[mode, corner][0]
+            if libraries and libraries != view_libraries:
+                failures.append(f"{mode} {corner}: the view names the Liberty files {libraries}, the timer read {view_libraries}")
+            for key in sorted(set(view) | set(own), key=lambda key: (CHECKS_ORDER[key[1]], KINDS.index(key[0]), key[2])):
                 kind, check, group = key
+                if key not in view or key not in own:
+                    where = "view" if key not in view else "own constraints"
+                    failures.append(f"{mode} {corner} {check} {kind} {group}: no path with the {where}")
+                    table.append(f"{mode:<6} {corner:<8} {check:<6} {group:<17} {kind:<9} "
+                                 f"{view[key][0] if key in view else float('nan'):>8.1f} {own[key][0] if key in own else float('nan'):>8.1f} {'':>8}  FAIL, missing")
+                    continue
                 difference = view[key][0] - own[key][0]
-                places = arrivals[mode].get(view[key][1] if group == "path delay" else group)
-                shift = places["registers"][corner] - places["source"][corner] if places else None
+                tolerance = INTERNAL_TOLERANCE_PS if kind == "internal" else PORT_TOLERANCE_PS
                 verdict = "ok"
-                if kind == "internal" and abs(difference) > INTERNAL_TOLERANCE_PS:
-                    verdict = "FAIL, register paths differ"
-                elif kind in ("input", "output") and shift is not None:
-                    sign = 1 if (kind == "input") == (check == "setup") else -1
-                    low, high = sorted(sign * bound * shift for bound in PORT_BAND)
-                    if not low - PORT_ALLOWANCE_PS <= difference <= high + PORT_ALLOWANCE_PS:
-                        verdict = f"FAIL, expected about {sign * shift:+.1f}"
-                if verdict != "ok":
-                    failures.append(f"{mode} {corner} {check} {group} {kind}: view {view[key][0]:.1f}, own {own[key][0]:.1f} ps, {verdict}")
-                arrival = f"{shift:.1f}" if shift is not None else "-"
-                table.append(f"{mode:<6} {corner:<8} {check:<6} {group:<11} {kind:<9} {view[key][0]:>8.1f} {own[key][0]:>8.1f} {difference:>+8.1f} {arrival:>8}  {verdict}")
+                if abs(difference) > tolerance:
+                    verdict = f"FAIL, over {tolerance:g} ps"
+                    failures.append(f"{mode} {corner} {check} {kind} {group}: view {view[key][0]:.1f}, own {own[key][0]:.1f} ps "
+                                    f"({view[key][1]} to {view[key][2]} against {own[key][1]} to {own[key][2]})")
+                table.append(f"{mode:<6} {corner:<8} {check:<6} {group:<17} {kind:<9} {view[key][0]:>8.1f} {own[key][0]:>8.1f} {difference:>+8.1f}  {verdict}")
+            for kind in KINDS:
+                if not any(key[0] == kind for key in set(view) | set(own)):
+                    table.append(f"{mode:<6} {corner:<8} no {kind} paths with either")
             for source, count, warnings in (("view", view_free, view_warnings), ("own", own_free, own_warnings)):
                 table.append(f"{mode:<6} {corner:<8} {source} constraints: {count} unconstrained endpoints, {len(warnings)} warnings")
                 table.extend(f"    {warning}" for warning in warnings)
@@ -276,10 +333,8 @@ def run(args):
         for failure in failures:
             say(f"check: {failure}")
         raise CheckError(f"{len(failures)} differences between the views and the own constraints")
-    say("check: PASS, the views read and agree with the own constraints")
+    say("check: PASS, the views read alone and time every path group as the own constraints do")
 
-
-CHECKS_ORDER = {"setup": 0, "hold": 1}
 
 if __name__ == "__main__":
     main()

@@ -261,47 +261,110 @@ def plain_problems(text):
     return problems
 
 
+# Fields of a clock arrival report, after the clock's name
+ARRIVAL_FIELDS = {
+    "ps": "mean",
+    "source_ps": "source",
+    "source_early_ps": "source_early",
+    "source_late_ps": "source_late",
+    "reference_early_ps": "reference_early",
+    "reference_late_ps": "reference_late",
+    "reference_pin": "reference_pin",
+}
+ARRIVAL_FIELD = re.compile(r"(\w+?)_(" + "|".join(sorted(ARRIVAL_FIELDS, key=len, reverse=True)) + ")")
+
+# Virtual clocks that carry the port budgets, by the direction of the port
+REFERENCE_SUFFIX = {"set_input_delay": "inputs", "set_output_delay": "outputs"}
+
+
+def reference_clock(clock, command_name):
+    return f"{clock}_{REFERENCE_SUFFIX[command_name]}"
+
+
+def number(value):
+    text = f"{value:.3f}".rstrip("0").rstrip(".")
+    return "0" if text == "-0" else text
+
+
+def read_report(path, mode, corner):
+    """Liberty files and {clock: {field: value}} of one clock arrival report."""
+    if not path.is_file():
+        raise TranslateError(f"no clock arrival report {path}")
+    libraries = []
+    clocks = {}
+    header = {}
+    for count, row in enumerate(path.read_text().splitlines(), 1):
+        parts = row.split()
+        if len(parts) != 2:
+            raise TranslateError(f"{path}:{count}: unreadable line '{row}'")
+        key, value = parts
+        if key in ("mode", "corner"):
+            header[key] = value
+            continue
+        if key == "liberty":
+            libraries.append(value)
+            continue
+        match = ARRIVAL_FIELD.fullmatch(key)
+        if not match:
+            raise TranslateError(f"{path}:{count}: unknown field {key}")
+        clock, field = match.group(1), ARRIVAL_FIELDS[match.group(2)]
+        if field != "reference_pin":
+            try:
+                value = float(value)
+            except ValueError:
+                raise TranslateError(f"{path}:{count}: {key} is no number")
+        clocks.setdefault(clock, {})[field] = value
+    if header != {"mode": mode, "corner": corner}:
+        raise TranslateError(f"{path} is not of {mode} mode at {corner}")
+    if not libraries:
+        raise TranslateError(f"{path} names no Liberty file, so it is older than the views: run flow/clock_arrival.tcl again")
+    for clock, fields in clocks.items():
+        missing = sorted(set(ARRIVAL_FIELDS.values()) - set(fields))
+        if missing:
+            raise TranslateError(f"{path}: {clock} lacks {', '.join(missing)}, so the report is older than the views: run flow/clock_arrival.tcl again")
+        if fields["mean"] <= 0.0:
+            raise TranslateError(f"{path}: {clock} arrives at {fields['mean']} ps, so the clock had no tree")
+        if not fields["reference_early"] <= fields["reference_late"] or not fields["source_early"] <= fields["source_late"]:
+            raise TranslateError(f"{path}: {clock} arrives early after its late arrival")
+    return libraries, clocks
+
+
 def read_arrivals(reports, mode):
-    """{clock: {'registers' or 'source': {corner: ps}}} from the clock arrival reports of one mode."""
+    """{corner: (Liberty files, {clock: fields})} from the clock arrival reports of one mode."""
     arrivals = {}
     for corner in CORNERS:
-        path = Path(reports) / f"clock_arrival_{mode}_{corner}.rpt"
-        if not path.is_file():
-            raise TranslateError(f"no clock arrival report {path}")
-        fields = {}
-        for number, row in enumerate(path.read_text().splitlines(), 1):
-            parts = row.split()
-            if len(parts) != 2:
-                raise TranslateError(f"{path}:{number}: unreadable line '{row}'")
-            fields[parts[0]] = parts[1]
-        if fields.pop("mode", None) != mode or fields.pop("corner", None) != corner:
-            raise TranslateError(f"{path} is not of {mode} mode at {corner}")
-        for key, value in fields.items():
-            match = re.fullmatch(r"(\w+?)(_source)?_ps", key)
-            if not match:
-                raise TranslateError(f"{path}: unknown field {key}")
-            try:
-                time = float(value)
-            except ValueError:
-                raise TranslateError(f"{path}: {key} is no number")
-            clock, where = match.group(1), "source" if match.group(2) else "registers"
-            if where == "registers" and time <= 0.0:
-                raise TranslateError(f"{path}: {key} is {value}, so the clock had no tree")
-            arrivals.setdefault(clock, {}).setdefault(where, {})[corner] = time
-    for clock, places in arrivals.items():
-        for where in ("registers", "source"):
-            if set(places.get(where, {})) != set(CORNERS):
-                raise TranslateError(f"the {mode} mode reports lack the {where} arrival of {clock} at some corner")
+        arrivals[corner] = read_report(Path(reports) / f"clock_arrival_{mode}_{corner}.rpt", mode, corner)
+    names = {corner: set(clocks) for corner, (libraries, clocks) in arrivals.items()}
+    if len({frozenset(clocks) for clocks in names.values()}) != 1:
+        raise TranslateError(f"the {mode} mode reports give other clocks at other corners: {names}")
     return arrivals
 
 
+def reference_latency(fields, suffix):
+    """(early, late) source latency of a port reference clock.
+
+    The own budgets count from the reference register, late for setup and
+    early for hold. A capture clock is early for setup, so an output clock
+    holds the late arrival as early. The own runs also credit the common path
+    before a generated clock's source pin to its inputs, so an input clock
+    gives back that pessimism, which is zero for a clock defined at a port.
+    """
+    if suffix == "outputs":
+        return fields["reference_late"], fields["reference_early"]
+    credit = fields["source_late"] - fields["source_early"]
+    return fields["reference_early"] + credit, fields["reference_late"] - credit
+
+
 class Translator:
-    def __init__(self, source):
+    def __init__(self, source, clocks):
         self.source = source
+        self.arrivals = clocks
         self.arrival_clocks = {}
         self.collections = {}
         self.clocks = []
         self.sources = {}
+        self.waveforms = {}
+        self.uncertainties = {}
         self.helper_sourced = False
 
     def fail(self, command, reason):
@@ -317,7 +380,9 @@ class Translator:
                 name = expanded.group(1)
                 if name not in self.arrival_clocks:
                     self.fail(command, f"{{*}}${name} is not a clock arrival")
-                words.extend(["-clock", self.arrival_clocks[name]])
+                if command.name not in REFERENCE_SUFFIX:
+                    self.fail(command, f"a clock arrival in {command.name}, not in an input or output delay")
+                words.extend(["-clock", reference_clock(self.arrival_clocks[name], command.name)])
             elif plain:
                 name = plain.group(2)
                 if plain.group(1) or name not in self.collections:
@@ -334,13 +399,50 @@ class Translator:
                 if name not in SDC_QUERIES:
                     self.fail(command, f"{name} is no SDC object query")
         if words[0] in ("create_clock", "create_generated_clock"):
-            source = re.fullmatch(r"\[get_(port|pin)s \{?([^\s{}\[\]]+)\}?\]", words[-1])
-            if "-name" not in words or not source:
-                self.fail(command, "a clock needs a name and one port or pin")
-            clock = words[words.index("-name") + 1]
-            self.clocks.append(clock)
-            self.sources[clock] = f"{source.group(1)} {source.group(2)}"
+            self.clock(command, words)
+        if words[0] == "set_clock_uncertainty":
+            target = re.fullmatch(r"\[get_clocks \{?(\w+)\}?\]", words[-1])
+            if target:
+                self.uncertainties.setdefault(target.group(1), []).append(words[1:-1])
         return words
+
+    def clock(self, command, words):
+        """Record a clock's name, source object and waveform."""
+        source = re.fullmatch(r"\[get_(port|pin)s \{?([^\s{}\[\]]+)\}?\]", words[-1])
+        if "-name" not in words or not source:
+            self.fail(command, "a clock needs a name and one port or pin")
+        clock = words[words.index("-name") + 1]
+        if any(clock == reference_clock(other, name) for other in self.clocks for name in REFERENCE_SUFFIX):
+            self.fail(command, f"{clock} is the name of a port reference clock")
+        self.clocks.append(clock)
+        self.sources[clock] = f"{source.group(1)} {source.group(2)}"
+
+        def option(name):
+            return unbrace(words[words.index(name) + 1]).split() if name in words else None
+
+        try:
+            if words[0] == "create_clock":
+                period = float(option("-period")[0])
+                waveform = [float(edge) for edge in option("-waveform") or [0.0, period / 2]]
+            else:
+                master = re.fullmatch(r"\[get_(port|pin)s \{?([^\s{}\[\]]+)\}?\]", words[words.index("-source") + 1])
+                masters = [name for name, place in self.sources.items()
+                           if master and place == f"{master.group(1)} {master.group(2)}"]
+                if len(masters) != 1 or not option("-edges") or set(words) & {"-divide_by", "-multiply_by", "-edge_shift"}:
+                    self.fail(command, "a generated clock here needs -edges from the source of one clock above")
+                base_period, (base_rise, base_fall) = self.waveforms[masters[0]]
+
+                def edge(index):
+                    cycle, rising = divmod(index - 1, 2)
+                    return cycle * base_period + (base_fall if rising else base_rise)
+
+                edges = [edge(int(index)) for index in option("-edges")]
+                if len(edges) != 3:
+                    self.fail(command, "-edges needs three edges")
+                period, waveform = edges[2] - edges[0], edges[:2]
+        except (TypeError, ValueError, IndexError):
+            self.fail(command, "can't read the clock's period or waveform")
+        self.waveforms[clock] = (period, waveform)
 
     def command(self, command):
         """Translated commands of one original command; empty where it only sets up the flow."""
@@ -394,6 +496,25 @@ class Translator:
             result.extend(self.command(item))
         return result
 
+    def references(self, clock):
+        """Commands of the two port reference clocks of one clock."""
+        if clock not in self.arrivals:
+            raise TranslateError(f"{self.source}: no arrival of {clock} in the reports")
+        period, waveform = self.waveforms[clock]
+        result = []
+        for suffix in ("inputs", "outputs"):
+            name = f"{clock}_{suffix}"
+            early, late = reference_latency(self.arrivals[clock], suffix)
+            definition = ["create_clock", "-name", name, "-period", number(period)]
+            if waveform != [0.0, period / 2]:
+                definition += ["-waveform", "{" + " ".join(map(number, waveform)) + "}"]
+            result.append(definition)
+            for options in self.uncertainties.get(clock, []):
+                result.append(["set_clock_uncertainty", *options, f"[get_clocks {name}]"])
+            result.append(["set_clock_latency", "-source", "-early", f"{early:.1f}", f"[get_clocks {name}]"])
+            result.append(["set_clock_latency", "-source", "-late", f"{late:.1f}", f"[get_clocks {name}]"])
+        return result
+
 
 def paragraphs(items):
     group = []
@@ -408,53 +529,69 @@ def paragraphs(items):
         yield group
 
 
-def translate(source_path, arrivals):
-    """Title and body of the plain view of one constraint file, each command with its translation, and the clock sources."""
+REFERENCE_COMMENT = [
+    "# Port reference clocks",
+    "# The header derives their latencies. An output clock holds the late",
+    "# arrival as early, because a capturing clock is early for setup.",
+]
+
+
+def translate(source_path, clocks):
+    """Title and body of the plain view of one constraint file at one corner, each command with its original, and the translator."""
     try:
         items = split_script(Path(source_path).read_text())
     except TranslateError as error:
         raise TranslateError(f"{source_path}: {error}")
     if not items or not isinstance(items[0], Comment) or items[0].line != 1:
         raise TranslateError(f"{source_path}: the first line is no title")
-    translator = Translator(source_path)
+    translator = Translator(source_path, clocks)
     output = []
     pairs = []
-    label = []
     for group in paragraphs(items[1:]):
         kept = []
         translated = 0
         helper = False
+        assignments = []
         for item in group:
             if isinstance(item, Comment):
                 kept.append(item.text)
                 continue
             helper = helper or item.name == "source"
+            if item.name == "set" and re.fullmatch(r"\[at_mean_arrival \w+\]", item.words[-1]):
+                assignments.append(item)
             for words in translator.command(item):
                 pairs.append((item, words))
                 kept.append(" ".join(words))
                 translated += 1
 
-        # Replace the helper's paragraph by a label and drop those of variables alone
+        # Replace the helper's paragraph by the port reference clocks
         if helper:
             if translated:
                 raise TranslateError(f"{source_path}:{group[0].line}: timing commands beside the helper")
-            label = ["# Budgets against the clock edge at the port"]
+            for position, assignment in enumerate(assignments):
+                clock = translator.arrival_clocks[assignment.words[1]]
+                output.append("")
+                output.extend(REFERENCE_COMMENT if position == 0 else [f"# Same for {clock}"])
+                for words in translator.references(clock):
+                    pairs.append((assignment, words))
+                    output.append(" ".join(words))
             continue
+
+        # Drop paragraphs of variables alone
         if not translated and any(isinstance(item, Command) for item in group):
             continue
         output.append("")
-        output.extend(label + kept)
-        label = []
+        output.extend(kept)
 
     if translator.arrival_clocks and not translator.helper_sourced:
         raise TranslateError(f"{source_path}: clock arrivals without the helper")
     for clock in translator.clocks:
-        if clock not in arrivals:
+        if clock not in clocks:
             raise TranslateError(f"{source_path}: no arrival of {clock} in the reports")
-    for clock in arrivals:
+    for clock in clocks:
         if clock not in translator.clocks:
             raise TranslateError(f"{source_path}: the reports give {clock}, which this mode does not create")
-    return items[0].text, output, pairs, translator.sources
+    return items[0].text, output, pairs, translator
 
 
 def verify(source_path, view_text, pairs):
@@ -472,38 +609,74 @@ def verify(source_path, view_text, pairs):
     originals = [item for item in split_script(Path(source_path).read_text()) if isinstance(item, Command)]
     covered = {original.line for original, words in pairs}
     for original in originals:
-        if original.name in ("source", "set", "if"):
+        arrival = original.name == "set" and "at_mean_arrival" in original.words[-1]
+        if original.name in ("source", "set", "if") and not arrival:
             continue
         if original.line not in covered:
             raise TranslateError(f"{source_path}:{original.line}: no counterpart in the view")
     return len(view_commands)
 
 
-def header_lines(source_name, mode, arrivals, sources):
-    width = max(len(place) for place in list(sources.values()) + ["registers"])
-    rows = [f"#   {'clock':<9} {'at':<{width}}" + "".join(f"{corner:>9}" for corner in CORNERS)]
-    for clock in sorted(arrivals, key=lambda name: (name != "clk", name)):
-        for where, place in (("registers", "registers"), ("source", sources[clock])):
-            times = arrivals[clock][where]
-            rows.append(f"#   {clock:<9} {place:<{width}}" + "".join(f"{times[corner]:>9.1f}" for corner in CORNERS))
+def table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    lines = []
+    for row in rows:
+        cells = [cell.ljust(width) if column < 2 else cell.rjust(width)
+                 for column, (cell, width) in enumerate(zip(row, widths))]
+        lines.append(("#   " + "  ".join(cells)).rstrip())
+    return lines
+
+
+def header_lines(source_name, mode, corner, libraries, translator):
+    references = [["reference clock", "clock", "early", "late"]]
+    arrivals = [["clock", "at", "early", "late", "mean"]]
+    for clock in sorted(translator.arrivals, key=lambda name: (name != "clk", name)):
+        fields = translator.arrivals[clock]
+        if any(name == clock for name in translator.arrival_clocks.values()):
+            for suffix in ("inputs", "outputs"):
+                early, late = reference_latency(fields, suffix)
+                references.append([f"{clock}_{suffix}", clock, f"{early:.1f}", f"{late:.1f}"])
+        arrivals.append([clock, "registers", "", "", f"{fields['mean']:.1f}"])
+        arrivals.append([clock, f"reference {fields['reference_pin']}", f"{fields['reference_early']:.1f}",
+                         f"{fields['reference_late']:.1f}", f"{(fields['reference_early'] + fields['reference_late']) / 2:.1f}"])
+        arrivals.append([clock, translator.sources[clock], f"{fields['source_early']:.1f}",
+                         f"{fields['source_late']:.1f}", f"{fields['source']:.1f}"])
     return [
         "#",
-        f"# Hand-off view of {source_name}, written by scripts/sdc_views.py",
-        f"# from it and the {mode} mode clock arrival reports of flow/clock_arrival.tcl.",
-        "# Do not edit it: change the constraints and write the view again.",
+        f"# Hand-off view of {source_name} at the {corner} corner, written by",
+        f"# scripts/sdc_views.py from it and the {mode} mode clock arrival report of",
+        "# flow/clock_arrival.tcl at that corner. Do not edit it: change the",
+        "# constraints and write the views again.",
         "#",
-        "# Clocks are propagated, for the routed netlist and its SPEF. Each port",
-        "# budget counts from its clock's edge where the clock is defined (the port",
-        "# or pin below), and in the block's own runs from the mean arrival of the",
-        "# clock at its registers. Both arrivals of the final layout, in ps after",
-        "# the edge at the clk port:",
+        f"# corner {corner}",
+        "# netlist rcfe.v",
+        "# parasitics rcfe.spef",
+        *[f"# liberty {library}" for library in libraries],
         "#",
-        *rows,
+        "# Read it with the netlist and parasitics of the same views folder and",
+        "# the Liberty files above, which are the kit's cells and the macros.",
+        "# Clocks are propagated. Every port budget counts from a virtual clock",
+        "# whose source latency is the arrival of its clock at the reference",
+        "# register, the register nearest the mean arrival, from which the block's",
+        "# own runs count the same budget. Read alone, this view therefore gives",
+        "# the ports the slack of the block's own runs. An input clock takes the",
+        "# register's early and late arrivals as its early and late latency, and",
+        "# an output clock takes them the other way round, because a capturing",
+        "# clock is early for setup and late for hold. The inputs of a generated",
+        "# clock also get back the pessimism of the common path up to its source",
+        "# pin, as in the block's own runs.",
+        "#",
+        *table(references),
+        "#",
+        "# Arrivals of the final layout at this corner, in ps after the edge at",
+        "# the clk port, with the derates below:",
+        "#",
+        *table(arrivals),
     ]
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Plain SDC views of the rcfe constraints, one a mode and corner")
     parser.add_argument("--constraints", nargs="+", required=True, help="constraint files, rcfe_MODE.sdc")
     parser.add_argument("--reports", required=True, help="folder of the clock arrival reports")
     parser.add_argument("--output", required=True, help="views folder")
@@ -519,16 +692,25 @@ def main():
             mode = match.group(1)
             print(f"views: {source} in {mode} mode", flush=True)
             arrivals = read_arrivals(arguments.reports, mode)
-            for clock, places in sorted(arrivals.items()):
-                for where, times in sorted(places.items()):
-                    figures = ", ".join(f"{corner} {times[corner]:.1f}" for corner in CORNERS)
-                    print(f"views: {clock} arrival at its {where}: {figures} ps", flush=True)
-            title, body, pairs, sources = translate(source, arrivals)
-            header = header_lines(f"{source.parent.name}/{source.name}", mode, arrivals, sources)
-            target = output / source.name
-            target.write_text("\n".join([title] + header + body) + "\n")
-            count = verify(source, target.read_text(), pairs)
-            print(f"views: wrote {target}, {count} commands, each with its original", flush=True)
+
+            # Remove the view of the earlier form, which served every corner
+            stale = output / source.name
+            if stale.is_file():
+                stale.unlink()
+                print(f"views: removed {stale}, which has no corner", flush=True)
+
+            for corner in CORNERS:
+                libraries, clocks = arrivals[corner]
+                for clock, fields in sorted(clocks.items()):
+                    print(f"views: {mode} {corner} {clock}: mean {fields['mean']:.1f} ps, reference "
+                          f"{fields['reference_pin']} early {fields['reference_early']:.1f} late {fields['reference_late']:.1f} ps, "
+                          f"source early {fields['source_early']:.1f} late {fields['source_late']:.1f} ps", flush=True)
+                title, body, pairs, translator = translate(source, clocks)
+                header = header_lines(f"{source.parent.name}/{source.name}", mode, corner, libraries, translator)
+                target = output / f"{source.stem}_{corner}.sdc"
+                target.write_text("\n".join([title] + header + body) + "\n")
+                count = verify(source, target.read_text(), pairs)
+                print(f"views: wrote {target}, {count} commands, each with its original", flush=True)
     except TranslateError as error:
         print(f"views: FAIL {error}", file=sys.stderr, flush=True)
         sys.exit(1)
