@@ -138,63 +138,116 @@ Constraints and views
 
 The block is timed in two modes, functional and scan shift, each with its
 own constraint file in ``constraints/``. These files count every port budget
-from the mean arrival of the port's clock at the block's registers, which
-they measure on the layout when they are read after the clock tree. They
-need Tcl and a helper of the block's sign-off tools to do that, so they serve
-only the block's own flow and sign-off.
+from the clock arrival at a reference register, the register whose arrival is
+nearest the mean arrival of the port's clock, late for setup and early for
+hold. They find that register on the layout when they are read after the
+clock tree. That needs Tcl and a helper of the block's sign-off tools, so
+these files serve only the block's own flow and sign-off.
 
-The hand-off views hold the same two modes as plain SDC (``rcfe_func.sdc``
-and ``rcfe_shift.sdc``), for the routed netlist and SPEF of the same
-revision. They have the same clocks, uncertainties, derates, case analysis,
+The hand-off views hold the same two modes as plain SDC, one view for each
+mode and corner, for the routed netlist ``rcfe.v`` and the parasitics
+``rcfe.spef`` of the same revision. Read a view with the kit's standard-cell
+Liberty of its corner and the macros' typical Liberty
+(``fakeregfile_64x64.lib`` and ``fakeram7_256x32.lib``). The header of each
+view names its corner and every Liberty file it was made with.
+
+============================ ============ ========= =================================================
+view                         mode         corner    standard-cell Liberty (RVT, LVT and SLVT)
+============================ ============ ========= =================================================
+``rcfe_func_slow.sdc``       functional   slow      ``asap7sc7p5t_*_SS_nldm_*``
+``rcfe_func_typical.sdc``    functional   typical   ``asap7sc7p5t_*_TT_nldm_*``
+``rcfe_func_fast.sdc``       functional   fast      ``asap7sc7p5t_*_FF_nldm_*``
+``rcfe_shift_slow.sdc``      scan shift   slow      ``asap7sc7p5t_*_SS_nldm_*``
+``rcfe_shift_typical.sdc``   scan shift   typical   ``asap7sc7p5t_*_TT_nldm_*``
+``rcfe_shift_fast.sdc``      scan shift   fast      ``asap7sc7p5t_*_FF_nldm_*``
+============================ ============ ========= =================================================
+
+The views have the same clocks, uncertainties, derates, case analysis,
 drivers, loads, budgets and exceptions as the block's own files, with the
-reason of each exception, and every clock is propagated. Each budget is
-written as a number against its clock
-(``set_input_delay -clock clk -max 300``), so in your timer it counts from
-the clock's edge where the clock is defined. For ``clk`` that is the ``clk``
-port. For ``axi_clk`` it is the output of the divider's clock gate
-(``u_clk_div/u_gate/u_icg/GCLK``), which the edge reaches through the first
-part of the tree. The views are written
-by ``scripts/sdc_views.py`` from the constraint files and the arrivals that
-``flow/clock_arrival.tcl`` measures on the final layout at each corner, and
-each view's header names its generator and repeats these arrivals.
+reason of each exception, and every clock is propagated. The reference
+register is carried by virtual clocks, two for each clock of the mode, and
+every budget is written against one of them
+(``set_input_delay -clock clk_inputs -max 300``). A virtual clock has the
+period, waveform and uncertainty of its clock, and a source latency taken
+from the reference register at the view's corner.
 
-The arrivals of revision A's final layout, in ps after the clock edge at the
-``clk`` port, are given below (run r13). Each is the mean of its early and
-late arrival, with the derates of the constraints. In shift mode the mean
-arrival of ``clk`` is within 0.1 ps of the functional one. Revision B's own
-figures are in the header of its views.
+======================= ============================================ ============================================
+virtual clock           early latency                                late latency
+======================= ============================================ ============================================
+``clk_inputs``          early arrival at the reference register      late arrival at the reference register
+``clk_outputs``         late arrival                                 early arrival
+``axi_clk_inputs``      early arrival plus the gate output's spread  late arrival less the gate output's spread
+``axi_clk_outputs``     late arrival                                 early arrival
+======================= ============================================ ============================================
 
-================================ ========= ========= =========
-arrival                          slow      typical   fast
-================================ ========= ========= =========
-``clk`` at its registers         334.9     237.4     181.9
-``axi_clk`` at its registers     336.9     237.6     181.1
-``axi_clk`` at the gate output   281.0     197.4     149.6
-================================ ========= ========= =========
+The output clocks hold the two arrivals the other way round, because a timer
+takes the early latency of a capturing clock for setup and its late latency
+for hold. For the inputs of ``axi_clk``, the block's own runs give back the
+pessimism of the tree ahead of the divider's clock gate
+(``u_clk_div/u_gate/u_icg/GCLK``) as a common path. That credit is the late
+less the early arrival at the gate output, and ``axi_clk_inputs`` carries it
+in its latency, so its early latency can exceed its late one. The latencies
+are source latencies, because ``set_max_delay -ignore_clock_latency`` on
+``rst_n`` drops a network latency but keeps a source latency, as the bound
+in the block's own runs keeps the reference register's arrival.
 
-In your own timing the propagated clocks carry the arrival of your clock
-tree at the ``clk`` pin into the block, and the ports are timed through your
-interface registers. Balance the clock of those registers against the
-arrival at the ``clk`` pin plus the mean arrival at the block's registers
-from the table, as the budgets above assume.
+The arrivals of revision A's final layout in run r16 are given below, in ps
+after the clock edge at the ``clk`` port, with the derates of the
+constraints. Revision B's own figures are in the headers of its views.
 
-When you time the block alone with a view, its port budgets count from the
-clock's definition point and not from the mean arrival. Input hold and
-output setup slack are then lower, and input setup and output hold slack
-higher, by about the mean arrival less the arrival at that point (the whole
-mean arrival for ``clk``, 32 to 56 ps for ``axi_clk``). To time the ports as
-the block's own runs do, add that difference at your corner to every input
-delay of the clock, maximum and minimum, and subtract it from every output
-delay. The bound on ``rst_n`` moves like an input, because its input delay
-counts from the same arrival. Paths from register to register are timed the
-same with a view and with the block's own constraints.
+=========================================== =============== =============== ===============
+arrival                                     slow            typical         fast
+=========================================== =============== =============== ===============
+``clk``, mean at its registers              334.9           237.4           181.9
+``clk`` reference, functional, early, late  311.1, 358.7    221.4, 253.4    168.9, 194.9
+``clk`` reference, scan shift, early, late  310.9, 359.0    220.5, 254.3    168.8, 194.9
+``axi_clk``, mean at its registers          336.9           237.6           181.1
+``axi_clk`` reference, early, late          312.2, 361.5    220.4, 254.8    168.1, 194.1
+``axi_clk`` at the gate output, early, late 261.1, 301.0    183.6, 211.1    139.2, 160.0
+=========================================== =============== =============== ===============
 
-``scripts/check_views.py`` shows this for every mode and corner. It reads
-only the netlist, the SPEF and the view of the views folder with the kit's
-Liberty in OpenSTA, and then the block's own constraints on the same
-netlist and SPEF, and compares the worst setup and hold slack of each clock.
-It fails on a view that needs Tcl or another file, on a timer error, and on
-any difference between register paths.
+When you time the block alone with the view of a corner, every port and the
+bound on ``rst_n`` get the slack of the block's own runs, and paths from
+register to register are timed exactly as there. The latencies count from
+the edge at the ``clk`` port. If you give ``clk`` a source latency for your
+clock tree, add the same amount to both latencies of each virtual clock.
+
+In your own timing of the SoC, the propagated clocks carry the arrival of
+your clock tree at the ``clk`` pin into the block, and the ports are timed
+through your interface registers. Balance the clock of those registers
+against the arrival at the ``clk`` pin plus the mean arrival at the block's
+registers from the table, as the budgets above assume.
+
+``scripts/check_views.py`` shows that the views agree with the block's own
+constraints. For every mode and corner it reads the view of that corner with
+only the netlist and parasitics of the views folder and the Liberty that the
+view names in OpenSTA, and then the block's own constraints on the same
+netlist and parasitics. It compares the worst setup and hold slack of each
+path group, that is register to register, input to register, register to
+output and input to output for each pair of launching and capturing clocks,
+and the bound on ``rst_n``. It fails on a view that needs Tcl or another
+file, on a view of another corner, on a timer error, on a group that only
+one of the two sessions has, on any difference between register paths and
+on a port path that differs by more than 3 ps. That tolerance allows for
+the choice of the reference register, which the router's session that
+measures the arrivals and the timer each make from their own list of
+registers.
+In run r16 the registers within 0.05 ps of the mean arrival of ``clk`` at
+the slow corner differ by up to 2.9 ps in their late arrival.
+
+============================== ============================ ============================
+largest port difference        functional                   scan shift
+============================== ============================ ============================
+slow                           1.7 ps                       1.6 ps
+typical                        0.2 ps                       1.4 ps
+fast                           0.2 ps                       1.7 ps
+============================== ============================ ============================
+
+These are the views of run r16, and the check passes on them. In the same
+run it failed on the views of release 1.1, one for each mode, which count
+every budget from the clock's edge where the clock is defined. Taken as the
+view of every corner, they differ at every corner, by up to 357 ps on the
+ports of ``clk`` at the slow corner.
 
 The macros have typical views only, so every path through a context or
 capture macro is an estimate at the slow and fast corners.
@@ -292,10 +345,14 @@ over the block, and you must feed every one of them. Signals inside the
 block use M2 to M7, and M8 and M9 carry power only.
 
 The static drop limit is 3% per rail. The block's drop is analysed with its
-M9 pins as ideal supplies. Drops at the two levels add, so the limit is
-divided between them, and the drop of your grid to those pins plus the
-block's own drop must stay within your budget. The block's own figure is in
-its sign-off results.
+M9 pins as ideal supplies, and drops at the two levels add, so the limit is
+divided between them. The block takes 1.5% (10.5 mV at 0.7 V) and leaves
+1.5% for your grid from the bumps to its M9 pins. The split is even
+because your grid carries the block's whole current, about 77 mW at the
+workload, to the M9 pins over paths as long as the block's own, and the
+block's grid is sized to hold its half with the macros at their assumed
+power. The block's own
+figure is in its sign-off results.
 
 The drop analysis assumes 3 mW for each context macro during a swap and
 4 mW for each capture macro while it writes, on top of the Liberty power.
