@@ -180,6 +180,35 @@ paths: $(BUILD)/final.gds
 		REPORT_MODE=$$mode REPORT_CORNER=$$corner $(RUN_PNR) flow/report_paths.tcl 2>&1 | tee -a $(LOGS)/paths.log || exit 1; \
 	done; done
 
+# Clock tree figures of the tree stage and of the final layout
+.PHONY: clock-report clock-shape
+clock-report: $(BUILD)/final.gds
+	@mkdir -p $(LOGS)
+	CLOCK_STAGE=cts CLOCK_CORNER=slow $(RUN_PNR) flow/clock_report.tcl 2>&1 | grep '^clock:' | tee $(LOGS)/clock.log
+	for corner in slow fast; do \
+		CLOCK_STAGE=final CLOCK_CORNER=$$corner $(RUN_PNR) flow/clock_report.tcl 2>&1 | grep '^clock:' | tee -a $(LOGS)/clock.log || exit 1; \
+	done
+
+# The same tree on placements drawn with other seeds
+# The synthesized netlist is shared, so only the placement differs. Each seed
+# is compared with the build, and every seed runs before the target fails.
+PERTURB ?= build/perturb
+PERTURB_SEEDS ?= 3 7 11
+clock-shape: $(BUILD)/cts.odb
+	CLOCK_STAGE=cts CLOCK_CORNER=slow $(RUN_PNR) flow/clock_report.tcl 2>&1 | grep '^clock:'
+	@failed=0; for seed in $(PERTURB_SEEDS); do \
+		mkdir -p $(PERTURB)_$$seed/stamps $(PERTURB)_$$seed/reports; \
+		cp $(STAMPS)/synth.sha256 $(PERTURB)_$$seed/stamps/; \
+		cp $(BUILD)/reports/synth_* $(PERTURB)_$$seed/reports/; \
+		cp $(BUILD)/synth.v $(PERTURB)_$$seed/; \
+		PLACE_SEED=$$seed $(MAKE) --no-print-directory cts BUILD=$(PERTURB)_$$seed > $(LOGS)/clock_shape_$$seed.log 2>&1 || exit 1; \
+		BUILD_DIR=$(CURDIR)/$(PERTURB)_$$seed CLOCK_STAGE=cts CLOCK_CORNER=slow $(RUN_PNR) flow/clock_report.tcl \
+			>> $(LOGS)/clock_shape_$$seed.log 2>&1 || exit 1; \
+		echo "shape: seed $$seed"; \
+		python3 scripts/clock_shape.py --base $(BUILD)/reports/clock_cts_slow.rpt \
+			--other $(PERTURB)_$$seed/reports/clock_cts_slow.rpt || failed=1; \
+	done; exit $$failed
+
 # Testbench in the simulator, one run
 # The macro pin monitor wraps the portable bench, because it binds into the
 # macros. BENCH_ROOT points the bench at a patched copy of the sources.

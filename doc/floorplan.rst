@@ -163,47 +163,84 @@ buffers, levels, arrivals, skew and slew (``flow/clock_report.tcl``, in
 constraints, which sign-off adds on top. Skew there is the spread of the
 arrival over every register and macro clock pin of ``clk``.
 
+Threshold-voltage and size recovery
+-----------------------------------
+
+Repair picks the fastest cell that closes a path and never goes back, so
+after the last repair many cells are faster than their paths need. The
+``recover`` stage (``flow/recover.tcl``) sits between the repair on global
+routes and detailed routing. There the wires of every path are known from
+the global route, and a cell can still change its footprint, because the
+router places no wire until the next stage. After detailed routing only
+footprint-equal swaps would be possible, and each would have to be timed
+on extracted wires that the swap itself does not change, which gains less
+and risks more.
+
+The stage times both corners of the layout flow, slow and fast, on the
+functional constraints with ``scan_en`` free, which also times the shift
+paths. It takes every cell but the clock tree, the clock gates, the
+registers and the spares, and moves them in three passes: one drive
+smaller, then SLVT to LVT, then LVT to RVT. Each pass changes cells in bands
+of slack from 300 ps down to the floor, every cell of a band at once, and
+takes a change back where the worst setup or hold slack at the cell's pins
+or at the drivers of its inputs then falls under its floor, or where its
+output edge grows past 100 ps and past its old edge. The floors are +20 ps
+of setup and +8 ps of hold on global-route wires. The registers keep their
+cells because their clock pins load the tree, and changing them moved the
+clock arrival of whole branches by up to 15 ps in a trial. The drivers of
+the inputs count because a larger input load slows every path through its
+driver, which the cell's own pins don't show.
+
+After the passes the stage legalizes, routes the changed nets again, takes
+back any change on an end that the new routes put under the floor, and
+mends hold and any edge or load over its limit. It writes every change,
+with the cell's master and slack before and after, to
+``build/rcfe/reports/recover_changes.tsv``, and its log gives the share of
+each threshold voltage.
+
 Power grid
 ----------
 
-============ ========= ========= ==========================================
-layer        width um  pitch um  use
-============ ========= ========= ==========================================
-M1, M2       0.018     row       rails under every row
-M5           0.12      10.8      vertical straps over the cell band
-M6           0.288     10.8      horizontal straps over the cell band
-M5 (macros)  0.12      2.16      over each macro, on its M4 rails
-M6 (macros)  0.288     5.4       over each macro
-M7           0.544     10.8      vertical straps
-M8           1.6       12.5      horizontal mesh
-M9           1.6       12.5      vertical mesh and block pins
-============ ========= ========= ==========================================
+================= ========= ========= ============================================
+layer             width um  pitch um  use
+================= ========= ========= ============================================
+M1, M2            0.018     row       rails under every row
+M5                0.12      10.8      vertical straps
+M5, over macros   0.12      2.16      on each macro's M4 rails
+M6, macro rows    0.288     5.4       horizontal straps over and beside the macros
+M6, cell band     0.288     10.8      horizontal straps between the macro rows
+M6, over macros   0.288     5.4       over each capture macro's full height
+M7                0.544     10.8      vertical straps
+M8                1.6       12.5      horizontal mesh
+M9                1.6       12.5      vertical mesh and block pins
+================= ========= ========= ============================================
 
 Each pitch holds one VDD and one VSS strap. The M9 straps are the block
 pins, 15 for each supply, and stand for the SoC's bumps over the block. The
 vias between M6 and M7 and between M8 and M9 use wider cut pitches than the
 defaults, because the default pitches break the kit's via spacing rules.
 
-The pitches are set by the static drop, whose limit is 3% per rail, of which
+The pitches are set by the static drop. Its limit is 3% per rail, of which
 the block takes 1.5% (see Integration notes, section Power). The macros draw
 most of the current. Each context macro is taken at 3 mW during a swap and
 each capture macro at 4 mW while it writes, 64 mW of the 77 mW of the block.
 A context macro draws its share through a footprint 8.36 um wide, narrower
-than one M5 pitch of the cell band. With M5 and M6 at 10.8 um everywhere, M7
-at 21.6 um and M8 and M9 at 25 um, the drop was 4.06% (28.4 mV) on VDD and
-3.99% on VSS, with the worst tiles over the context macros at 21 to 28 mV
-and the cell band between them at 7 to 13 mV.
+than one M5 pitch. With M5 and M6 at 10.8 um everywhere, M7 at 21.6 um and
+M8 and M9 at 25 um, the drop was 4.06% (28.4 mV) on VDD and 3.99% on VSS,
+with the worst tiles over the context macros at 21 to 28 mV and the cell
+band between them at 7 to 13 mV.
 
 Release 1.1 halved every pitch from M5 up, which gave a drop of 1.01% but
 took signal tracks on M5 and M6 over the whole core. The grid now keeps the
 fine pitch only where the macros draw their current. Over each macro a grid
-of its own picks up the M4 rails with M5 straps at 2.16 um and crosses the
-macro with M6 straps at 5.4 um, which hand the current to the M7 straps at
-10.8 um and the M8 and M9 mesh at 12.5 um, as dense as in release 1.1. The
-cell band, where the cells draw about 10 mW over most of the core, takes the
-first grid's M5 and M6 pitch of 10.8 um. The M7 to M9 pitches stay, because
-M8 and M9 carry no signals, the M9 straps are the feed points, and M7 is the
-least used signal layer.
+of its own picks up the M4 rails with M5 straps at 2.16 um. The M6 straps
+keep the 5.4 um pitch along the north and south macro rows and one pitch
+beside them, where they carry each macro's current along the row to the M7
+straps, which do not all cross an 8.36 um macro. The cell band between the
+rows, where the cells draw about 10 mW, and the M5 straps everywhere take
+the first grid's 10.8 um. The M7 to M9 pitches stay, because M8 and M9 carry
+no signals, the M9 straps are the feed points, and M7 is the least used
+signal layer.
 
 Spare cells
 -----------

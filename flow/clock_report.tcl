@@ -81,30 +81,42 @@ proc clock_depth {iterm} {
 }
 
 # Arrival at every register and macro clock pin of clk
+# The macros' clock pins are counted apart, because each stands behind a
+# clock gate of its own and arrives last.
 set arrivals {}
+set macro_arrivals {}
 set levels {}
 foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock==1"] {
     set name [get_full_name $pin]
-    if {[string match $clock_gate_pattern [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match $clock_gate_pattern [get_property $cell ref_name]]} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} {
         continue
     }
-    lappend arrivals $arrival
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend macro_arrivals $arrival
+    } else {
+        lappend arrivals $arrival
+    }
     set iterm [$block findITerm [string map {\\ {}} $name]]
     if {$iterm ne "NULL"} {
         lappend levels [clock_depth $iterm]
     }
 }
 set count [llength $arrivals]
-if {$count == 0} {
-    error "clock: no register of clk has an arrival"
+if {$count == 0 || [llength $macro_arrivals] == 0} {
+    error "clock: no register or no macro of clk has an arrival"
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
 set low [tcl::mathfunc::min {*}$arrivals]
 set high [tcl::mathfunc::max {*}$arrivals]
+set macro_low [tcl::mathfunc::min {*}$macro_arrivals]
+set macro_high [tcl::mathfunc::max {*}$macro_arrivals]
+set all_low [expr {min($low, $macro_low)}]
+set all_high [expr {max($high, $macro_high)}]
 set slews {}
 foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock==1"] {
     lappend slews [get_property $pin slew_max]
@@ -118,6 +130,8 @@ foreach {key value} [list stage $stage corner $corner registers $count buffers $
         levels_min [tcl::mathfunc::min {*}$levels] levels_max [tcl::mathfunc::max {*}$levels] \
         wire_um [format %.0f $wire] arrival_mean_ps [format %.1f $mean] arrival_min_ps [format %.1f $low] \
         arrival_max_ps [format %.1f $high] skew_ps [format %.1f [expr {$high - $low}]] \
+        macros [llength $macro_arrivals] macro_arrival_min_ps [format %.1f $macro_low] \
+        macro_arrival_max_ps [format %.1f $macro_high] skew_with_macros_ps [format %.1f [expr {$all_high - $all_low}]] \
         slew_max_ps [format %.1f [tcl::mathfunc::max {*}$slews]]] {
     puts $handle "$key $value"
     puts "clock: $key $value"

@@ -55,62 +55,6 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-
-# Even out the leaves by their drive
-# The builder leaves about 30 ps between the earliest clusters and the
-# latest sinks, which are the macros behind their own clock gates. A leaf
-# whose sinks arrive early goes one drive down while its edge stays within
-# the slew aim, which moves the early tail to the late one and saves power.
-proc leaf_sinks {cell} {
-    global clock_gate_pattern
-    set sinks {}
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-        set sink [get_cells -of_objects $pin]
-        if {[get_property $pin is_clock] && ![string match clkbuf_* [get_name $sink]]
-            && ![string match $clock_gate_pattern [get_property $sink ref_name]]} {
-            lappend sinks $pin
-        }
-    }
-    return $sinks
-}
-proc leaf_figures {sinks} {
-    set arrivals [lmap pin $sinks { get_property $pin arrival_max_rise }]
-    set slews [lmap pin $sinks { get_property $pin slew_max }]
-    return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals] \
-        [tcl::mathfunc::max {*}$slews]]
-}
-set leaves {}
-foreach cell [get_cells clkbuf_*] {
-    set sinks [leaf_sinks $cell]
-    if {[llength $sinks] > 0} {
-        lappend leaves [list $cell $sinks]
-    }
-}
-set all_sinks [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock==1"]
-foreach pass {1 2 3} {
-    set late [tcl::mathfunc::max {*}[lmap pin $all_sinks { get_property $pin arrival_max_rise }]]
-    set floor [expr {$late - $clock_skew_aim}]
-    set moved 0
-    foreach leaf $leaves {
-        lassign $leaf cell sinks
-        lassign [leaf_figures $sinks] mean
-        set master [get_property $cell ref_name]
-        set index [lsearch -exact $clock_leaf_steps $master]
-        if {$mean > $floor || $index <= 0} {
-            continue
-        }
-        replace_cell $cell [lindex $clock_leaf_steps [expr {$index - 1}]]
-        lassign [leaf_figures $sinks] mean latest slew
-        if {$slew > $clock_leaf_slew || $latest > $late} {
-            replace_cell $cell $master
-        } else {
-            incr moved
-        }
-    }
-    puts [format "cts: pass %d, latest sink %.1f ps, %d leaves one drive down" $pass $late $moved]
-}
-estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew.rpt
 
 # Repair setup, then hold at both corners

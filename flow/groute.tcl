@@ -14,9 +14,11 @@ estimate_parasitics -global_routing
 
 # Repair on global wires
 # Setup is repaired to 15 ps here, which the recovery stage after this one
-# keeps or gives back for power.
+# keeps or gives back for power. Hold gets 5 ps more than at the tree,
+# because each new global route moved the fast corner's hold by up to 5 ps
+# and extraction by as much again.
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

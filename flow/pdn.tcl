@@ -11,11 +11,47 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# The cell band takes the first grid's M5 and M6 pitch, and the macro grid
-# below adds the fine pitch over and beside the macro columns, where the
-# context macros draw 3 mW each during a swap.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+# The cell band between the macro rows takes the first grid's M5 and M6
+# pitch. The macro columns and their pin keep-outs keep the fine M5 pitch,
+# and the macro rows the fine M6 pitch, which carry the swap current of the
+# context macros to the M7 straps. The fine straps fill in between the coarse
+# ones, one strap pair for each 10.8 um.
+set strap_pitch 10.8
+set fine_offset 8.1
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $fine_offset -number_of_straps 3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 62.1 -number_of_straps 3
+
+# Fine M5 over each macro column, its pin keep-outs and half a pitch beside
+# them, which takes in the narrow cell pockets between the columns
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
+set columns {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set reach [expr {$pin_keepout + $strap_pitch / 2}]
+        lappend columns [list [expr {[$box xMin] / 1000.0 - $reach}] [expr {[$box xMax] / 1000.0 + $reach}]]
+    }
+}
+set merged {}
+foreach column [lsort -real -index 0 $columns] {
+    lassign $column low high
+    if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+    } else {
+        lappend merged [list $low $high]
+    }
+}
+foreach column $merged {
+    lassign $column low high
+    set first [expr {int(ceil(($low - $core_x - $fine_offset) / $strap_pitch))}]
+    set last [expr {int(floor(($high - $core_x - $fine_offset) / $strap_pitch))}]
+    if {$last >= $first} {
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+            -offset [expr {$fine_offset + $first * $strap_pitch}] -number_of_straps [expr {$last - $first + 1}]
+    }
+}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 6.0
@@ -31,15 +67,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro straps
-# Each macro's M4 rails are picked up by M5 straps, and M6 straps at half the
-# band's pitch cross the macro and its pin keep-out, which carries the swap
-# current to M7 over a short path.
+# Each macro's M4 rails are picked up by M5 straps that stay clear of its pin
+# edge, and these join the fine M6 straps of the macro rows.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Build
 pdngen

@@ -16,13 +16,15 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 
 # Cells that may change
-# The clock tree, the clock gates, the spares and the port buffers keep their
-# cells, so that the tree as built and the spare map stay as they are.
+# The clock tree, the clock gates, the registers and the spares keep their
+# cells, so that the tree as built and the spare map stay as they are. A
+# register's clock pin load is part of the tree, and changing it moved the
+# clock arrival of whole branches by up to 15 ps in a trial.
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} {
         continue
     }
     if {[string match spare_* $name] || [string match clkbuf_* $name] || [string match $clock_gate_pattern [$master getName]]} {
@@ -32,15 +34,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "recover: [llength $candidates] candidate cells"
 
-# Worst setup and hold slack and the slowest edge at a cell's outputs
+# Worst setup and hold slack around a cell and the slowest edge it drives
+# The slack is taken at the cell's pins and at the drivers of its inputs. A
+# register's own check at D moves with its cell, and a new input load moves
+# every path through the driver, neither of which the outputs show.
 proc cell_slack {name} {
     set setup 1e9
     set hold 1e9
     set slew 0.0
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
-        set setup [expr {min($setup, [get_property $pin slack_max])}]
-        set hold [expr {min($hold, [get_property $pin slack_min])}]
-        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        lappend pins $pin
+        if {[get_property $pin direction] eq "input"} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction==output"]
+            }
+        } else {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    foreach pin $pins {
+        set pin_setup [get_property $pin slack_max]
+        set pin_hold [get_property $pin slack_min]
+        if {$pin_setup ne "INF" && $pin_setup ne ""} {
+            set setup [expr {min($setup, $pin_setup)}]
+        }
+        if {$pin_hold ne "INF" && $pin_hold ne ""} {
+            set hold [expr {min($hold, $pin_hold)}]
+        }
     }
     return [list $setup $hold $slew]
 }
@@ -241,6 +266,14 @@ if {[worst_slack -min] < $hold_target} {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
+
+# Mend any edge or load over its limit that the changes left
+repair_design
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/recover_electrical.rpt
 
 # Write what changed

@@ -19,6 +19,6 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_laye
 check_antennas
 
 # Report and save
-report_stage route
 run_hook route_end
+report_stage route
 save_stage route

@@ -93,10 +93,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_leaf_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_cluster_size 64
-# Leaf drives from slowest to fastest, for evening out the leaves
-set clock_leaf_steps {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L}
-set clock_skew_aim 24.0
-set clock_leaf_slew 70.0
 set clock_cluster_diameter 30
 set clock_tree_options {}
 set hold_margin 10
