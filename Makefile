@@ -276,7 +276,7 @@ power:
 # Revision A is built to GDS, then revision B by its metal-only change; the
 # own checks, the proofs and the XOR run first, then the sign-off command on
 # each configuration, one after the other.
-signoff: final views view-check checks scan-sim reset-check equiv revb-sim-all revb-model-test revb-views \
+signoff: final views view-check checks scan-sim reset-check equiv power clock-report revb-sim-all revb-model-test revb-views \
 		revb-view-check revb-checks revb-equiv xor
 	signoff run signoff/rcfe.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_revb.toml -j 8 $(SIGNOFF_FLAGS)
