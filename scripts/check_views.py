@@ -27,7 +27,13 @@ INTERNAL_TOLERANCE_PS = 0.05
 # registers within 0.05 ps of the mean at the slow corner differ by up to
 # 2.9 ps in their late arrival, and the view rounds to 0.1 ps. A wrong
 # reference moves a port by 29 ps or more.
-PORT_TOLERANCE_PS = 3.0
+# In shift mode the open timer passes no clock edge through a clock gate
+# whose test enable is held at 1, so it leaves the registers behind the gates
+# untimed and takes its reference from the others, while the views take it
+# from all registers as the router and sign-off do. On release 1.2's layout
+# the two differ by up to 8.7 ps, so shift-mode ports, whose budgets are
+# 3,000 ps, get 10 ps.
+PORT_TOLERANCE_PS = {"func": 3.0, "shift": 10.0}
 
 # Timer sessions at once, one thread each
 MAXIMUM_JOBS = 4
@@ -305,7 +311,7 @@ def run(args):
                                  f"{view[key][0] if key in view else float('nan'):>8.1f} {own[key][0] if key in own else float('nan'):>8.1f} {'':>8}  FAIL, missing")
                     continue
                 difference = view[key][0] - own[key][0]
-                tolerance = INTERNAL_TOLERANCE_PS if kind == "internal" else PORT_TOLERANCE_PS
+                tolerance = INTERNAL_TOLERANCE_PS if kind == "internal" else PORT_TOLERANCE_PS[mode]
                 verdict = "ok"
                 if abs(difference) > tolerance:
                     verdict = f"FAIL, over {tolerance:g} ps"

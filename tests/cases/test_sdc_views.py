@@ -281,11 +281,11 @@ def test_check_passes_when_the_reference_clocks_agree(tmp_path):
 def test_check_fails_beyond_the_tolerance(tmp_path):
     views = write_views(tmp_path)
     view = views / "rcfe_shift_typical.sdc"
-    view.write_text(re.sub(r"-late [0-9.]+ \[get_clocks clk_inputs\]", "-late 303.5 [get_clocks clk_inputs]", view.read_text()))
+    view.write_text(re.sub(r"-late [0-9.]+ \[get_clocks clk_inputs\]", "-late 310.5 [get_clocks clk_inputs]", view.read_text()))
     completed = run(CHECK, "--views", views, "--out", tmp_path / "check", "--timer", fake_timer(tmp_path),
                     "--modes", "shift", "--corners", "typical", "--jobs", "1")
     assert completed.returncode != 0
-    assert "shift typical setup input clk>clk: view 146.5, own 150.0 ps" in completed.stdout
+    assert "shift typical setup input clk>clk: view 139.5, own 150.0 ps" in completed.stdout
 
 
 def test_check_fails_on_a_view_of_the_earlier_form(tmp_path):
