@@ -7,6 +7,10 @@ EQUIV_TARGETS := equiv-synth equiv-final
 # adds spare cells to the routed netlist that the stages of the patched RTL's
 # synthesis do not hold, and with them as hints the checker found no relation.
 EQUIV_UNHINTED ?=
+# Netlists proved from reset, with rst_n held low for four clocks. Revision
+# B's routed netlist of release 1.2 found no relation between its registers
+# from an arbitrary power-up, with or without hints, and is proved from reset.
+EQUIV_FROM_RESET ?=
 
 # Take the slow corner's Liberty in the order synthesis reads it
 EQUIV_LIBERTY = $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files(slow) $$macro_libs]' | tclsh)
@@ -52,7 +56,9 @@ $(EQUIV_TARGETS): equiv-%: equiv-ref
 # Fill in the job
 	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
 		-e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
-		$(if $(filter $*,$(EQUIV_UNHINTED)),-e '/^hints:/d') tools/equiv_job.yaml.in > $(EQUIV_DIR)/$*/job.yaml
+		$(if $(filter $*,$(EQUIV_UNHINTED)),-e '/^hints:/d') \
+		$(if $(filter $*,$(EQUIV_FROM_RESET)),-e 's/^@RESET@$$/reset: {rst_n: 0}\nreset_cycles: 4/',-e '/^@RESET@$$/d') \
+		tools/equiv_job.yaml.in > $(EQUIV_DIR)/$*/job.yaml
 
 # Run the checker
 # Only exit 0 is a proof. A time-out or an undecided point ends as 2 and
