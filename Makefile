@@ -338,7 +338,8 @@ revb-views: $(REVB)/final.gds
 revb-view-check: revb-views
 	python3 scripts/check_views.py --views $(REVB)/views --out $(REVB)/reports/views --jobs 8
 revb-equiv: $(REVB)/final.gds $(REVB)/synth.v
-	$(MAKE) --no-print-directory equiv BUILD=$(REVB) FILE_LIST=$(REVB)/src/rtl/files.f EQUIV_UNHINTED=final
+	$(MAKE) --no-print-directory equiv BUILD=$(REVB) FILE_LIST=$(REVB)/src/rtl/files.f EQUIV_UNHINTED=final \
+		EQUIV_FROM_RESET=final
 revb-sim-all: $(REVB)/design.json
 	$(MAKE) --no-print-directory sim-all BUILD=$(REVB) FILE_LIST=$(REVB)/src/rtl/files.f BENCH_ROOT=$(REVB)/src/ \
 		SIM_PLUSARGS=+vectors=$(REVB)/src/tests/cases/vectors

@@ -18,8 +18,8 @@ set hold_before [worst_slack -min]
 # Cells that may change
 # The clock tree, the clock gates, the registers and the spares keep their
 # cells, so that the tree as built and the spare map stay as they are. A
-# register's clock pin load is part of the tree, and changing it moved the
-# clock arrival of whole branches by up to 15 ps in a trial.
+# register's clock pin is a load of the tree, which no check at a data pin
+# judges.
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
