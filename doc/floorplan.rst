@@ -114,14 +114,14 @@ Clock
 
 The clock enters at the west centre, at mid-height, and the registers fill
 the whole core, so the tree is planned from that pin towards the middle of
-the block. The root buffer stands beside the ``clk`` pin and drives a trunk
-on M5 and M6 into the core. The trunk and the branch buffers are LVT
+the block. The root buffer stands beside the ``clk`` pin, at (2.3, 48.3) um,
+and drives a trunk on M5 to M7 into the core. The trunk and the branch buffers are LVT
 ``BUFx8`` and ``BUFx12``, which take about a fifth off each upper stage
 compared with RVT. The leaf buffers, which are most of the tree, stay RVT
 (``BUFx4``, ``BUFx8`` and ``BUFx12``), because a leaf's delay hardly changes
 the insertion delay but its internal power is paid on every edge. The clock
-nets route on M4 to M7, and the upper half of the levels gets the builder's
-double-spacing rule, while the leaf nets keep the default rule.
+nets route on M4 to M7. The 15 nets of the upper levels get the builder's
+rule of double spacing, and the leaf nets keep the default rule.
 
 =============================== ===============================================
 item                            plan
@@ -146,22 +146,22 @@ therefore hang on the register tree behind their gates, and ``axi_clk`` comes
 out of the divider's gate as one more branch.
 
 Clusters of up to 64 sinks over 30 um halve the leaves of the builder's
-default, whose leaves aimed at 37.5 ps and drove 12 registers on average. No
-skew bound is given to the builder, because with one it balances whole
-branches with delay buffers, which raised the tree from 313 to 588 buffers
-and 7 levels in a trial. Its own tree leaves about 30 ps between the earliest
-clusters and the latest sinks, which are the macros behind their gates. The
-tree stage then evens out the leaves: a leaf whose sinks arrive more than
-24 ps before the latest sink goes one drive down, as long as its edge stays
-under 70 ps at the slow corner, which moves the early tail towards the late
-one and also saves the leaves' power.
+default, whose leaves aimed at 37.5 ps and drove 12 registers on average.
+No skew bound is given to the builder, because with one it balances whole
+branches with delay buffers, which raised the tree to between 356 and 588
+buffers in 7 or 8 levels in trials, with a shape that changed with each
+placement. Its own tree leaves about 30 ps between the earliest registers
+and the latest sinks, which are the macros behind their own gates and the
+registers that share branches with them (``runs/r16-power-tree.rst``).
 
 The placer prices the registers' clock pins, so that registers that share a
-clock line up and the leaf nets are short. The tree stage reports its
-buffers, levels, arrivals, skew and slew (``flow/clock_report.tcl``, in
+clock line up and the leaf nets are short. ``make clock-report`` reports
+the tree's buffers, levels, wire, arrivals, skew and slew after the tree
+stage and in the final layout (``flow/clock_report.tcl``, in
 ``build/rcfe/reports/clock_*.rpt``), without the derates of the
 constraints, which sign-off adds on top. Skew there is the spread of the
-arrival over every register and macro clock pin of ``clk``.
+late arrival over every register clock pin of ``clk``, and the macros'
+clock pins are counted apart.
 
 Threshold-voltage and size recovery
 -----------------------------------
@@ -186,10 +186,9 @@ takes a change back where the worst setup or hold slack at the cell's pins
 or at the drivers of its inputs then falls under its floor, or where its
 output edge grows past 100 ps and past its old edge. The floors are +20 ps
 of setup and +8 ps of hold on global-route wires. The registers keep their
-cells because their clock pins load the tree, and changing them moved the
-clock arrival of whole branches by up to 15 ps in a trial. The drivers of
-the inputs count because a larger input load slows every path through its
-driver, which the cell's own pins don't show.
+cells because their clock pins load the tree, which no check at a data pin
+judges. The drivers of the inputs count because a larger input load slows
+every path through its driver, which the cell's own pins don't show.
 
 After the passes the stage legalizes, routes the changed nets again, takes
 back any change on an end that the new routes put under the floor, and
@@ -205,11 +204,13 @@ Power grid
 layer             width um  pitch um  use
 ================= ========= ========= ============================================
 M1, M2            0.018     row       rails under every row
-M5                0.12      10.8      vertical straps
+M5                0.12      5.4       vertical straps over the macro columns, their
+                                      pin keep-outs and the cell pockets between
+M5                0.12      10.8      vertical straps at the west and east ends
 M5, over macros   0.12      2.16      on each macro's M4 rails
-M6, macro rows    0.288     5.4       horizontal straps over and beside the macros
-M6, cell band     0.288     10.8      horizontal straps between the macro rows
-M6, over macros   0.288     5.4       over each capture macro's full height
+M6                0.288     5.4       horizontal straps over the macro rows and
+                                      one strap pair beside each
+M6                0.288     10.8      horizontal straps over the cell band
 M7                0.544     10.8      vertical straps
 M8                1.6       12.5      horizontal mesh
 M9                1.6       12.5      vertical mesh and block pins
@@ -223,24 +224,29 @@ defaults, because the default pitches break the kit's via spacing rules.
 The pitches are set by the static drop. Its limit is 3% per rail, of which
 the block takes 1.5% (see Integration notes, section Power). The macros draw
 most of the current. Each context macro is taken at 3 mW during a swap and
-each capture macro at 4 mW while it writes, 64 mW of the 77 mW of the block.
+each capture macro at 4 mW while it writes, 64 mW of the 76 mW of the block.
 A context macro draws its share through a footprint 8.36 um wide, narrower
-than one M5 pitch. With M5 and M6 at 10.8 um everywhere, M7 at 21.6 um and
-M8 and M9 at 25 um, the drop was 4.06% (28.4 mV) on VDD and 3.99% on VSS,
-with the worst tiles over the context macros at 21 to 28 mV and the cell
-band between them at 7 to 13 mV.
+than one coarse pitch. With M5 and M6 at 10.8 um everywhere, M7 at 21.6 um
+and M8 and M9 at 25 um, the drop was 4.06% (28.4 mV) on VDD and 3.99% on
+VSS, with the worst tiles over the context macros at 21 to 28 mV and the
+cell band between them at 7 to 13 mV.
 
 Release 1.1 halved every pitch from M5 up, which gave a drop of 1.01% but
 took signal tracks on M5 and M6 over the whole core. The grid now keeps the
-fine pitch only where the macros draw their current. Over each macro a grid
-of its own picks up the M4 rails with M5 straps at 2.16 um. The M6 straps
-keep the 5.4 um pitch along the north and south macro rows and one pitch
-beside them, where they carry each macro's current along the row to the M7
-straps, which do not all cross an 8.36 um macro. The cell band between the
-rows, where the cells draw about 10 mW, and the M5 straps everywhere take
-the first grid's 10.8 um. The M7 to M9 pitches stay, because M8 and M9 carry
-no signals, the M9 straps are the feed points, and M7 is the least used
-signal layer.
+fine pitch where the macros draw their current. Over each macro a grid of
+its own picks up the M4 rails with M5 straps at 2.16 um. The core's M5
+straps keep 5.4 um over the macro columns, their pin keep-outs and half a
+coarse pitch beside them, which takes in the narrow pockets of cells between
+the column pairs, and the M6 straps keep 5.4 um along the north and south
+macro rows and one pitch beside them. Together they carry each macro's
+current to the M7 straps, which do not all cross an 8.36 um macro. The cell
+band between the rows, where the cells draw about 10 mW, takes the first
+grid's M6 pitch of 10.8 um, and so do the M5 straps at the west and east
+ends. The M7 to M9 pitches stay, because M8 and M9 carry no signals, the M9
+straps are the feed points, and M7 is the least used signal layer. The drop
+at the workload is 1.06% on VSS and 0.93% on VDD (run r16), within the
+block's share. A trial with M5 at 10.8 um in the pockets read 1.58%, at the
+cells of a pocket between two context column pairs.
 
 Spare cells
 -----------

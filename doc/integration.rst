@@ -193,17 +193,21 @@ in the block's own runs keeps the reference register's arrival.
 
 The arrivals of revision A's final layout in run r16 are given below, in ps
 after the clock edge at the ``clk`` port, with the derates of the
-constraints. Revision B's own figures are in the headers of its views.
+constraints. Revision B's own figures are in the headers of its views. The
+planned clock tree of release 1.2 brings ``clk`` to its registers 105 ps
+earlier at the slow corner than release 1.1 did (334.9 ps), 69 ps earlier
+at the typical corner (237.4 ps) and 47 ps earlier at the fast corner
+(181.9 ps), so your tree has that much less to balance against.
 
 =========================================== =============== =============== ===============
 arrival                                     slow            typical         fast
 =========================================== =============== =============== ===============
-``clk``, mean at its registers              334.9           237.4           181.9
-``clk`` reference, functional, early, late  311.1, 358.7    221.4, 253.4    168.9, 194.9
-``clk`` reference, scan shift, early, late  310.9, 359.0    220.5, 254.3    168.8, 194.9
-``axi_clk``, mean at its registers          336.9           237.6           181.1
-``axi_clk`` reference, early, late          312.2, 361.5    220.4, 254.8    168.1, 194.1
-``axi_clk`` at the gate output, early, late 261.1, 301.0    183.6, 211.1    139.2, 160.0
+``clk``, mean at its registers              229.5           168.8           135.0
+``clk`` reference, functional, early, late  209.4, 249.3    155.2, 182.4    124.2, 145.9
+``clk`` reference, scan shift, early, late  209.4, 249.3    155.3, 182.5    124.5, 145.6
+``axi_clk``, mean at its registers          235.3           170.9           134.8
+``axi_clk`` reference, early, late          216.5, 253.9    158.0, 184.2    124.9, 145.0
+``axi_clk`` at the gate output, early, late 158.6, 184.3    116.5, 134.9    92.8, 107.3
 =========================================== =============== =============== ===============
 
 When you time the block alone with the view of a corner, every port and the
@@ -228,26 +232,28 @@ output and input to output for each pair of launching and capturing clocks,
 and the bound on ``rst_n``. It fails on a view that needs Tcl or another
 file, on a view of another corner, on a timer error, on a group that only
 one of the two sessions has, on any difference between register paths and
-on a port path that differs by more than 3 ps. That tolerance allows for
-the choice of the reference register, which the router's session that
-measures the arrivals and the timer each make from their own list of
-registers.
-In run r16 the registers within 0.05 ps of the mean arrival of ``clk`` at
-the slow corner differ by up to 2.9 ps in their late arrival.
+on a port path that differs by more than 3 ps in functional mode or 10 ps
+in scan shift mode. The tolerance allows for the choice of the reference
+register, which the router's session that measures the arrivals and the
+timer each make from their own list of registers. In scan shift mode
+OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+so it leaves the 3,592 registers behind the gates untimed and takes its
+reference from the other registers, while the views take it from all
+registers, as the router and sign-off do.
 
-============================== ============================ ============================
-largest port difference        functional                   scan shift
-============================== ============================ ============================
-slow                           1.7 ps                       1.6 ps
-typical                        0.2 ps                       1.4 ps
-fast                           0.2 ps                       1.7 ps
-============================== ============================ ============================
+======================= ============================ ============================
+largest port difference functional                   scan shift
+======================= ============================ ============================
+slow                    0.1 ps                       8.7 ps
+typical                 0.1 ps                       5.0 ps
+fast                    0.1 ps                       4.4 ps
+======================= ============================ ============================
 
-These are the views of run r16, and the check passes on them. In the same
-run it failed on the views of release 1.1, one for each mode, which count
-every budget from the clock's edge where the clock is defined. Taken as the
-view of every corner, they differ at every corner, by up to 357 ps on the
-ports of ``clk`` at the slow corner.
+These are the views of run r16, and the check passes on them. On release
+1.1's layout (run r14) it failed on that release's views, one for each
+mode, which count every budget from the clock's edge where the clock is
+defined. Taken as the view of every corner, they differed at every corner,
+by up to 357 ps on the ports of ``clk`` at the slow corner.
 
 The macros have typical views only, so every path through a context or
 capture macro is an estimate at the slow and fast corners.
