@@ -354,7 +354,7 @@ The static drop limit is 3% per rail. The block's drop is analysed with its
 M9 pins as ideal supplies, and drops at the two levels add, so the limit is
 divided between them. The block takes 1.5% (10.5 mV at 0.7 V) and leaves
 1.5% for your grid from the bumps to its M9 pins. The split is even
-because your grid carries the block's whole current, about 77 mW at the
+because your grid carries the block's whole current, about 76 mW at the
 workload, to the M9 pins over paths as long as the block's own, and the
 block's grid is sized to hold its half with the macros at their assumed
 power. The block's own
