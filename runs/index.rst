@@ -31,6 +31,10 @@ r10             18     final     +26.2    0       +7.9    31 (adj.)  0     6,208
 r12   dbbd84e   18     ECO       +26.2    0       +8.0    n/a        0     6,208 um2    :doc:`r12-eco-router`
 r14   3176c44   18     sign-off  +31.0    0       +9.0    n/a        0     6,262 um2    :doc:`r14-release`, revision A
 r14   3176c44   18     sign-off  +31.0    0       +9.0    n/a        0     6,262 um2    :doc:`r14-release`, revision B
+r16   f88b23a   18     place     +17.4    0       n/a     0.099      n/a   6,003 um2    :doc:`r16-power-tree`
+r16             18     final     +18.3    0       +11.9   68 (adj.)  0     6,195 um2
+r18   dd2cff5   18     sign-off  +27.2    0       +13.4   n/a        0     6,244 um2    :doc:`r18-release`, revision A
+r18   dd2cff5   18     sign-off  +27.2    0       +13.4   n/a        0     6,244 um2    :doc:`r18-release`, revision B
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -52,7 +56,15 @@ that change are read in :doc:`r11-paths`, and the SDC views of the r14
 build in :doc:`r13-sdc-views`, without new runs of the flow. Run r14 rebuilt
 both revisions from a clean checkout and signed both off as release 1.1.
 
-``rcfe-layout.png`` is the routed layout of r10, drawn by ``make image`` and
+Run r15 breaks release 1.1's power down on the r14 layout without a new
+run of the flow. Run r16 built revision A with the planned clock tree, the
+recovery stage and the new grid, two builds that isolate those changes, and
+the tree on three other placements, and made revision B from it. The worst
+paths of both revisions against release 1.1 are read in :doc:`r17-paths`.
+Run r18 rebuilt both revisions from a clean checkout and signed both off as
+release 1.2; its layouts are byte for byte those of r16.
+
+``rcfe-layout.png`` is the routed layout of r16, drawn by ``make image`` and
 reduced to 720 pixels wide with 64 colours for the README. ``signoff.csv``
-holds the main figures of the r14 sign-off of both revisions, written by the
+holds the main figures of the r18 sign-off of both revisions, written by the
 sign-off command's ``--record``.

@@ -200,16 +200,17 @@ release 1.1's grid and a recovery stage that only copies its input, and the
 tree with the recovery has release 1.1's grid. The power breakdown ran on
 each final layout (``make power``).
 
-=========================== ======== ========= ========= ========= ========= ======= ======== =======
-build (mW)                  standard clock     clock     clock     register  other   logic    SLVT
-                            cells    tree      nets      gates     clock     register          share
-                                     cells                         pins
-=========================== ======== ========= ========= ========= ========= ======= ======== =======
-release 1.1 (run r14)       10.795   1.917     2.224     0.085     5.522     0.206   0.841    23.9%
-tree alone                  9.258    0.791     1.896     0.104     5.487     0.198   0.784    17.7%
-tree and recovery           9.216    0.791     1.898     0.104     5.487     0.198   0.739    10.5%
-tree, recovery and grid     9.150    0.758     1.901     0.125     5.440     0.189   0.737    8.9%
-=========================== ======== ========= ========= ========= ========= ======= ======== =======
+======================= ====== ========== ===== ===== ========== ====== ===== =====
+build, power in mW      cells  tree cells clock clock register   other  logic SLVT
+                                          nets  gates clock pins regs         share
+======================= ====== ========== ===== ===== ========== ====== ===== =====
+release 1.1 (run r14)   10.795 1.917      2.224 0.085 5.522      0.206  0.841 23.9%
+tree alone              9.258  0.791      1.896 0.104 5.487      0.198  0.784 17.7%
+tree and recovery       9.216  0.791      1.898 0.104 5.487      0.198  0.739 10.5%
+tree, recovery and grid 9.150  0.758      1.901 0.125 5.440      0.189  0.737 8.9%
+======================= ====== ========== ===== ===== ========== ====== ===== =====
+
+Cells is the standard cells' total by ``make power``.
 
 The planned tree brought 1.54 mW of the 1.65 mW, most of it in the tree
 cells' own internal power (1.92 to 0.79 mW) and the rest in the clock
