@@ -43,8 +43,8 @@ set_wire_rc -clock -layer M5
 
 # Build the tree
 # LVT root and trunk buffers take about a fifth off each upper stage. The
-# leaves, two thirds of the buffers, stay RVT and drive clusters up to 30 um
-# wide, which halves their count.
+# leaves, nearly all of the buffers, are RVT BUFx8 on clusters up to 30 um
+# wide, filled to the slew aim, which keeps their count on any placement.
 clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffers \
     -sink_clustering_buffer $clock_leaf_buffers -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options

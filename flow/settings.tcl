@@ -91,7 +91,10 @@ set spare_masters {
 set clock_gate_pattern ICG*
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_leaf_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# One leaf cell: offered BUFx4 and BUFx8, the builder drove clusters of about
+# 14 sinks with BUFx4 on one placement and of about 30 with BUFx8 on another,
+# and the buffer count moved by a third between placer seeds.
+set clock_leaf_buffers {BUFx8_ASAP7_75t_R}
 set clock_cluster_size 64
 set clock_cluster_diameter 30
 set clock_tree_options {}
