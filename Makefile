@@ -274,9 +274,9 @@ power:
 # Whole sign-off of both revisions from a clean build
 # SIGNOFF_FLAGS passes options such as --record or --release to both runs.
 # Revision A is built to GDS, then revision B by its metal-only change; the
-# own checks, the proofs and the XOR run first, then the sign-off command on
-# each configuration, one after the other.
-signoff: final views view-check checks scan-sim reset-check equiv power clock-report revb-sim-all revb-model-test revb-views \
+# own checks, the proofs, the tree's shape test and the XOR run first, then the
+# sign-off command on each configuration, one after the other.
+signoff: final views view-check checks scan-sim reset-check equiv power clock-report clock-shape revb-sim-all revb-model-test revb-views \
 		revb-view-check revb-checks revb-equiv xor
 	signoff run signoff/rcfe.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_revb.toml -j 8 $(SIGNOFF_FLAGS)
