@@ -117,10 +117,14 @@ the whole core, so the tree is planned from that pin towards the middle of
 the block. The root buffer stands beside the ``clk`` pin, at (2.3, 48.3) um,
 and drives a trunk on M5 to M7 into the core. The trunk and the branch buffers are LVT
 ``BUFx8`` and ``BUFx12``, which take about a fifth off each upper stage
-compared with RVT. The leaf buffers, which are most of the tree, stay RVT
-(``BUFx4``, ``BUFx8`` and ``BUFx12``), because a leaf's delay hardly changes
-the insertion delay but its internal power is paid on every edge. The clock
-nets route on M4 to M7. The 15 nets of the upper levels get the builder's
+compared with RVT. The leaf buffers, which are most of the tree, stay RVT,
+because a leaf's delay hardly changes the insertion delay but its internal
+power is paid on every edge. They are all ``BUFx8``: offered ``BUFx4``,
+``BUFx8`` and ``BUFx12``, the builder drove about 14 sinks a leaf with
+``BUFx4`` on one placement and about 30 with ``BUFx8`` on another, and its
+buffer count moved by a third between placer seeds; with one leaf cell it
+stays within 1.5% (``runs/r19-tree-leaves.rst``). The clock
+nets route on M4 to M7. The 11 nets of the upper levels get the builder's
 rule of double spacing, and the leaf nets keep the default rule.
 
 =============================== ===============================================
@@ -128,7 +132,7 @@ item                            plan
 =============================== ===============================================
 root                            LVT ``BUFx12`` beside the ``clk`` pin
 trunk and branches              LVT ``BUFx8`` and ``BUFx12`` on M5 and M6
-leaves                          RVT ``BUFx4``, ``BUFx8``, ``BUFx12``
+leaves                          RVT ``BUFx8``
 sink clusters                   up to 64 sinks, at most 30 um across
 slew aim at the registers       55 ps at the slow corner (60 ps bar at typical)
 clock gates                     moved to the middle of their sinks
@@ -244,8 +248,10 @@ band between the rows, where the cells draw about 10 mW, takes the first
 grid's M6 pitch of 10.8 um, and so do the M5 straps at the west and east
 ends. The M7 to M9 pitches stay, because M8 and M9 carry no signals, the M9
 straps are the feed points, and M7 is the least used signal layer. The drop
-at the workload is 1.06% on VSS and 0.93% on VDD (run r16), within the
-block's share. A trial with M5 at 10.8 um in the pockets read 1.58%, at the
+at the workload is 1.17% on VDD and 1.11% on VSS (run r21), within the
+block's share, at the cells of the east end of the cell band
+(x = 185.8 um, y = 56.4 um). Run r16's layout, with another clock tree,
+read 1.06% on VSS and 0.93% on VDD. A trial with M5 at 10.8 um in the pockets read 1.58%, at the
 cells of a pocket between two context column pairs.
 
 Spare cells
