@@ -191,23 +191,23 @@ are source latencies, because ``set_max_delay -ignore_clock_latency`` on
 ``rst_n`` drops a network latency but keeps a source latency, as the bound
 in the block's own runs keeps the reference register's arrival.
 
-The arrivals of revision A's final layout in run r16 are given below, in ps
+The arrivals of revision A's final layout in run r21 are given below, in ps
 after the clock edge at the ``clk`` port, with the derates of the
 constraints. Revision B's own figures are in the headers of its views. The
-planned clock tree of release 1.2 brings ``clk`` to its registers 105 ps
-earlier at the slow corner than release 1.1 did (334.9 ps), 69 ps earlier
-at the typical corner (237.4 ps) and 47 ps earlier at the fast corner
+planned clock tree of release 1.2 brings ``clk`` to its registers 109 ps
+earlier at the slow corner than release 1.1 did (334.9 ps), 71 ps earlier
+at the typical corner (237.4 ps) and 48 ps earlier at the fast corner
 (181.9 ps), so your tree has that much less to balance against.
 
 =========================================== =============== =============== ===============
 arrival                                     slow            typical         fast
 =========================================== =============== =============== ===============
-``clk``, mean at its registers              229.5           168.8           135.0
-``clk`` reference, functional, early, late  209.4, 249.3    155.2, 182.4    124.2, 145.9
-``clk`` reference, scan shift, early, late  209.4, 249.3    155.3, 182.5    124.5, 145.6
-``axi_clk``, mean at its registers          235.3           170.9           134.8
-``axi_clk`` reference, early, late          216.5, 253.9    158.0, 184.2    124.9, 145.0
-``axi_clk`` at the gate output, early, late 158.6, 184.3    116.5, 134.9    92.8, 107.3
+``clk``, mean at its registers              225.6           166.4           133.5
+``clk`` reference, functional, early, late  205.6, 245.6    152.5, 180.4    122.8, 144.2
+``clk`` reference, scan shift, early, late  208.0, 244.3    152.8, 180.9    122.9, 144.8
+``axi_clk``, mean at its registers          240.8           178.0           143.2
+``axi_clk`` reference, early, late          221.3, 260.3    163.9, 192.1    132.0, 154.4
+``axi_clk`` at the gate output, early, late 170.8, 200.3    127.4, 148.9    103.6, 120.8
 =========================================== =============== =============== ===============
 
 When you time the block alone with the view of a corner, every port and the
@@ -244,12 +244,14 @@ registers, as the router and sign-off do.
 ======================= ============================ ============================
 largest port difference functional                   scan shift
 ======================= ============================ ============================
-slow                    0.1 ps                       8.7 ps
-typical                 0.1 ps                       5.0 ps
-fast                    0.1 ps                       4.4 ps
+slow                    0.1 ps                       3.1 ps
+typical                 0.4 ps                       2.6 ps
+fast                    0.2 ps                       2.6 ps
 ======================= ============================ ============================
 
-These are the views of run r16, and the check passes on them. On release
+These are revision A's views of run r21, and the check passes on them;
+revision B's differ by up to 0.6 ps in functional mode and 3.6 ps in scan
+shift mode. Run r16's views differed by up to 8.7 ps in scan shift mode. On release
 1.1's layout (run r14) it failed on that release's views, one for each
 mode, which count every budget from the clock's edge where the clock is
 defined. Taken as the view of every corner, they differed at every corner,

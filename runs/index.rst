@@ -35,6 +35,10 @@ r16   f88b23a   18     place     +17.4    0       n/a     0.099      n/a   6,003
 r16             18     final     +18.3    0       +11.9   68 (adj.)  0     6,195 um2
 r18   dd2cff5   18     sign-off  +27.2    0       +13.4   n/a        0     6,244 um2    :doc:`r18-release`, revision A
 r18   dd2cff5   18     sign-off  +27.2    0       +13.4   n/a        0     6,244 um2    :doc:`r18-release`, revision B
+r19   a2a748d   18     place     +17.4    0       n/a     0.099      n/a   6,003 um2    :doc:`r19-tree-leaves`
+r19             18     final     +20.3    0       +10.8   51 (adj.)  0     6,215 um2
+r21   c22730d   18     sign-off  +29.0    0       +9.4    n/a        0     6,245 um2    :doc:`r21-release`, revision A
+r21   c22730d   18     sign-off  +29.0    0       +9.4    n/a        0     6,245 um2    :doc:`r21-release`, revision B
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -64,7 +68,14 @@ paths of both revisions against release 1.1 are read in :doc:`r17-paths`.
 Run r18 rebuilt both revisions from a clean checkout and signed both off as
 release 1.2; its layouts are byte for byte those of r16.
 
-``rcfe-layout.png`` is the routed layout of r16, drawn by ``make image`` and
+Run r19 rebuilt revision A with one leaf cell for the clock tree, repeated
+the tree's shape test and the two isolating builds, and read the new
+layout with a part of the sign-off command. The worst paths of both
+revisions against r16's are read in :doc:`r20-paths`. Run r21 rebuilt both
+revisions from a clean checkout and signed both off as release 1.2 again;
+its revision A is byte for byte that of r19.
+
+``rcfe-layout.png`` is the routed layout of r19, drawn by ``make image`` and
 reduced to 720 pixels wide with 64 colours for the README. ``signoff.csv``
-holds the main figures of the r18 sign-off of both revisions, written by the
+holds the main figures of the r21 sign-off of both revisions, written by the
 sign-off command's ``--record``.

@@ -4,35 +4,35 @@ rcfe,bench_adc_to_phase_clocks,10
 rcfe,bench_cycles,71817
 rcfe,bench_eq_samples_per_clock,2
 rcfe,bench_gate_to_context_clocks,4
-rcfe,cell_area_um2,6243.58
+rcfe,cell_area_um2,6244.89
 rcfe,core_area_um2,17253.4
 rcfe,die_area_um2,18475.8
 rcfe,excepted_endpoints,157
 rcfe,exceptions,11
-rcfe,hold_slack_ns,0.013392
+rcfe,hold_slack_ns,0.009378
 rcfe,max_delays_ns,0.74
 rcfe,period_ns,0.7405
-rcfe,power_mw,75.8416
-rcfe,setup_slack_ns,0.027234
+rcfe,power_mw,75.8057
+rcfe,setup_slack_ns,0.029023
 rcfe,synth_cells,36223
 rcfe,timed_endpoints,26799
-rcfe,wire_length_um,369419
+rcfe,wire_length_um,368623
 rcfe-revb,bench_adc_to_eq_clocks,7
 rcfe-revb,bench_adc_to_phase_clocks,10
 rcfe-revb,bench_cycles,71817
 rcfe-revb,bench_eq_samples_per_clock,2
 rcfe-revb,bench_gate_to_context_clocks,4
-rcfe-revb,cell_area_um2,6243.58
+rcfe-revb,cell_area_um2,6244.89
 rcfe-revb,core_area_um2,17253.4
 rcfe-revb,die_area_um2,18475.8
 rcfe-revb,excepted_endpoints,157
 rcfe-revb,exceptions,11
-rcfe-revb,hold_slack_ns,0.013439
+rcfe-revb,hold_slack_ns,0.009378
 rcfe-revb,max_delays_ns,0.74
 rcfe-revb,period_ns,0.7405
-rcfe-revb,power_mw,75.8428
-rcfe-revb,respin_nets_rerouted,62
-rcfe-revb,setup_slack_ns,0.027232
+rcfe-revb,power_mw,75.8066
+rcfe-revb,respin_nets_rerouted,61
+rcfe-revb,setup_slack_ns,0.029005
 rcfe-revb,synth_cells,35835
 rcfe-revb,timed_endpoints,26807
-rcfe-revb,wire_length_um,370173
+rcfe-revb,wire_length_um,369307
