@@ -19,17 +19,20 @@ IMAGE_STAGE ?= route
 # Outline fixed at RTL freeze (doc/floorplan.rst derives it)
 DIE ?= 190.080 97.200
 FILE_LIST ?= rtl/files.f
+# Speed grade: constraints/grade_$(GRADE).sdc gives the clock and the port budgets
+GRADE ?= rcfe
+GRADE_FILE = constraints/grade_$(GRADE).sdc
 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export RTL_FILES := $(FILE_LIST)
-export PLATFORM_DIR THREADS TAPS
+export PLATFORM_DIR THREADS TAPS GRADE
 
 # Inputs by stage
 RTL_ROOT = $(filter-out ./,$(dir $(patsubst %/,%,$(dir $(FILE_LIST)))))
 RTL_SOURCES = $(FILE_LIST) $(addprefix $(RTL_ROOT),$(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILE_LIST) 2>/dev/null | grep -v '^[-+]'))
 CONSTRAINTS := constraints/rcfe_func.sdc constraints/rcfe_shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/rcfe_func.sdc $(wildcard tools/hooks/*.tcl)
-SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl flow/settings.tcl constraints/rcfe_func.sdc
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(GRADE_FILE) constraints/rcfe_func.sdc $(wildcard tools/hooks/*.tcl)
+SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl flow/settings.tcl $(GRADE_FILE) constraints/rcfe_func.sdc
 FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
 PLACE_INPUTS = $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON)
 CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
@@ -157,7 +160,7 @@ define copy_views
 			> $(1)/logs/arrival_$${mode}_$${corner}.log 2>&1 || { tail -20 $(1)/logs/arrival_$${mode}_$${corner}.log; exit 1; }; \
 		grep '^arrival:' $(1)/logs/arrival_$${mode}_$${corner}.log; \
 	done; done
-	python3 scripts/sdc_views.py --constraints $(CONSTRAINTS) --reports $(1)/reports --output $(1)/views
+	python3 scripts/sdc_views.py --grade $(GRADE_FILE) --constraints $(CONSTRAINTS) --reports $(1)/reports --output $(1)/views
 	python3 scripts/check_layout.py --def $(1)/final.def --abstract $(1)/final.lef --only pins,spares,boundary \
 		--pin-order $(1)/views/pin_order.tsv --spare-map $(1)/views/spare_map.tsv
 	@echo "views: $(1)/views"
@@ -169,7 +172,7 @@ views: $(BUILD)/final.gds
 # The SDC views read alone in the open timer, against the own constraints
 .PHONY: view-check
 view-check: views
-	python3 scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/reports/views --jobs 8
+	python3 scripts/check_views.py --grade $(GRADE_FILE) --views $(BUILD)/views --out $(BUILD)/reports/views --jobs 8
 
 # Worst paths and clock figures of the final layout, one mode and corner a session
 .PHONY: paths
@@ -251,8 +254,9 @@ checks: $(BUILD)/place.def
 scan-sim: $(BUILD)/final.gds
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --out $(BUILD)/scan_sim
 
+RESET_RTL_LIST ?= rtl/files.f
 reset-check: $(BUILD)/final.gds
-	python3 scripts/reset_x_check.py --netlist $(BUILD)/final.v --out $(BUILD)/reset_check
+	python3 scripts/reset_x_check.py --netlist $(BUILD)/final.v --rtl-list $(RESET_RTL_LIST) --out $(BUILD)/reset_check
 
 # Standard-cell power at the workload
 # It takes the final files of the build folder as they stand, so build them
@@ -294,7 +298,7 @@ ECO_INPUTS = $(STAMPS)/final.sha256 flow/eco.tcl flow/eco_final.tcl $(ECO_CHANGE
 .PHONY: revb-src revb-synth revb revb-views revb-view-check revb-equiv revb-sim-all revb-model-test revb-checks xor
 
 $(REVB)/stamps/src.sha256: FORCE
-	$(call content_stamp,$(ECO_PATCHES) $(REVB_BASE_FILES) scripts/revb_design.py signoff/rcfe_revb.toml design.json,TAPS=$(TAPS))
+	$(call content_stamp,$(ECO_PATCHES) $(REVB_BASE_FILES) scripts/revb_design.py signoff/revb_bench.toml design.json,TAPS=$(TAPS))
 $(REVB)/stamps/eco.sha256: $(BUILD)/final.gds FORCE
 	$(call content_stamp,$(ECO_INPUTS),ECO_PATCHES=$(ECO_PATCHES))
 
@@ -309,7 +313,7 @@ $(REVB)/design.json: $(REVB)/stamps/src.sha256
 	@for patch in $(ECO_PATCHES); do echo "revb: applying $$patch"; \
 		patch -p1 --no-backup-if-mismatch -s -d $(REVB)/src < $$patch || exit 1; done
 	python3 $(REVB)/src/model/gen_vectors.py --out $(REVB)/src/tests/cases/vectors --taps $(TAPS)
-	python3 scripts/revb_design.py --design design.json --source $(REVB)/src --config signoff/rcfe_revb.toml --output $@
+	python3 scripts/revb_design.py --design design.json --source $(REVB)/src --config signoff/revb_bench.toml --output $@
 
 # Synthesis of the patched RTL, the reference of the proofs
 revb-synth: $(REVB)/synth.v
@@ -336,7 +340,7 @@ revb-views: $(REVB)/final.gds
 	$(call copy_views,$(REVB))
 	cp $(REVB)/eco_spares.tsv $(REVB)/views/
 revb-view-check: revb-views
-	python3 scripts/check_views.py --views $(REVB)/views --out $(REVB)/reports/views --jobs 8
+	python3 scripts/check_views.py --grade $(GRADE_FILE) --views $(REVB)/views --out $(REVB)/reports/views --jobs 8
 revb-equiv: $(REVB)/final.gds $(REVB)/synth.v
 	$(MAKE) --no-print-directory equiv BUILD=$(REVB) FILE_LIST=$(REVB)/src/rtl/files.f EQUIV_UNHINTED=final \
 		EQUIV_FROM_RESET=final
@@ -367,6 +371,51 @@ GDS_LAYER_MAPS := $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap
 xor: $(REVB)/final.gds
 	python3 scripts/gds_xor.py --base $(BUILD)/final.gds --respin $(REVB)/final.gds --top $(DESIGN) \
 		$(addprefix --layer-map ,$(GDS_LAYER_MAPS)) --report $(REVB)/gds_xor.rpt
+endif
+
+# The 1.5 GHz speed grade
+# A new all-layer layout of revision B's function: the patched sources go
+# through the same stages as revision A's, with the grade's constraint file
+# (constraints/grade_rcfe_fast.sdc) in place of the 1.35 GHz one, into a
+# build folder of its own.
+FAST ?= build/fast
+FAST_GRADE := rcfe_fast
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) FILE_LIST=$(REVB)/src/rtl/files.f GRADE=$(FAST_GRADE) \
+	PERTURB=$(FAST)_perturb
+ifeq ($(filter $(BUILD),$(REVB) $(FAST)),)
+.PHONY: fast-design fast fast-views fast-view-check fast-checks fast-equiv fast-power fast-paths fast-clock-report \
+	fast-clock-shape fast-image dropin
+fast-design: $(FAST)/design.json
+$(FAST)/design.json: $(REVB)/design.json scripts/grade_design.py constraints/grade_$(FAST_GRADE).sdc
+	python3 scripts/grade_design.py --design $(REVB)/design.json --grade constraints/grade_$(FAST_GRADE).sdc --output $@
+fast: $(FAST)/design.json
+	$(FAST_MAKE) final
+fast-views: fast
+	$(FAST_MAKE) views
+fast-view-check: fast
+	$(FAST_MAKE) view-check
+fast-checks: fast
+	$(FAST_MAKE) checks scan-sim reset-check RESET_RTL_LIST=$(REVB)/src/rtl/files.f
+fast-equiv: fast
+	$(FAST_MAKE) equiv
+fast-paths: fast
+	$(FAST_MAKE) paths
+fast-clock-report: fast
+	$(FAST_MAKE) clock-report
+fast-clock-shape: fast
+	$(FAST_MAKE) clock-shape
+fast-image: fast
+	$(FAST_MAKE) image
+
+# Standard-cell power of the speed grade at the workload, in the patched bench
+FAST_POWER_REFERENCE_MW ?=
+fast-power: fast
+	$(FAST_MAKE) power POWER_BENCH_ROOT=$(REVB)/src POWER_REFERENCE_MW=$(FAST_POWER_REFERENCE_MW)
+
+# The speed grade drops into the 1.35 GHz part's place: the same outline,
+# pins and M8/M9 straps in both final layouts
+dropin: $(BUILD)/final.gds fast
+	python3 scripts/check_dropin.py --base $(BUILD)/final.def --other $(FAST)/final.def --report $(FAST)/reports/dropin.rpt
 endif
 
 # Continuous integration: function, the full flow, early constraints, own checks, equivalence

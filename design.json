@@ -83,6 +83,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/grade_rcfe.sdc",
       "constraints/rcfe_func.sdc"
     ]
   },

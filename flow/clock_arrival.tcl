@@ -25,6 +25,7 @@ set ::clock_tree_built 1
 # them, so that the port loads are timed with the SPEF.
 read_views $corner
 read_db $build_dir/final.odb
+read_sdc $grade_file
 read_sdc $root_dir/constraints/rcfe_$mode.sdc
 read_spef $build_dir/final.spef
 

@@ -25,7 +25,8 @@ proc read_views {args} {
 # scan_en is left free in the layout, so that repair gives it a buffer tree and
 # hold repair covers the shift paths.
 proc read_flow_constraints {} {
-    global root_dir platform_dir dont_use_cells signal_layers clock_layers
+    global root_dir grade_file platform_dir dont_use_cells signal_layers clock_layers
+    read_sdc $grade_file
     read_sdc $root_dir/constraints/rcfe_func.sdc
     unset_case_analysis [get_ports scan_en]
     source $platform_dir/setRC.tcl

@@ -12,6 +12,7 @@ file mkdir $build_dir/reports
 # Open revision A's final database
 read_views slow
 read_db $base_dir/final.odb
+read_sdc $grade_file
 read_sdc $root_dir/constraints/rcfe_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

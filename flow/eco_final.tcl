@@ -30,6 +30,7 @@ write_abstract_lef $build_dir/final.lef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+read_sdc $grade_file
 read_sdc $root_dir/constraints/rcfe_func.sdc
 report_stage final
 

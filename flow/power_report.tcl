@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 # open_stage, because the flow frees scan_en there.
 read_views $corner
 read_db $build_dir/final.odb
+read_sdc $grade_file
 read_sdc $root_dir/constraints/rcfe_func.sdc
 read_spef $build_dir/final.spef
 

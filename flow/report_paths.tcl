@@ -24,6 +24,7 @@ set ::clock_tree_built 1
 # because the flow frees scan_en there and sign-off does not.
 read_views $corner
 read_db $build_dir/final.odb
+read_sdc $grade_file
 read_sdc $root_dir/constraints/rcfe_$mode.sdc
 read_spef $build_dir/final.spef
 puts "paths: $mode mode at the $corner corner"

@@ -8,6 +8,15 @@ set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set design rcfe
 
+# Speed grade
+# Its constraint file gives the clock and the port budgets; every SDC read
+# starts with it.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "rcfe"}]
+set grade_file $root_dir/constraints/grade_$grade.sdc
+if {![file isfile $grade_file]} {
+    error "settings: no speed grade file $grade_file"
+}
+
 # Technology and cell views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_tags {R L SL}

@@ -55,7 +55,7 @@ link_design {design}
 read_spef {{{spef}}}
 
 puts "check: constraints [clock seconds]"
-{tree}read_sdc {{{sdc}}}
+{tree}{grade}read_sdc {{{sdc}}}
 
 # Read the parasitics again, because a port load set after them is timed wrongly until then
 read_spef {{{spef}}}
@@ -158,7 +158,8 @@ def session(args, mode, corner, source, sdc, out):
     script.write_text(SESSION.format(
         settings=args.settings.resolve(), corner=corner, design=DESIGN,
         netlist=(args.views / f"{DESIGN}.v").resolve(), spef=(args.views / f"{DESIGN}.spef").resolve(),
-        sdc=sdc.resolve(), tree="set ::clock_tree_built 1\n" if source == "own" else ""))
+        sdc=sdc.resolve(), tree="set ::clock_tree_built 1\n" if source == "own" else "",
+        grade=f"read_sdc {{{args.grade.resolve()}}}\n" if source == "own" else ""))
     say(f"check: timing {mode} mode at {corner} with the {source} constraints")
     with open(log, "w") as handle:
         completed = subprocess.run([args.timer, "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
@@ -225,6 +226,8 @@ def main():
     parser.add_argument("--view-name", default=VIEW_NAME,
                         help="file name of the view of a mode and corner; without {corner} one view serves every corner")
     parser.add_argument("--constraints", type=Path, default=ROOT / "constraints", help="the block's own constraints")
+    parser.add_argument("--grade", type=Path, required=True,
+                        help="the speed grade's constraint file, which the own constraints read first")
     parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl")
     parser.add_argument("--out", type=Path, required=True, help="folder for the sessions and the report")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
@@ -246,7 +249,7 @@ def run(args):
              for mode in args.modes for corner in args.corners}
 
     # Find every input
-    needed = [args.views / f"{DESIGN}.v", args.views / f"{DESIGN}.spef", args.settings]
+    needed = [args.views / f"{DESIGN}.v", args.views / f"{DESIGN}.spef", args.settings, args.grade]
     needed += [args.constraints / f"{DESIGN}_{mode}.sdc" for mode in args.modes]
     needed += sorted(set(views.values()))
     missing = [str(path) for path in needed if not path.is_file()]

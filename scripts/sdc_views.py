@@ -26,6 +26,7 @@ SDC_QUERIES = {
 TREE_CONDITION = "[info exists ::clock_tree_built] && $::clock_tree_built"
 HELPER_NAME = "sdc.tcl"
 VARIABLE = re.compile(r"^\$(::)?(\w+)$")
+NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
 EXPANDED_VARIABLE = re.compile(r"^\{\*\}\$(\w+)$")
 
 
@@ -356,11 +357,12 @@ def reference_latency(fields, suffix):
 
 
 class Translator:
-    def __init__(self, source, clocks):
+    def __init__(self, source, clocks, numbers=None):
         self.source = source
         self.arrivals = clocks
         self.arrival_clocks = {}
         self.collections = {}
+        self.numbers = dict(numbers or {})
         self.clocks = []
         self.sources = {}
         self.waveforms = {}
@@ -383,6 +385,8 @@ class Translator:
                 if command.name not in REFERENCE_SUFFIX:
                     self.fail(command, f"a clock arrival in {command.name}, not in an input or output delay")
                 words.extend(["-clock", reference_clock(self.arrival_clocks[name], command.name)])
+            elif plain and not plain.group(1) and plain.group(2) in self.numbers:
+                words.append(self.numbers[plain.group(2)])
             elif plain:
                 name = plain.group(2)
                 if plain.group(1) or name not in self.collections:
@@ -464,7 +468,7 @@ class Translator:
         if len(command.words) != 3:
             self.fail(command, "set takes a name and one value here")
         variable, value = command.words[1], command.words[2]
-        if variable in self.arrival_clocks or variable in self.collections:
+        if variable in self.arrival_clocks or variable in self.collections or variable in self.numbers:
             self.fail(command, f"${variable} is set twice")
         arrival = re.fullmatch(r"\[at_mean_arrival (\w+)\]", value)
         if arrival:
@@ -536,7 +540,27 @@ REFERENCE_COMMENT = [
 ]
 
 
-def translate(source_path, clocks):
+def read_grade(grade_path):
+    """Numbers of the speed grade's constraint file, which sets variables only."""
+    numbers = {}
+    try:
+        items = split_script(Path(grade_path).read_text())
+    except (OSError, TranslateError) as error:
+        raise TranslateError(f"{grade_path}: {error}")
+    for item in items:
+        if not isinstance(item, Command):
+            continue
+        if item.name != "set" or len(item.words) != 3 or not NUMBER.match(item.words[2]):
+            raise TranslateError(f"{grade_path}:{item.line}: a speed grade file sets numbers only: {' '.join(item.words)}")
+        if item.words[1] in numbers:
+            raise TranslateError(f"{grade_path}:{item.line}: ${item.words[1]} is set twice")
+        numbers[item.words[1]] = item.words[2]
+    if not numbers:
+        raise TranslateError(f"{grade_path}: no number is set")
+    return numbers
+
+
+def translate(source_path, clocks, numbers=None):
     """Title and body of the plain view of one constraint file at one corner, each command with its original, and the translator."""
     try:
         items = split_script(Path(source_path).read_text())
@@ -544,7 +568,7 @@ def translate(source_path, clocks):
         raise TranslateError(f"{source_path}: {error}")
     if not items or not isinstance(items[0], Comment) or items[0].line != 1:
         raise TranslateError(f"{source_path}: the first line is no title")
-    translator = Translator(source_path, clocks)
+    translator = Translator(source_path, clocks, numbers)
     output = []
     pairs = []
     for group in paragraphs(items[1:]):
@@ -627,7 +651,7 @@ def table(rows):
     return lines
 
 
-def header_lines(source_name, mode, corner, libraries, translator):
+def header_lines(source_name, mode, corner, libraries, translator, grade_name):
     references = [["reference clock", "clock", "early", "late"]]
     arrivals = [["clock", "at", "early", "late", "mean"]]
     for clock in sorted(translator.arrivals, key=lambda name: (name != "clk", name)):
@@ -644,9 +668,9 @@ def header_lines(source_name, mode, corner, libraries, translator):
     return [
         "#",
         f"# Hand-off view of {source_name} at the {corner} corner, written by",
-        f"# scripts/sdc_views.py from it and the {mode} mode clock arrival report of",
-        "# flow/clock_arrival.tcl at that corner. Do not edit it: change the",
-        "# constraints and write the views again.",
+        f"# scripts/sdc_views.py from it, the speed grade's {grade_name} and the",
+        f"# {mode} mode clock arrival report of flow/clock_arrival.tcl at that",
+        "# corner. Do not edit it: change the constraints and write the views again.",
         "#",
         f"# corner {corner}",
         "# netlist rcfe.v",
@@ -678,6 +702,7 @@ def header_lines(source_name, mode, corner, libraries, translator):
 def main():
     parser = argparse.ArgumentParser(description="Plain SDC views of the rcfe constraints, one a mode and corner")
     parser.add_argument("--constraints", nargs="+", required=True, help="constraint files, rcfe_MODE.sdc")
+    parser.add_argument("--grade", required=True, help="the speed grade's constraint file, read before each mode's")
     parser.add_argument("--reports", required=True, help="folder of the clock arrival reports")
     parser.add_argument("--output", required=True, help="views folder")
     arguments = parser.parse_args()
@@ -685,6 +710,8 @@ def main():
     output = Path(arguments.output)
     output.mkdir(parents=True, exist_ok=True)
     try:
+        numbers = read_grade(arguments.grade)
+        print(f"views: speed grade {arguments.grade}: " + ", ".join(f"{name} {value}" for name, value in numbers.items()), flush=True)
         for source in map(Path, arguments.constraints):
             match = re.fullmatch(r"\w+_(\w+)\.sdc", source.name)
             if not match or not source.is_file():
@@ -705,8 +732,9 @@ def main():
                     print(f"views: {mode} {corner} {clock}: mean {fields['mean']:.1f} ps, reference "
                           f"{fields['reference_pin']} early {fields['reference_early']:.1f} late {fields['reference_late']:.1f} ps, "
                           f"source early {fields['source_early']:.1f} late {fields['source_late']:.1f} ps", flush=True)
-                title, body, pairs, translator = translate(source, clocks)
-                header = header_lines(f"{source.parent.name}/{source.name}", mode, corner, libraries, translator)
+                title, body, pairs, translator = translate(source, clocks, numbers)
+                header = header_lines(f"{source.parent.name}/{source.name}", mode, corner, libraries, translator,
+                                      f"{Path(arguments.grade).parent.name}/{Path(arguments.grade).name}")
                 target = output / f"{source.stem}_{corner}.sdc"
                 target.write_text("\n".join([title] + header + body) + "\n")
                 count = verify(source, target.read_text(), pairs)

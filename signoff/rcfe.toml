@@ -1,5 +1,5 @@
 # Danville-RCFE sign-off configuration, revision A
-include = ["signoff/rcfe.limits.toml", "signoff/rcfe_common.toml"]
+include = ["signoff/rcfe.limits.toml", "signoff/grade_rcfe.toml", "signoff/rcfe_common.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,12 +1,14 @@
-# Danville-RCFE sign-off settings of both revisions
+# Danville-RCFE sign-off settings of every configuration
+# The speed grade's file (signoff/grade_*.toml) names the grade, whose
+# constraint file each mode reads first.
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rcfe_func.sdc"]
+sdc = ["constraints/grade_$grade.sdc", "constraints/rcfe_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rcfe_shift.sdc"]
+sdc = ["constraints/grade_$grade.sdc", "constraints/rcfe_shift.sdc"]
 
 # Own behavioural models: the kit's register-file model has other ports
 [[macro]]
@@ -29,14 +31,6 @@ reason = "scan chains are stitched by placement after synthesis, and scan_en onl
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous reset pin, released through the two-flop synchronizer"
-
-# AXI clock phase, north, on clk
-# The locked port entries name the axi_ prefix only; this input is budgeted
-# at 330 ps on clk like the other clk inputs from outside.
-[[timing.port]]
-name = "clk_axi_phase"
-modes = ["func"]
-input_ns = [0.0, 0.330]
 
 # Response codes and reserved result bits
 [[allow]]

@@ -11,6 +11,8 @@ ROOT = Path(__file__).resolve().parents[2]
 TRANSLATOR = ROOT / "scripts" / "sdc_views.py"
 CHECK = ROOT / "scripts" / "check_views.py"
 CONSTRAINTS = [ROOT / "constraints" / "rcfe_func.sdc", ROOT / "constraints" / "rcfe_shift.sdc"]
+GRADE = ROOT / "constraints" / "grade_rcfe.sdc"
+FAST_GRADE = ROOT / "constraints" / "grade_rcfe_fast.sdc"
 CORNERS = ("slow", "typical", "fast")
 CODES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 ARRIVALS = {"func": {"clk": 270.0, "axi_clk": 280.0}, "shift": {"clk": 271.0}}
@@ -53,10 +55,10 @@ def write_reports(folder, arrivals=ARRIVALS):
     return folder
 
 
-def write_views(tmp_path):
+def write_views(tmp_path, grade=GRADE):
     reports = write_reports(tmp_path / "reports")
     views = tmp_path / "views"
-    completed = run(TRANSLATOR, "--constraints", *CONSTRAINTS, "--reports", reports, "--output", views)
+    completed = run(TRANSLATOR, "--grade", grade, "--constraints", *CONSTRAINTS, "--reports", reports, "--output", views)
     assert completed.returncode == 0
     (views / "rcfe.v").write_text("module rcfe; endmodule\n")
     (views / "rcfe.spef").write_text("*SPEF \"IEEE 1481-1998\"\n")
@@ -100,7 +102,7 @@ def test_one_view_per_corner_with_its_liberty(tmp_path):
     views.mkdir()
     (views / "rcfe_func.sdc").write_text("# a view of the earlier form\n")
     reports = write_reports(tmp_path / "reports")
-    completed = run(TRANSLATOR, "--constraints", *CONSTRAINTS, "--reports", reports, "--output", views)
+    completed = run(TRANSLATOR, "--grade", GRADE, "--constraints", *CONSTRAINTS, "--reports", reports, "--output", views)
     assert completed.returncode == 0
     assert sorted(path.name for path in views.glob("*.sdc")) == sorted(
         f"rcfe_{mode}_{corner}.sdc" for mode in ARRIVALS for corner in CORNERS)
@@ -157,14 +159,14 @@ def test_translator_refuses_a_line_it_cannot_translate(tmp_path, line, reason):
     source = tmp_path / "rcfe_func.sdc"
     source.write_text(CONSTRAINTS[0].read_text() + "\n# Added\n" + line + "\n")
     reports = write_reports(tmp_path / "reports")
-    completed = run(TRANSLATOR, "--constraints", source, "--reports", reports, "--output", tmp_path / "views")
+    completed = run(TRANSLATOR, "--grade", GRADE, "--constraints", source, "--reports", reports, "--output", tmp_path / "views")
     assert completed.returncode != 0
     assert "FAIL" in completed.stderr and reason in completed.stderr
 
 
 def test_translator_refuses_missing_arrivals(tmp_path):
     reports = write_reports(tmp_path / "reports", {"func": {"clk": 270.0}})
-    completed = run(TRANSLATOR, "--constraints", CONSTRAINTS[0], "--reports", reports, "--output", tmp_path / "views")
+    completed = run(TRANSLATOR, "--grade", GRADE, "--constraints", CONSTRAINTS[0], "--reports", reports, "--output", tmp_path / "views")
     assert completed.returncode != 0
     assert "no arrival of axi_clk" in completed.stderr
 
@@ -173,7 +175,7 @@ def test_translator_refuses_a_report_without_the_reference_register(tmp_path):
     reports = write_reports(tmp_path / "reports")
     report = reports / "clock_arrival_func_typical.rpt"
     report.write_text("".join(row + "\n" for row in report.read_text().splitlines() if "reference" not in row))
-    completed = run(TRANSLATOR, "--constraints", CONSTRAINTS[0], "--reports", reports, "--output", tmp_path / "views")
+    completed = run(TRANSLATOR, "--grade", GRADE, "--constraints", CONSTRAINTS[0], "--reports", reports, "--output", tmp_path / "views")
     assert completed.returncode != 0
     assert "older than the views" in completed.stderr
 
@@ -187,7 +189,7 @@ def test_check_refuses_a_view_that_needs_tcl(tmp_path, bad, reason):
     views = write_views(tmp_path)
     view = views / "rcfe_func_typical.sdc"
     view.write_text(view.read_text() + bad + "\n")
-    completed = run(CHECK, "--views", views, "--out", tmp_path / "check", "--timer", "false")
+    completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", "false")
     assert completed.returncode != 0
     assert reason in completed.stdout and "no plain SDC" in completed.stdout
     assert not (tmp_path / "check").exists()
@@ -202,7 +204,7 @@ def test_check_refuses_a_view_of_another_corner_or_an_unknown_clock(tmp_path, ch
     views = write_views(tmp_path)
     view = views / "rcfe_func_slow.sdc"
     view.write_text(view.read_text().replace(*change))
-    completed = run(CHECK, "--views", views, "--out", tmp_path / "check", "--timer", "false")
+    completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", "false")
     assert completed.returncode != 0
     assert reason in completed.stdout
 
@@ -212,7 +214,7 @@ def test_check_fails_on_a_timer_error(tmp_path):
     timer = tmp_path / "timer"
     timer.write_text("#!/bin/sh\necho 'check: liberty 0'\necho 'Error: cannot read liberty'\nexit 1\n")
     timer.chmod(0o755)
-    completed = run(CHECK, "--views", views, "--out", tmp_path / "check", "--timer", timer,
+    completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", timer,
                     "--modes", "shift", "--corners", "fast", "--jobs", "1")
     assert completed.returncode != 0
     assert "timer error" in completed.stdout and "cannot read liberty" in completed.stdout
@@ -221,7 +223,7 @@ def test_check_fails_on_a_timer_error(tmp_path):
 def test_check_fails_on_a_missing_file(tmp_path):
     views = write_views(tmp_path)
     (views / "rcfe.spef").unlink()
-    completed = run(CHECK, "--views", views, "--out", tmp_path / "check", "--timer", "false")
+    completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", "false")
     assert completed.returncode != 0
     assert "missing" in completed.stdout and "rcfe.spef" in completed.stdout
 
@@ -235,7 +237,7 @@ import re
 import sys
 
 script = open(sys.argv[-1]).read()
-sdc = open(re.search(r"read_sdc [{](.+?)[}]", script).group(1)).read()
+sdc = open(re.findall(r"read_sdc [{](.+?)[}]", script)[-1]).read()
 own = "at_mean_arrival" in sdc
 print("check: liberty 0")
 for library in re.findall(r"^# liberty (\S+)$", sdc, re.M):
@@ -271,7 +273,7 @@ def test_check_passes_when_the_reference_clocks_agree(tmp_path):
     for corner in CORNERS:
         view = views / f"rcfe_shift_{corner}.sdc"
         view.write_text(re.sub(r"-late [0-9.]+ \[get_clocks clk_inputs\]", "-late 301.5 [get_clocks clk_inputs]", view.read_text()))
-    completed = run(CHECK, "--views", views, "--out", tmp_path / "check", "--timer", fake_timer(tmp_path),
+    completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", fake_timer(tmp_path),
                     "--modes", "shift", "--jobs", "2")
     assert completed.returncode == 0
     assert "PASS" in completed.stdout
@@ -282,7 +284,7 @@ def test_check_fails_beyond_the_tolerance(tmp_path):
     views = write_views(tmp_path)
     view = views / "rcfe_shift_typical.sdc"
     view.write_text(re.sub(r"-late [0-9.]+ \[get_clocks clk_inputs\]", "-late 310.5 [get_clocks clk_inputs]", view.read_text()))
-    completed = run(CHECK, "--views", views, "--out", tmp_path / "check", "--timer", fake_timer(tmp_path),
+    completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", fake_timer(tmp_path),
                     "--modes", "shift", "--corners", "typical", "--jobs", "1")
     assert completed.returncode != 0
     assert "shift typical setup input clk>clk: view 139.5, own 150.0 ps" in completed.stdout
@@ -299,7 +301,7 @@ def test_check_fails_on_a_view_of_the_earlier_form(tmp_path):
     view = view.replace("-clock clk_inputs", "-clock clk").replace("-clock clk_outputs", "-clock clk")
     assert "clk_inputs" not in view
     (views / "rcfe_shift.sdc").write_text(view)
-    completed = run(CHECK, "--views", views, "--view-name", "rcfe_{mode}.sdc", "--out", tmp_path / "check",
+    completed = run(CHECK, "--grade", GRADE, "--views", views, "--view-name", "rcfe_{mode}.sdc", "--out", tmp_path / "check",
                     "--timer", fake_timer(tmp_path), "--modes", "shift", "--corners", "slow", "--jobs", "1")
     assert completed.returncode != 0
     assert "taken for every corner" in completed.stdout
@@ -307,3 +309,38 @@ def test_check_fails_on_a_view_of_the_earlier_form(tmp_path):
     assert "shift slow setup output clk>clk: view -150.0, own 150.0 ps" in completed.stdout
     assert "shift slow hold input clk>clk: view -250.0, own 50.0 ps" in completed.stdout
     assert re.search(r"shift\s+slow\s+setup\s+clk>clk\s+internal\s+25\.0\s+25\.0\s+\+0\.0\s+ok", completed.stdout)
+
+
+@pytest.mark.parametrize("grade, period, adc", [(GRADE, "740.5", "300"), (FAST_GRADE, "666.5", "270")])
+def test_views_take_the_speed_grade(tmp_path, grade, period, adc):
+    views = write_views(tmp_path, grade)
+    for corner in CORNERS:
+        view = (views / f"rcfe_func_{corner}.sdc").read_text()
+        assert f"create_clock -name clk -period {period} [get_ports clk]" in view
+        assert re.search(rf"set_input_delay -clock clk_inputs -max {adc} \$?\[get_ports \{{adc_rd0_even", view)
+        assert "$grade" not in view and grade.name in view
+
+
+@pytest.mark.parametrize("line, reason", [
+    ("set grade_clk_period [expr {700 + 40}]", "sets numbers only"),
+    ("set grade_adc_input 300", "set twice"),
+    ("create_clock -name clk -period 700 [get_ports clk]", "sets numbers only"),
+])
+def test_translator_refuses_a_grade_file_that_sets_more_than_numbers(tmp_path, line, reason):
+    grade = tmp_path / "grade_rcfe.sdc"
+    grade.write_text(GRADE.read_text() + "\n" + line + "\n")
+    reports = write_reports(tmp_path / "reports")
+    completed = run(TRANSLATOR, "--grade", grade, "--constraints", *CONSTRAINTS, "--reports", reports,
+                    "--output", tmp_path / "views")
+    assert completed.returncode != 0
+    assert "FAIL" in completed.stderr and reason in completed.stderr
+
+
+def test_translator_refuses_a_grade_variable_that_is_not_set(tmp_path):
+    grade = tmp_path / "grade_rcfe.sdc"
+    grade.write_text(GRADE.read_text().replace("set grade_phy_output 370\n", ""))
+    reports = write_reports(tmp_path / "reports")
+    completed = run(TRANSLATOR, "--grade", grade, "--constraints", *CONSTRAINTS, "--reports", reports,
+                    "--output", tmp_path / "views")
+    assert completed.returncode != 0
+    assert "grade_phy_output is no port collection" in completed.stderr
