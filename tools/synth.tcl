@@ -71,7 +71,18 @@ set_design_rules -same_polarity
 set_tie_cells -high $tie_high -low $tie_low
 
 # Constraints
-read_sdc -read_dir /opt/signoff $root_dir/constraints/rcfe_func.sdc
+# The synthesis tool reads each constraint file on its own, so the speed
+# grade's file and the functional mode's are joined into one first.
+set constraints $build_dir/synth_constraints.sdc
+set handle [open $constraints w]
+foreach file [list $grade_file $root_dir/constraints/rcfe_func.sdc] {
+    set source [open $file]
+    puts $handle "# from $file"
+    puts $handle [read $source]
+    close $source
+}
+close $handle
+read_sdc -read_dir /opt/signoff $constraints
 
 # Build
 synthesize -effort high -stages $build_dir/synth_stages
