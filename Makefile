@@ -275,15 +275,18 @@ power:
 		--saif $(POWER_DIR)/activity_nets.saif --out $(POWER_DIR)/power_breakdown \
 		$(if $(POWER_REFERENCE_MW),--reference-mw $(POWER_REFERENCE_MW)) 2>&1 | tee -a $(LOGS)/power.log
 
-# Whole sign-off of both revisions from a clean build
-# SIGNOFF_FLAGS passes options such as --record or --release to both runs.
-# Revision A is built to GDS, then revision B by its metal-only change; the
-# own checks, the proofs, the tree's shape test and the XOR run first, then the
-# sign-off command on each configuration, one after the other.
+# Whole sign-off of every configuration from a clean build
+# SIGNOFF_FLAGS passes options such as --record or --release to every run.
+# Revision A is built to GDS, then revision B by its metal-only change and the
+# 1.5 GHz grade by the same stages as revision A; the own checks, the proofs,
+# the trees' shape tests, the XOR and the drop-in comparison run first, then
+# the sign-off command on each configuration, one after the other.
 signoff: final views view-check checks scan-sim reset-check equiv power clock-report clock-shape revb-sim-all revb-model-test revb-views \
-		revb-view-check revb-checks revb-equiv xor
+		revb-view-check revb-checks revb-equiv xor fast fast-views fast-view-check fast-checks fast-equiv fast-power \
+		fast-clock-report fast-clock-shape dropin
 	signoff run signoff/rcfe.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_revb.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/rcfe_fast.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Revision B
 # The patches in eco/ apply in order to a copy of the frozen sources, and the
@@ -431,8 +434,10 @@ ci:
 	signoff run signoff/rcfe.toml --only placement,macros,grid,routing,slack,constrained,exceptions --out $(SIGNOFF_OUT)/ci-layout -j 4
 	$(MAKE) revb-sim-all revb-model-test
 	$(MAKE) revb xor revb-checks
+	$(MAKE) fast dropin fast-checks
+	signoff run signoff/rcfe_fast.toml --only placement,macros,grid,routing,slack,constrained,exceptions --out $(SIGNOFF_OUT)/ci-fast-layout -j 4
 
 clean:
-	rm -rf $(BUILD) $(REVB)
+	rm -rf $(BUILD) $(REVB) $(FAST)
 
 FORCE:
