@@ -75,6 +75,10 @@ revisions against r16's are read in :doc:`r20-paths`. Run r21 rebuilt both
 revisions from a clean checkout and signed both off as release 1.2 again;
 its revision A is byte for byte that of r19.
 
+Run r22 times r21's revision A at the 1.5 GHz grade without a new run of the
+flow, and plans its closure from the failing paths
+(*r22: release 1.2 at 1.5 GHz, failing endpoints and a closure plan*).
+
 ``rcfe-layout.png`` is the routed layout of r19, drawn by ``make image`` and
 reduced to 720 pixels wide with 64 colours for the README. ``signoff.csv``
 holds the main figures of the r21 sign-off of both revisions, written by the
