@@ -79,6 +79,11 @@ Run r22 times r21's revision A at the 1.5 GHz grade without a new run of the
 flow, and plans its closure from the failing paths
 (*r22: release 1.2 at 1.5 GHz, failing endpoints and a closure plan*).
 
+Run r25 puts the worst path of every group of the two grades' final layouts
+side by side and names the cause of each difference, and counts their cells
+by threshold voltage (*r25: worst paths of the 1.35 and 1.5 GHz grades side
+by side*).
+
 ``rcfe-layout.png`` is the routed layout of r19, drawn by ``make image`` and
 reduced to 720 pixels wide with 64 colours for the README. ``signoff.csv``
 holds the main figures of the r21 sign-off of both revisions, written by the
