@@ -31,6 +31,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 # whole of this mode.
 set_case_analysis 1 [get_ports scan_en]
 
+# Clock gates' test pins held low
+# OpenSTA passes no rising edge through the kit's clock gate while it sees the
+# test pin at 1, so every register behind a gate would go untimed. With the
+# test pin at 0 and the enable unknown, it keeps the gate's one rising arc,
+# which an open gate uses too. The timer warns on each of these pins that the
+# value differs from scan_en's.
+set_case_analysis 0 [get_pins */u_icg/SE]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

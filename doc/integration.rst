@@ -222,6 +222,32 @@ through your interface registers. Balance the clock of those registers
 against the arrival at the ``clk`` pin plus the mean arrival at the block's
 registers from the table, as the budgets above assume.
 
+In scan shift mode ``scan_en`` is held at 1, and the test pins of the 60
+clock gates (``*/u_icg/SE``) are held at 0. OpenSTA passes no rising edge
+through the kit's clock gate while it sees the test pin or the enable at 1,
+because it drops the gate's only rising arc whenever the condition of one of
+the gate's falling arcs is true. With the test pins at 0 and the enables
+unknown, it keeps that arc, which an open gate uses too, and every register
+and macro of the block is timed on ``clk`` in this mode.
+OpenSTA warns on each of the 60 pins that the value differs from the one
+that ``scan_en`` gives it (Warning 1521). The warning is expected. The
+sign-off command reads the gate as open with its test pin at 1, and a
+session set up as its own gives the same setup, hold, gating and
+pulse-width slack with the line as without it (run r23).
+
+Release 1.2's scan shift views hold only ``scan_en``, and OpenSTA leaves
+2,414 of the 5,521 registers and all 20 macros untimed with them. If you
+time with those views, add this line after the case analysis on
+``scan_en``:
+
+.. code-block:: text
+
+   set_case_analysis 0 [get_pins */u_icg/SE]
+
+If you time the block inside your SoC in a shift mode of your own that holds
+``scan_en`` at 1, hold the same pins at 0, with the block's instance path in
+front of the pattern.
+
 ``scripts/check_views.py`` shows that the views agree with the block's own
 constraints. For every mode and corner it reads the view of that corner with
 only the netlist and parasitics of the views folder and the Liberty that the
@@ -232,30 +258,33 @@ output and input to output for each pair of launching and capturing clocks,
 and the bound on ``rst_n``. It fails on a view that needs Tcl or another
 file, on a view of another corner, on a timer error, on a group that only
 one of the two sessions has, on any difference between register paths and
-on a port path that differs by more than 3 ps in functional mode or 10 ps
-in scan shift mode. The tolerance allows for the choice of the reference
-register, which the router's session that measures the arrivals and the
-timer each make from their own list of registers. In scan shift mode
-OpenSTA passes no edge through a clock gate whose test enable is held at 1,
-so it leaves the 3,592 registers behind the gates untimed and takes its
-reference from the other registers, while the views take it from all
-registers, as the router and sign-off do.
+on a port path that differs by more than 3 ps. The tolerance allows for the
+choice of the reference register, which the router's session that measures
+the arrivals and the timer each make from their own list of registers. It
+also counts, in both sessions, the registers and macros whose clock pin no
+clock reaches with the edge that the register acts on, and fails if one
+session leaves any of them untimed. A register behind a gate that passes
+only the falling edge still has a clock, so the timer's own setup check
+does not list it.
 
 ======================= ============================ ============================
 largest port difference functional                   scan shift
 ======================= ============================ ============================
-slow                    0.1 ps                       3.1 ps
-typical                 0.4 ps                       2.6 ps
-fast                    0.2 ps                       2.6 ps
+slow                    0.1 ps                       0.3 ps
+typical                 0.4 ps                       1.1 ps
+fast                    0.2 ps                       1.5 ps
 ======================= ============================ ============================
 
-These are revision A's views of run r21, and the check passes on them;
-revision B's differ by up to 0.6 ps in functional mode and 3.6 ps in scan
-shift mode. Run r16's views differed by up to 8.7 ps in scan shift mode. On release
-1.1's layout (run r14) it failed on that release's views, one for each
-mode, which count every budget from the clock's edge where the clock is
-defined. Taken as the view of every corner, they differed at every corner,
-by up to 357 ps on the ports of ``clk`` at the slow corner.
+These are revision A's views of release 1.2 in run r23, the scan shift
+views written again with the gates' test pins held low from the arrivals of
+run r21. The check passes on them, and every register and macro is timed
+with the views and with the block's own constraints at every corner. It
+fails on release 1.2's own scan shift views, which leave 2,414 registers and
+20 macros untimed at every corner. On release 1.1's layout (run r14) it
+failed on that release's views, one for each mode, which count every budget
+from the clock's edge where the clock is defined. Taken as the view of every
+corner, they differed at every corner, by up to 357 ps on the ports of
+``clk`` at the slow corner.
 
 The macros have typical views only, so every path through a context or
 capture macro is an estimate at the slow and fast corners.

@@ -73,7 +73,9 @@ the tree's shape test and the two isolating builds, and read the new
 layout with a part of the sign-off command. The worst paths of both
 revisions against r16's are read in :doc:`r20-paths`. Run r21 rebuilt both
 revisions from a clean checkout and signed both off as release 1.2 again;
-its revision A is byte for byte that of r19.
+its revision A is byte for byte that of r19. Run r23 reads the scan shift
+views and constraints of the r21 layout again, without a new run of the
+flow, in :doc:`r23-shift-views`.
 
 Run r22 times r21's revision A at the 1.5 GHz grade without a new run of the
 flow, and plans its closure from the failing paths

@@ -26,14 +26,9 @@ INTERNAL_TOLERANCE_PS = 0.05
 # router's session and the timer each make from their own list of sinks. The
 # registers within 0.05 ps of the mean at the slow corner differ by up to
 # 2.9 ps in their late arrival, and the view rounds to 0.1 ps. A wrong
-# reference moves a port by 29 ps or more.
-# In shift mode the open timer passes no clock edge through a clock gate
-# whose test enable is held at 1, so it leaves the registers behind the gates
-# untimed and takes its reference from the others, while the views take it
-# from all registers as the router and sign-off do. On release 1.2's layout
-# the two differ by up to 8.7 ps, so shift-mode ports, whose budgets are
-# 3,000 ps, get 10 ps.
-PORT_TOLERANCE_PS = {"func": 3.0, "shift": 10.0}
+# reference moves a port by 29 ps or more. Both modes reach every register
+# in the timer, so both take their reference from the same list.
+PORT_TOLERANCE_PS = 3.0
 
 # Timer sessions at once, one thread each
 MAXIMUM_JOBS = 4
@@ -103,6 +98,23 @@ foreach delay {{max min}} {{
     report_worst through $delay 1 -from [all_inputs] -to [all_outputs]
 }}
 
+puts "check: registers [clock seconds]"
+source {{{registers}}}
+set counts {{register {{0 0}} macro {{0 0}}}}
+foreach entry [register_clock_pins] {{
+    lassign $entry pin timed
+    set kind [expr {{[get_property [$pin instance] ref_name] in $macro_masters ? "macro" : "register"}}]
+    lassign [dict get $counts $kind] total untimed
+    if {{!$timed}} {{
+        puts "untimed|$kind|[get_full_name $pin]"
+        incr untimed
+    }}
+    dict set counts $kind [list [incr total] $untimed]
+}}
+dict for {{kind values}} $counts {{
+    puts "registers|$kind|[join $values |]"
+}}
+
 puts "check: setup [clock seconds]"
 check_setup -verbose
 puts "check: done [clock seconds]"
@@ -158,7 +170,8 @@ def session(args, mode, corner, source, sdc, out):
     script.write_text(SESSION.format(
         settings=args.settings.resolve(), corner=corner, design=DESIGN,
         netlist=(args.views / f"{DESIGN}.v").resolve(), spef=(args.views / f"{DESIGN}.spef").resolve(),
-        sdc=sdc.resolve(), tree="set ::clock_tree_built 1\n" if source == "own" else "",
+        sdc=sdc.resolve(), registers=ROOT / "scripts" / "untimed_registers.tcl",
+        tree="set ::clock_tree_built 1\n" if source == "own" else "",
         grade=f"read_sdc {{{args.grade.resolve()}}}\n" if source == "own" else ""))
     say(f"check: timing {mode} mode at {corner} with the {source} constraints")
     with open(log, "w") as handle:
@@ -169,19 +182,36 @@ def session(args, mode, corner, source, sdc, out):
 
 
 def parse(name, returncode, log, references):
-    """Worst slack by kind, check and clock pair, unconstrained endpoints, listed warnings and Liberty files of one session."""
+    """Worst slack by kind, check and clock pair, unconstrained endpoints, listed warnings, Liberty files and
+    register counts of one session."""
     phase = "start"
     results = {}
     warnings = []
     errors = []
     libraries = []
     unconstrained = 0
+    registers = {}
+    untimed = {}
     for row in log.read_text(errors="replace").splitlines():
         if row.startswith("check: "):
             phase = row.split()[1]
             continue
         if row.startswith("library|"):
             libraries.append(row.split("|")[1])
+            continue
+        if row.startswith("registers|"):
+            fields = row.split("|")[1:]
+            if len(fields) != 3 or not all(field.isdigit() for field in fields[1:]):
+                errors.append(f"unreadable register count {row}")
+                continue
+            registers[fields[0]] = (int(fields[1]), int(fields[2]))
+            continue
+        if row.startswith("untimed|"):
+            fields = row.split("|")[1:]
+            if len(fields) != 2:
+                errors.append(f"unreadable untimed register {row}")
+                continue
+            untimed.setdefault(fields[0], []).append(fields[1])
             continue
         if row.startswith("result|"):
             fields = row.split("|")[1:]
@@ -215,9 +245,26 @@ def parse(name, returncode, log, references):
         errors.append(f"the timer exited with {returncode}")
     if phase != "done":
         errors.append(f"the session stopped in its {phase} step")
+    elif set(registers) != {"register", "macro"}:
+        errors.append("no count of the registers and macros that no clock reaches")
+    elif registers["register"][0] == 0:
+        errors.append("no register found in the netlist")
+    for kind, (total, count) in registers.items():
+        if count != len(untimed.get(kind, [])):
+            errors.append(f"{count} untimed {kind} clock pins counted, {len(untimed.get(kind, []))} listed")
     if errors:
         raise CheckError(f"{name}: timer error, see {log}:\n  " + "\n  ".join(errors[:10]))
-    return results, unconstrained, warnings, libraries
+    return results, unconstrained, warnings, libraries, (registers, untimed)
+
+
+def listed_warnings(warnings):
+    """Warnings for the report, those that differ only in the object they name counted once."""
+    groups = {}
+    for warning in warnings:
+        key = re.sub(r" on (pin|port) \S+\.?$", "", warning)
+        groups.setdefault(key, []).append(warning)
+    for key, members in groups.items():
+        yield members[0] if len(members) == 1 else f"{members[0]} ({len(members)} such warnings)"
 
 
 def main():
@@ -300,8 +347,8 @@ def run(args):
     failures = []
     for mode in args.modes:
         for corner in args.corners:
-            view, view_free, view_warnings, view_libraries = parsed[f"{mode}_{corner}_view"]
-            own, own_free, own_warnings, own_libraries = parsed[f"{mode}_{corner}_own"]
+            view, view_free, view_warnings, view_libraries, view_clocked = parsed[f"{mode}_{corner}_view"]
+            own, own_free, own_warnings, own_libraries, own_clocked = parsed[f"{mode}_{corner}_own"]
             libraries = headers[mode, corner][0]
             if libraries and libraries != view_libraries:
                 failures.append(f"{mode} {corner}: the view names the Liberty files {libraries}, the timer read {view_libraries}")
@@ -314,7 +361,7 @@ def run(args):
                                  f"{view[key][0] if key in view else float('nan'):>8.1f} {own[key][0] if key in own else float('nan'):>8.1f} {'':>8}  FAIL, missing")
                     continue
                 difference = view[key][0] - own[key][0]
-                tolerance = INTERNAL_TOLERANCE_PS if kind == "internal" else PORT_TOLERANCE_PS[mode]
+                tolerance = INTERNAL_TOLERANCE_PS if kind == "internal" else PORT_TOLERANCE_PS
                 verdict = "ok"
                 if abs(difference) > tolerance:
                     verdict = f"FAIL, over {tolerance:g} ps"
@@ -326,7 +373,16 @@ def run(args):
                     table.append(f"{mode:<6} {corner:<8} no {kind} paths with either")
             for source, count, warnings in (("view", view_free, view_warnings), ("own", own_free, own_warnings)):
                 table.append(f"{mode:<6} {corner:<8} {source} constraints: {count} unconstrained endpoints, {len(warnings)} warnings")
-                table.extend(f"    {warning}" for warning in warnings)
+                table.extend(f"    {warning}" for warning in listed_warnings(warnings))
+
+            # Every register and macro must see its active clock edge
+            for source, (totals, pins) in (("view", view_clocked), ("own", own_clocked)):
+                counts = ", ".join(f"{totals[kind][1]} of {totals[kind][0]} {kind}s untimed" for kind in ("register", "macro"))
+                table.append(f"{mode:<6} {corner:<8} {source} constraints: {counts}")
+                if any(count for total, count in totals.values()):
+                    first = next(pin for kind in ("register", "macro") for pin in pins.get(kind, []))
+                    where = "view" if source == "view" else "own constraints"
+                    failures.append(f"{mode} {corner}: {counts} with the {where}, the first {first}")
             if view_free != own_free:
                 failures.append(f"{mode} {corner}: {view_free} unconstrained endpoints with the view, {own_free} with the own constraints")
             extra = sorted(set(view_warnings) - set(own_warnings))
@@ -341,8 +397,8 @@ def run(args):
     if failures:
         for failure in failures:
             say(f"check: {failure}")
-        raise CheckError(f"{len(failures)} differences between the views and the own constraints")
-    say("check: PASS, the views read alone and time every path group as the own constraints do")
+        raise CheckError(f"{len(failures)} failures, differences from the own constraints or registers that no clock reaches")
+    say("check: PASS, the views read alone, reach every register and time every path group as the own constraints do")
 
 
 if __name__ == "__main__":

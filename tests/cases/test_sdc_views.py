@@ -231,7 +231,8 @@ def test_check_fails_on_a_missing_file(tmp_path):
 # A stand-in timer for the comparison. It times a port path from the latency
 # that the constraints give its reference: the own constraints count from the
 # register at 300 ps, a view from its reference clock, and a view of the
-# earlier form from the clock's edge at the port.
+# earlier form from the clock's edge at the port. Like OpenSTA, it reaches no
+# register behind a clock gate whose test pin it sees held at 1.
 FAKE_TIMER = r'''\
 import re
 import sys
@@ -239,6 +240,7 @@ import sys
 script = open(sys.argv[-1]).read()
 sdc = open(re.findall(r"read_sdc [{](.+?)[}]", script)[-1]).read()
 own = "at_mean_arrival" in sdc
+held = "set_case_analysis 1 [get_ports scan_en]" in sdc and "set_case_analysis 0 [get_pins */u_icg/SE]" not in sdc
 print("check: liberty 0")
 for library in re.findall(r"^# liberty (\S+)$", sdc, re.M):
     print("library|" + library)
@@ -257,6 +259,14 @@ rows = [
 ]
 for kind, delay, launch, capture, bound, slack in rows:
     print(f"result|{kind}|{delay}|{launch}|{capture}|{bound}|{slack}|start|end")
+print("check: registers 0")
+gated = ["u_fir_0/g_tap[4].u_tap/word[17]$_DFF_P_/CLK", "u_servo/restart$_DFF_P_/CLK"] if held else []
+for pin in gated:
+    print(f"untimed|register|{pin}")
+print(f"registers|register|5521|{len(gated)}")
+if held:
+    print("untimed|macro|u_capture/g_buffer[0].u_ram/u_macro/clk")
+print(f"registers|macro|20|{int(held)}")
 print("check: done 0")
 '''
 
@@ -278,16 +288,60 @@ def test_check_passes_when_the_reference_clocks_agree(tmp_path):
     assert completed.returncode == 0
     assert "PASS" in completed.stdout
     assert re.search(r"shift\s+slow\s+setup\s+clk>clk\s+input\s+148\.5\s+150\.0\s+-1\.5\s+ok", completed.stdout)
+    for source in ("view", "own"):
+        assert re.search(rf"shift\s+fast\s+{source} constraints: 0 of 5521 registers untimed, 0 of 20 macros untimed",
+                         completed.stdout)
+
+
+def release_shift_constraints(folder):
+    """The shift mode's own constraints as in release 1.2, with the gates' test pins left to scan_en."""
+    text = CONSTRAINTS[1].read_text()
+    release = re.sub(r"\n# Clock gates' test pins held low\n(#.*\n)*set_case_analysis 0 \[get_pins \*/u_icg/SE\]\n", "", text)
+    assert release != text and "u_icg" not in release
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "rcfe_shift.sdc").write_text(release)
+    return folder / "rcfe_shift.sdc"
+
+
+@pytest.mark.parametrize("own_release", [False, True])
+def test_check_fails_on_registers_that_no_clock_reaches(tmp_path, own_release):
+    source = release_shift_constraints(tmp_path / "constraints")
+    reports = write_reports(tmp_path / "reports")
+    views = tmp_path / "views"
+    completed = run(TRANSLATOR, "--grade", GRADE, "--constraints", source, "--reports", reports, "--output", views)
+    assert completed.returncode == 0
+    (views / "rcfe.v").write_text("module rcfe; endmodule\n")
+    (views / "rcfe.spef").write_text("*SPEF \"IEEE 1481-1998\"\n")
+    own = ["--constraints", source.parent] if own_release else []
+    completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", fake_timer(tmp_path),
+                    "--modes", "shift", "--corners", "slow", "--jobs", "1", *own)
+    assert completed.returncode != 0
+    counts = "2 of 5521 registers untimed, 1 of 20 macros untimed"
+    assert f"check: shift slow: {counts} with the view, the first u_fir_0/g_tap[4].u_tap/word[17]$_DFF_P_/CLK" in completed.stdout
+    assert (f"check: shift slow: {counts} with the own constraints" in completed.stdout) == own_release
+    assert re.search(r"shift\s+slow\s+setup\s+clk>clk\s+internal\s+25\.0\s+25\.0\s+\+0\.0\s+ok", completed.stdout)
+
+
+def test_check_fails_without_a_register_count(tmp_path):
+    views = write_views(tmp_path)
+    timer = fake_timer(tmp_path)
+    text = timer.read_text()
+    timer.write_text(text[:text.index('print("check: registers 0")')] + 'print("check: done 0")\n')
+    completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", timer,
+                    "--modes", "shift", "--corners", "fast", "--jobs", "1")
+    assert completed.returncode != 0
+    assert "timer error" in completed.stdout and "no count of the registers and macros" in completed.stdout
 
 
 def test_check_fails_beyond_the_tolerance(tmp_path):
     views = write_views(tmp_path)
     view = views / "rcfe_shift_typical.sdc"
-    view.write_text(re.sub(r"-late [0-9.]+ \[get_clocks clk_inputs\]", "-late 310.5 [get_clocks clk_inputs]", view.read_text()))
+    view.write_text(re.sub(r"-late [0-9.]+ \[get_clocks clk_inputs\]", "-late 303.5 [get_clocks clk_inputs]", view.read_text()))
     completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", fake_timer(tmp_path),
                     "--modes", "shift", "--corners", "typical", "--jobs", "1")
     assert completed.returncode != 0
-    assert "shift typical setup input clk>clk: view 139.5, own 150.0 ps" in completed.stdout
+    assert "shift typical setup input clk>clk: view 146.5, own 150.0 ps" in completed.stdout
+    assert re.search(r"shift\s+typical\s+setup\s+clk>clk\s+input\s+146\.5\s+150\.0\s+-3\.5\s+FAIL, over 3 ps", completed.stdout)
 
 
 def test_check_fails_on_a_view_of_the_earlier_form(tmp_path):
