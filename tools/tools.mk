@@ -30,3 +30,10 @@ SIM = $(SIM_TOOL) sim --threads 4 -f {files} --top {top} --seed {seed}
 SIM_NETLIST = $(SIM_TOOL) sim --threads 4 -nospecify -f {files} --top {top} --seed {seed}
 SIM_ACTIVITY = --activity {activity} --activity-scope {scope}
 export SIM SIM_NETLIST SIM_ACTIVITY
+
+# Carry cell case in the router's timer and in OpenROAD's
+.PHONY: router-timer-case
+router-timer-case:
+	mkdir -p build/router_timer/router build/router_timer/openroad
+	CASE_OUT=$(CURDIR)/build/router_timer/router $(PNR_TOOL) -threads 1 -no_splash -exit tests/cases/router_timer/carry_pair.tcl
+	CASE_OUT=$(CURDIR)/build/router_timer/openroad openroad -threads 1 -no_init -no_splash -exit tests/cases/router_timer/carry_pair.tcl
