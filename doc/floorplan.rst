@@ -201,6 +201,26 @@ with the cell's master and slack before and after, to
 ``build/rcfe/reports/recover_changes.tsv``, and its log gives the share of
 each threshold voltage.
 
+Timing figures
+--------------
+
+The flow closes to its own timing: the router's timer on the flow's
+extraction, with the functional constraints and ``scan_en`` left free. On
+release 1.2's layout this gives +20.3 ps of ``clk`` setup at the slow
+corner (run r24), the figure that OpenROAD's timer, which sign-off uses,
+gives on the same extraction with ``scan_en`` held or free. Sign-off reads
++29.0 ps on its own extraction, and both timers give that figure there, so
+the 8.7 ps between the two is extraction alone and stays as margin. Leaving
+``scan_en`` free also lets the repair build its buffer tree and mend hold on
+the shift paths.
+
+``make paths`` reads each mode's constraints as they stand, with
+``scan_en`` held at 0. There the router's model of inputs that switch
+together adds 41.2 ps to three carry cells of tap 5, a term that sign-off
+does not model (``runs/r24-router-report.rst``), and the 1.35 GHz layout
+reads +7.8 ps. That figure is not a target. On the 1.5 GHz layout the
+path report and the flow's timing agree at +12.9 ps.
+
 Power grid
 ----------
 
@@ -276,3 +296,43 @@ flops, by location, west to east, south before north. No chain ends on the
 reset synchronizer's first stage. ``scan_en`` gets its own buffer tree.
 ``scripts/scan_shift.py`` traces every chain in the final netlist and shifts
 a pattern through all of them at 100 MHz.
+
+Speed grades
+------------
+
+The block is built in two speed grades by the same flow stages and
+settings: the 1.35 GHz part (740.5 ps in the SDC) and the 1.5 GHz grade
+``rcfe-fast`` (666.5 ps). The grade's constraint file
+(``constraints/grade_rcfe.sdc`` or ``constraints/grade_rcfe_fast.sdc``) gives
+the clock period and the port budgets, and the make variable ``GRADE``
+picks it for synthesis, every layout stage, the views and the reports. The
+1.5 GHz grade carries revision B's function, so ``make fast`` builds the
+patched sources of ``build/revb/src`` into ``build/fast`` with that grade.
+
+The 1.5 GHz grade takes the 1.35 GHz part's place in the SoC floorplan. Its
+outline, pins, pin order and M8 and M9 straps must therefore be the same,
+and ``make dropin`` (``scripts/check_dropin.py``) compares them between the
+two final DEFs and fails on any difference. Inside the outline the macro
+places, the cell regions, the grid from M5 to M7 and the clock tree's plan
+were kept as well, because the first layout at 1.5 GHz met timing with them
+and none of the fixes of the closure plan was needed
+(``runs/r22-closure-plan.rst``, ``runs/r26-fast-layout.rst``). Synthesis at
+the shorter period gives a larger netlist with more SLVT, and the repair
+adds cells where the paths need them.
+
+=================================== ================ ================
+item                                1.35 GHz         1.5 GHz
+=================================== ================ ================
+synthesized cells                   36,223           36,701
+placed cells, utilization           44,757, 62.3%    45,664, 63.0%
+final cells (no fill, decap, tap)   44,819           45,843
+SLVT, LVT, RVT of the final cells   8.1, 26.6, 65.3% 13.6, 30.5, 56.0%
+clock buffers, routed tree wire     351, 8,846 um    361, 9,375 um
+spare cells                         2.4%, 91 groups  2.4%, 91 groups
+static drop, VDD and VSS            1.17%, 1.11%     1.27%, 1.24%
+=================================== ================ ================
+
+The worst drop of the 1.5 GHz grade lies at the west end of the cell band
+(x = 8.7 um, y = 40.8 um), beside the clock tree's first leaf buffers, where
+the M5 straps keep their 10.8 um pitch. It stays within the block's 1.5%
+share, so the grid was not changed.

@@ -12,7 +12,8 @@ Clocks
 
 ``clk`` (1.35 GHz) enters at the west centre and is the only clock input.
 The block is constrained at 740.5 ps, so that its divided clock is exactly
-1,481 ps. The AXI4-Lite port and the register file run on ``axi_clk``, which
+1,481 ps. The 1.5 GHz grade is constrained at 666.5 ps and 1,333 ps (see
+Speed grades below). The AXI4-Lite port and the register file run on ``axi_clk``, which
 a clock gate inside the block makes from ``clk`` at half its rate. Your AXI
 clock must therefore be ``clk`` divided by two from the same source, with
 each of its rising edges on a rising edge of ``clk``.
@@ -429,6 +430,70 @@ chain from the netlist of the revision you test. Shift at up to 100 MHz with
 ``scan_en`` high. ``scan_en`` opens every clock gate, the divider's
 included, so the register domain shifts on ``clk``. Hold ``scan_en`` low in
 functional operation.
+
+Speed grades
+------------
+
+The block comes in two speed grades with the same pins, outline and M8 and
+M9 straps, so either fits the same place in your floorplan
+(``make dropin`` compares them). The 1.5 GHz grade ``rcfe-fast`` carries
+revision B's function (section Revision B below) and the same latencies in
+clocks. Its hand-off views are built the same way into
+``build/fast/views``. Only the clock period and the port budgets differ.
+Each grade's budgets are the 1.35 GHz part's scaled with the period, and
+the uncertainty (22 ps setup, 8 ps hold), derates, drivers and loads are
+the same.
+
+========================================= ============== ==============
+item                                      1.35 GHz       1.5 GHz
+========================================= ============== ==============
+``clk`` period in the SDC                 740.5 ps       666.5 ps
+``axi_clk`` period                        1,481 ps       1,333 ps
+ADC inputs                                300 ps         270 ps
+PHY outputs                               370 ps         333 ps
+formatter and ``clk_axi_phase`` inputs    330 ps         297 ps
+equalized samples and servo results       330 ps         297 ps
+AXI4-Lite inputs and outputs              800 ps         720 ps
+``rst_n`` wire to the synchronizer        740 ps         666 ps
+scan ports in shift mode (10 ns)          3 ns           3 ns
+========================================= ============== ==============
+
+The worst port slack of each group in the block's own runs, in ps, at the
+slow corner for setup and the fast corner for hold (the view check's
+reports, 1.35 GHz of run r21, 1.5 GHz of run r26):
+
+========================================= ============== ==============
+ports                                     1.35 GHz       1.5 GHz
+========================================= ============== ==============
+``clk`` inputs, setup                     +192.0         +129.8
+``clk`` outputs, setup                    +74.9          +70.3
+AXI inputs, setup                         +404.0         +373.1
+AXI outputs, setup                        +425.0         +359.9
+``rst_n`` bound                           +430.2         +345.1
+``clk`` inputs, hold                      +11.2          +15.0
+``clk`` outputs, hold                     +58.7          +58.2
+AXI inputs, hold                          +29.5          +27.6
+AXI outputs, hold                         +55.7          +52.6
+========================================= ============== ==============
+
+The clock reaches the registers of the 1.5 GHz grade up to 12 ps later,
+with a tree of ten more buffers on a placement of its own. Balance your interface registers against that grade's own arrivals,
+in ps after the edge at the ``clk`` port with the constraints' derates:
+
+=========================================== =============== =============== ===============
+arrival, 1.35 GHz (r21) and 1.5 GHz (r26)   slow            typical         fast
+=========================================== =============== =============== ===============
+``clk``, mean at its registers              225.6, 235.1    166.4, 172.5    133.5, 137.0
+``clk`` reference, functional, early        205.6, 217.5    152.5, 159.4    122.8, 126.4
+``clk`` reference, functional, late         245.6, 252.6    180.4, 185.5    144.2, 147.5
+``axi_clk``, mean at its registers          240.8, 234.8    178.0, 171.9    143.2, 136.1
+=========================================== =============== =============== ===============
+
+The standard cells of the 1.5 GHz grade draw 10.29 mW at the workload
+against 8.97 mW (sign-off, typical corner), 11% of it from the clock rate
+alone, and the block draws 77.1 mW with the macros' assumed power against
+75.8 mW. Its static drop is 1.27% on VDD and 1.24% on VSS, within the
+block's 1.5% share, so your grid keeps the same 1.5%.
 
 Revision B
 ----------

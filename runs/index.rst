@@ -39,6 +39,9 @@ r19   a2a748d   18     place     +17.4    0       n/a     0.099      n/a   6,003
 r19             18     final     +20.3    0       +10.8   51 (adj.)  0     6,215 um2
 r21   c22730d   18     sign-off  +29.0    0       +9.4    n/a        0     6,245 um2    :doc:`r21-release`, revision A
 r21   c22730d   18     sign-off  +29.0    0       +9.4    n/a        0     6,245 um2    :doc:`r21-release`, revision B
+r26   ebb4eac   18     place     -39.8    -609.6  -7.8    0.100      n/a   6,068 um2    :doc:`r26-fast-layout`, 1.5 GHz
+r26             18     final     +12.9    0       +13.8   n/a        0     n/a
+r26             18     sign-off  +22.5    0       +13.7   n/a        0     6,354 um2
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -75,11 +78,19 @@ revisions against r16's are read in :doc:`r20-paths`. Run r21 rebuilt both
 revisions from a clean checkout and signed both off as release 1.2 again;
 its revision A is byte for byte that of r19. Run r23 reads the scan shift
 views and constraints of the r21 layout again, without a new run of the
-flow, in :doc:`r23-shift-views`.
+flow, in :doc:`r23-shift-views`, and run r24 times the r21 layout in the
+router's timer and OpenROAD's to find why the router's path report adds
+time on three carry cells of tap 5 (:doc:`r24-router-report`).
 
 Run r22 times r21's revision A at the 1.5 GHz grade without a new run of the
 flow, and plans its closure from the failing paths
 (*r22: release 1.2 at 1.5 GHz, failing endpoints and a closure plan*).
+
+Run r26 is the first layout of the 1.5 GHz grade, built by the unchanged
+flow with the grade's constraint file from revision B's patched sources, and
+its first sign-off run (:doc:`r26-fast-layout`). Its rows give the slack
+against 666.5 ps; the place row's hold is at the slow corner, before the
+tree.
 
 Run r25 puts the worst path of every group of the two grades' final layouts
 side by side and names the cause of each difference, and counts their cells
