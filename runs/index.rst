@@ -98,6 +98,8 @@ by threshold voltage (*r25: worst paths of the 1.35 and 1.5 GHz grades side
 by side*).
 
 ``rcfe-layout.png`` is the routed layout of r19, drawn by ``make image`` and
-reduced to 720 pixels wide with 64 colours for the README. ``signoff.csv``
+reduced to 720 pixels wide with 64 colours for the README.
+``rcfe-fast-layout.png`` is the routed layout of the 1.5 GHz grade in r26,
+drawn by ``make fast-image`` and reduced the same way. ``signoff.csv``
 holds the main figures of the r21 sign-off of both revisions, written by the
 sign-off command's ``--record``.
