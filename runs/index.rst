@@ -42,6 +42,9 @@ r21   c22730d   18     sign-off  +29.0    0       +9.4    n/a        0     6,245
 r26   ebb4eac   18     place     -39.8    -609.6  -7.8    0.100      n/a   6,068 um2    :doc:`r26-fast-layout`, 1.5 GHz
 r26             18     final     +12.9    0       +13.8   n/a        0     n/a
 r26             18     sign-off  +22.5    0       +13.7   n/a        0     6,354 um2
+r27   8fb46db   18     sign-off  +29.0    0       +9.4    n/a        0     6,245 um2    :doc:`r27-release`, revision A
+r27   8fb46db   18     sign-off  +29.0    0       +9.4    n/a        0     6,245 um2    :doc:`r27-release`, revision B
+r27   8fb46db   18     sign-off  +22.5    0       +13.7   n/a        0     6,354 um2    :doc:`r27-release`, 1.5 GHz
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -92,6 +95,10 @@ its first sign-off run (:doc:`r26-fast-layout`). Its rows give the slack
 against 666.5 ps; the place row's hold is at the slow corner, before the
 tree.
 
+Run r27 rebuilt all three configurations from a clean checkout and signed
+them off as release 1.3; its layouts are byte for byte those of r21
+(revisions A and B) and r26 (the 1.5 GHz grade).
+
 Run r25 puts the worst path of every group of the two grades' final layouts
 side by side and names the cause of each difference, and counts their cells
 by threshold voltage (*r25: worst paths of the 1.35 and 1.5 GHz grades side
@@ -101,5 +108,5 @@ by side*).
 reduced to 720 pixels wide with 64 colours for the README.
 ``rcfe-fast-layout.png`` is the routed layout of the 1.5 GHz grade in r26,
 drawn by ``make fast-image`` and reduced the same way. ``signoff.csv``
-holds the main figures of the r21 sign-off of both revisions, written by the
-sign-off command's ``--record``.
+holds the main figures of the r27 sign-off of all three configurations,
+written by the sign-off command's ``--record``.

@@ -8,7 +8,7 @@ rcfe,cell_area_um2,6244.89
 rcfe,core_area_um2,17253.4
 rcfe,die_area_um2,18475.8
 rcfe,excepted_endpoints,157
-rcfe,exceptions,11
+rcfe,exceptions,12
 rcfe,hold_slack_ns,0.009378
 rcfe,max_delays_ns,0.74
 rcfe,period_ns,0.7405
@@ -17,6 +17,24 @@ rcfe,setup_slack_ns,0.029023
 rcfe,synth_cells,36223
 rcfe,timed_endpoints,26799
 rcfe,wire_length_um,368623
+rcfe-fast,bench_adc_to_eq_clocks,7
+rcfe-fast,bench_adc_to_phase_clocks,10
+rcfe-fast,bench_cycles,71817
+rcfe-fast,bench_eq_samples_per_clock,2
+rcfe-fast,bench_gate_to_context_clocks,4
+rcfe-fast,cell_area_um2,6353.67
+rcfe-fast,core_area_um2,17253.4
+rcfe-fast,die_area_um2,18475.8
+rcfe-fast,excepted_endpoints,157
+rcfe-fast,exceptions,12
+rcfe-fast,hold_slack_ns,0.01366
+rcfe-fast,max_delays_ns,0.666
+rcfe-fast,period_ns,0.6665
+rcfe-fast,power_mw,77.1488
+rcfe-fast,setup_slack_ns,0.022463
+rcfe-fast,synth_cells,36701
+rcfe-fast,timed_endpoints,26815
+rcfe-fast,wire_length_um,377246
 rcfe-revb,bench_adc_to_eq_clocks,7
 rcfe-revb,bench_adc_to_phase_clocks,10
 rcfe-revb,bench_cycles,71817
@@ -26,7 +44,7 @@ rcfe-revb,cell_area_um2,6244.89
 rcfe-revb,core_area_um2,17253.4
 rcfe-revb,die_area_um2,18475.8
 rcfe-revb,excepted_endpoints,157
-rcfe-revb,exceptions,11
+rcfe-revb,exceptions,12
 rcfe-revb,hold_slack_ns,0.009378
 rcfe-revb,max_delays_ns,0.74
 rcfe-revb,period_ns,0.7405
