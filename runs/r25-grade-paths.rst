@@ -31,9 +31,9 @@ file.
 The path tables come from the router's path reports of each layout
 (``flow/report_paths.tcl``, one session per mode and corner, in
 ``build/rcfe/reports/paths/`` and ``build/fast/reports/paths/``). The script
-was run again from an export of commit 20a16b8 on copies of both final
-databases and SPEF files under ``/var/cache/paths-probe/``, with the grade
-set to ``rcfe`` and to ``rcfe_fast``. 117 of the 120 report files came out
+was run again from an export of commit 20a16b8, in a scratch build folder
+outside the checkout that held copies of both final databases and SPEF
+files, with the grade set to ``rcfe`` and to ``rcfe_fast``. 117 of the 120 report files came out
 byte for byte the same. The other three are the 1.35 GHz layout's shift-mode
 clock latency reports, which in ``build/rcfe`` were written from a shift-mode
 constraint file that differs from the commit's, and their latest macro clock
