@@ -28,8 +28,13 @@ include tools/equiv.mk
 # Simulation from a generated file list, for the scripts run from Python
 SIM = $(SIM_TOOL) sim --threads 4 -f {files} --top {top} --seed {seed}
 SIM_NETLIST = $(SIM_TOOL) sim --threads 4 -nospecify -f {files} --top {top} --seed {seed}
-SIM_ACTIVITY = --activity {activity} --activity-scope {scope}
-export SIM SIM_NETLIST SIM_ACTIVITY
+# The activity start counts ticks of the finest time precision of the run
+# (1 ps with the kit's models), not nanoseconds.
+SIM_ACTIVITY = --activity {activity} --activity-scope {scope} --activity-from {start}
+# Start the power runs with every cell register and every model memory word
+# at 0, as sign-off's two-state run does, so that no net starts unknown.
+SIM_START_STATE = -initreg 0 --x-initial 0
+export SIM SIM_NETLIST SIM_ACTIVITY SIM_START_STATE
 
 # Carry cell case in the router's timer and in OpenROAD's
 .PHONY: router-timer-case
