@@ -258,22 +258,30 @@ RESET_RTL_LIST ?= rtl/files.f
 reset-check: $(BUILD)/final.gds
 	python3 scripts/reset_x_check.py --netlist $(BUILD)/final.v --rtl-list $(RESET_RTL_LIST) --out $(BUILD)/reset_check
 
-# Standard-cell power at the workload
+# Standard-cell power at the workload, by window
 # It takes the final files of the build folder as they stand, so build them
-# first. POWER_REFERENCE_MW takes sign-off's standard-cell figure of the same
-# layout (power_mw less macro_power_mw), to which the total is compared.
+# first. The workload runs at the clock of POWER_DESIGN, and its stream must
+# fall on the [power] window of the grade's sign-off settings. Every window is
+# priced in its own timer run. POWER_REFERENCE_MW takes sign-off's
+# standard-cell figure of the same layout over the stream (power_mw less
+# macro_power_mw), to which the stream's total is compared.
 POWER_REFERENCE_MW ?=
 POWER_BENCH_ROOT ?=
+POWER_DESIGN ?= design.json
+POWER_WINDOW_CONFIG = signoff/grade_$(GRADE).toml
+POWER_LIMITS = signoff/$(GRADE).limits.toml
 POWER_DIR = $(abspath $(BUILD))/power
 .PHONY: power
 power:
 	@mkdir -p $(POWER_DIR) $(LOGS)
-	python3 scripts/power_breakdown.py activity --netlist $(BUILD)/final.v --out $(POWER_DIR) \
-		$(if $(POWER_BENCH_ROOT),--bench-root $(POWER_BENCH_ROOT)) 2>&1 | tee $(LOGS)/power.log
-	BUILD_DIR=$(abspath $(BUILD)) POWER_DIR=$(POWER_DIR) $(RUN_PNR) flow/power_report.tcl 2>&1 | tee -a $(LOGS)/power.log
-	python3 scripts/power_breakdown.py report --netlist $(BUILD)/final.v --power-dir $(POWER_DIR) \
-		--saif $(POWER_DIR)/activity_nets.saif --out $(POWER_DIR)/power_breakdown \
-		$(if $(POWER_REFERENCE_MW),--reference-mw $(POWER_REFERENCE_MW)) 2>&1 | tee -a $(LOGS)/power.log
+	rm -f $(POWER_DIR)/windows.txt
+	python3 scripts/power_breakdown.py activity --netlist $(BUILD)/final.v --out $(POWER_DIR) --design $(POWER_DESIGN) \
+		--config $(POWER_WINDOW_CONFIG) $(if $(POWER_BENCH_ROOT),--bench-root $(POWER_BENCH_ROOT)) 2>&1 | tee $(LOGS)/power.log
+	for window in $$(cat $(POWER_DIR)/windows.txt); do \
+		BUILD_DIR=$(abspath $(BUILD)) POWER_DIR=$(POWER_DIR)/$$window $(RUN_PNR) flow/power_report.tcl 2>&1 | tee -a $(LOGS)/power.log || exit 1; \
+	done
+	python3 scripts/power_breakdown.py report --netlist $(BUILD)/final.v --power-dir $(POWER_DIR) --limits $(POWER_LIMITS) \
+		--out $(POWER_DIR)/power_breakdown $(if $(POWER_REFERENCE_MW),--reference-mw $(POWER_REFERENCE_MW)) 2>&1 | tee -a $(LOGS)/power.log
 
 # Whole sign-off of every configuration from a clean build
 # SIGNOFF_FLAGS passes options such as --record or --release to every run.
@@ -359,12 +367,12 @@ revb-checks: $(REVB)/final.gds $(REVB)/design.json
 	python3 scripts/reset_x_check.py --netlist $(REVB)/final.v --rtl-list $(REVB)/src/rtl/files.f --out $(REVB)/reset_check
 
 # Standard-cell power of revision B at the workload
-# The workload runs in the patched bench. Sign-off's figure for revision B
-# goes in REVB_POWER_REFERENCE_MW.
+# The workload runs in the patched bench, which build/revb holds as it
+# stands. Sign-off's figure for revision B goes in REVB_POWER_REFERENCE_MW.
 REVB_POWER_REFERENCE_MW ?=
 .PHONY: revb-power
-revb-power: $(REVB)/design.json
-	$(MAKE) --no-print-directory power BUILD=$(REVB) POWER_BENCH_ROOT=$(REVB)/src \
+revb-power:
+	$(MAKE) --no-print-directory power BUILD=$(REVB) POWER_BENCH_ROOT=$(REVB)/src POWER_DESIGN=$(REVB)/design.json \
 		POWER_REFERENCE_MW=$(REVB_POWER_REFERENCE_MW)
 
 # XOR of the base layers against revision A
@@ -411,9 +419,11 @@ fast-image: fast
 	$(FAST_MAKE) image
 
 # Standard-cell power of the speed grade at the workload, in the patched bench
+# and at the grade's clock, on build/fast as it stands
 FAST_POWER_REFERENCE_MW ?=
-fast-power: fast
-	$(FAST_MAKE) power POWER_BENCH_ROOT=$(REVB)/src POWER_REFERENCE_MW=$(FAST_POWER_REFERENCE_MW)
+fast-power:
+	$(FAST_MAKE) power POWER_BENCH_ROOT=$(REVB)/src POWER_DESIGN=$(FAST)/design.json \
+		POWER_REFERENCE_MW=$(FAST_POWER_REFERENCE_MW)
 
 # The speed grade drops into the 1.35 GHz part's place: the same outline,
 # pins and M8/M9 straps in both final layouts

@@ -1,9 +1,10 @@
-# rcfe power of the final layout at the workload
+# rcfe power of the final layout over one window of the workload
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source $flow_dir/common.tcl
 
-set power_dir [expr {[info exists ::env(POWER_DIR)] ? $::env(POWER_DIR) : "$build_dir/power"}]
+# POWER_DIR is the window's folder, which holds its activity and takes the rows
+set power_dir [expr {[info exists ::env(POWER_DIR)] ? $::env(POWER_DIR) : "$build_dir/power/stream"}]
 set saif_file $power_dir/activity.saif
 set escaped_file $power_dir/activity_escaped.tsv
 set saif_scope rcfe_tb/dut

@@ -11,11 +11,15 @@ import statistics
 import subprocess
 import sys
 import time
+import tomllib
 from collections import Counter, defaultdict
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "scripts"))
+import stream_window  # noqa: E402
 # Take the kit's cell files and its empty tap, fill and decap cells. Its
 # dff.v is left out because it defines the kit's flops a second time.
 CELL_MODEL_FILES = ["asap7sc7p5t_*.v", "empty.v"]
@@ -27,6 +31,16 @@ WORKLOAD = ["+test=workload", "+axi_phase=0"]
 VECTORS = "tests/cases/vectors"
 SIM_TIMEOUT_S = 3600
 LONG_RUN_S = 900
+SIM_JOBS = 3
+SAIF_COUNTS = ("T0", "T1", "TX", "TC", "IG")
+
+# Windows of the workload run, in report order
+WINDOWS = ["whole", "after-reset", "stream", "data", "wedges", "swaps"]
+SEGMENT_WINDOWS = {"data": "data", "wedge": "wedges", "swap": "swaps"}
+STREAM_WINDOW = "stream"
+RESET_RE = re.compile(r"^ok\s+cycle (\d+): main domain out of reset", re.M)
+PERIOD_NOTE_RE = re.compile(r"^info cycle 0: test workload, .*clk period (\d+(?:\.\d+)?) ns", re.M)
+CYCLES_RE = re.compile(r"^FIGURE cycles (\d+)\s*$", re.M)
 
 THRESHOLD_RE = re.compile(r"\b(\w+_ASAP7_75t)_(L|SL)\b")
 VT_RE = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -37,6 +51,19 @@ INVERTER_RE = re.compile(r"^(INV|CKINV)")
 PHYSICAL_RE = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 BIT_RE = re.compile(r"\[\d+\]")
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+UNIT_GROUPS = [
+    ("filter 0", ("u_fir_0", "u_lms_0")),
+    ("filter 1", ("u_fir_1", "u_lms_1")),
+    ("timing loop", ("u_timing_loop",)),
+    ("gain and offset loops", ("u_gain_loop_0", "u_gain_loop_1", "u_offset_loop_0", "u_offset_loop_1")),
+    ("servo detector", ("u_servo",)),
+    ("context engine", ("u_context",)),
+    ("capture", ("u_capture",)),
+    ("register port", ("u_regs", "u_axi")),
+    ("clock tree", ("clock tree",)),
+]
+OTHER_UNITS = "other"
+CLASSES = ["clock network", "register clock pins", "register internal", "combinational switching", "leakage"]
 # Liberty energy is in fF times V squared, the kit's capacitance and voltage units
 LIBERTY_ENERGY_J = 1e-15
 CHECK_TOLERANCE = 0.05
@@ -365,6 +392,106 @@ def saif_name(name):
     return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
 
 
+# Window arithmetic on SAIF counts
+
+def window_saif(header, timescale_s, duration, signals):
+    if float(duration).is_integer():
+        duration = int(duration)
+    saif = Saif()
+    saif.header = {**header, "DURATION": [str(duration)]}
+    saif.timescale_s = timescale_s
+    saif.duration = duration
+    saif.signals = signals
+    return saif
+
+
+def subtract_saif(earlier, later, label="window"):
+    """Counts between the starts of two runs of one simulation: earlier minus later."""
+    if earlier.timescale_s != later.timescale_s:
+        raise PowerError(f"{label}: the two runs have different time units")
+    duration = earlier.duration - later.duration
+    if duration <= 0:
+        raise PowerError(f"{label}: the later run is {later.duration - earlier.duration:+g} ticks longer than the earlier one")
+    if set(earlier.signals) != set(later.signals):
+        raise PowerError(f"{label}: the two runs hold different scopes")
+    signals = {}
+    for path, records in earlier.signals.items():
+        others = later.signals[path]
+        if set(records) != set(others):
+            raise PowerError(f"{label}: the two runs hold different nets under {'/'.join(path)}")
+        scope = {}
+        for name, record in records.items():
+            other = others[name]
+            difference = {key: record[key] - other[key] for key in SAIF_COUNTS}
+            negative = [key for key in SAIF_COUNTS if difference[key] < 0]
+            if negative:
+                key = negative[0]
+                raise PowerError(f"{label}: {'/'.join((*path, name))} has {key} {record[key]} from the earlier start "
+                                 f"and {other[key]} from the later one, so the runs are not the same simulation")
+            if difference["T0"] + difference["T1"] + difference["TX"] != duration:
+                raise PowerError(f"{label}: the states of {'/'.join((*path, name))} cover "
+                                 f"{difference['T0'] + difference['T1'] + difference['TX']} ticks of {duration}")
+            scope[name] = difference
+        signals[path] = scope
+    return window_saif(earlier.header, earlier.timescale_s, duration, signals)
+
+
+def add_saif(parts, label="window"):
+    """One SAIF over several spans, their counts and durations summed."""
+    if not parts:
+        raise PowerError(f"{label}: no spans to add")
+    first = parts[0]
+    signals = {path: {name: dict(record) for name, record in records.items()} for path, records in first.signals.items()}
+    for part in parts[1:]:
+        if part.timescale_s != first.timescale_s or set(part.signals) != set(signals):
+            raise PowerError(f"{label}: the spans differ in time unit or scopes")
+        for path, records in part.signals.items():
+            if set(records) != set(signals[path]):
+                raise PowerError(f"{label}: the spans hold different nets under {'/'.join(path)}")
+            for name, record in records.items():
+                for key in SAIF_COUNTS:
+                    signals[path][name][key] += record[key]
+    duration = sum(part.duration for part in parts)
+    return window_saif(first.header, first.timescale_s, duration, signals)
+
+
+def format_saif(saif):
+    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DESIGN )", "(DIVIDER / )",
+             f"(TIMESCALE {' '.join(saif.header['TIMESCALE'])})", f"(DURATION {saif.header['DURATION'][0]})"]
+
+    # Nest the scopes as a tree of instances
+    tree = {}
+    for path in saif.signals:
+        node = tree
+        for level in path:
+            node = node.setdefault(level, {})
+
+    def emit(node, path):
+        for level in sorted(node):
+            lines.append(f"(INSTANCE {saif_name(level)}")
+            records = saif.signals.get((*path, level))
+            if records:
+                lines.append("(NET")
+                for name, record in records.items():
+                    counts = " ".join(f"({key} {record[key]})" for key in ("T0", "T1", "TX", "TC"))
+                    glitches = f" (IG {record['IG']})" if record.get("IG") else ""
+                    lines.append(f"({saif_name(name)} {counts}{glitches})")
+                lines.append(")")
+            emit(node[level], (*path, level))
+            lines.append(")")
+
+    emit(tree, ())
+    lines.append(")")
+    return "\n".join(lines) + "\n"
+
+
+def net_unknown_share(saif, scope=DUT_SCOPE):
+    nets = saif.scope(scope)
+    if not nets:
+        raise PowerError(f"the SAIF holds no signals under {'/'.join(scope)}")
+    return statistics.fmean(record["TX"] / saif.duration for record in nets.values())
+
+
 # Pin activity
 
 def pin_activity(netlist, nets):
@@ -486,76 +613,228 @@ def write_rvt_netlist(netlist_path, out):
     return path
 
 
-def run_workload(options, out):
-    file_list = out / "workload.f"
-    net_saif = out / "activity_nets.saif"
-    command = simulator_command("SIM_NETLIST", ("files", "top"), files=file_list, top=BENCH_TOP, seed=options.seed)
-    command += simulator_command("SIM_ACTIVITY", ("activity", "scope"), activity=net_saif, scope=".".join(DUT_SCOPE))
-    bench_root = Path(options.bench_root).resolve()
-    command += [*WORKLOAD, f"+vectors={bench_root / VECTORS}"]
+def design_period_ns(path):
+    try:
+        return float(json.loads(Path(path).read_text())["clocks"][0]["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise PowerError(f"no clock period in {path}: {error}")
 
-    netlist = write_rvt_netlist(options.netlist, out)
-    files = [*cell_model_files(), *sorted(MACRO_MODELS.glob("*.sv")), netlist, *(bench_root / name for name in BENCH_FILES)]
-    for path in files:
-        if not Path(path).is_file():
-            raise PowerError(f"missing simulation input {path}")
-    # The bench includes its own files from its root
-    file_list.write_text(f"+incdir+{bench_root}\n" + "".join(f"{path}\n" for path in files))
+
+def workload_facts(log_text, period_ns):
+    try:
+        start = stream_window.stream_start_cycle(log_text)
+    except stream_window.WindowError as error:
+        raise PowerError(str(error))
+    notes = PERIOD_NOTE_RE.findall(log_text)
+    if len(notes) != 1 or abs(float(notes[0]) - period_ns) > 5e-5:
+        raise PowerError(f"the workload log gives the clock period as {notes or 'nothing'}, not {period_ns:.4f} ns")
+    resets = RESET_RE.findall(log_text)
+    cycles = CYCLES_RE.findall(log_text)
+    if len(resets) != 1 or len(cycles) != 1:
+        raise PowerError(f"the workload log reports the reset {len(resets)} times and the cycle count "
+                         f"{len(cycles)} times, not once each")
+    return {"start_cycle": start, "reset_cycle": int(resets[0]), "cycles": int(cycles[0])}
+
+
+# Print a whole line at once, since the runs report from their own threads
+def say(text):
+    sys.stdout.write(text + "\n")
+    sys.stdout.flush()
+
+
+def simulate(options, out, file_list, bench_root, start_tick):
+    folder = out / "runs" / f"from_{start_tick}"
+    folder.mkdir(parents=True, exist_ok=True)
+    net_saif = folder / "activity_nets.saif"
     net_saif.unlink(missing_ok=True)
-    print("running:", " ".join(map(str, command)), flush=True)
+    command = simulator_command("SIM_NETLIST", ("files", "top"), files=file_list, top=BENCH_TOP, seed=options.seed)
+    command += simulator_command("SIM_START_STATE", (), seed=options.seed)
+    command += simulator_command("SIM_ACTIVITY", ("activity", "scope", "start"), activity=net_saif,
+                                 scope=".".join(DUT_SCOPE), start=start_tick)
+    command += [*WORKLOAD, f"+period_ns={options.period_ns}", f"+vectors={bench_root / VECTORS}"]
+    say("running: " + " ".join(map(str, command)))
 
     started = time.time()
-    log_path = out / "workload.log"
     try:
-        completed = subprocess.run(command, cwd=out, capture_output=True, text=True, timeout=SIM_TIMEOUT_S)
+        completed = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=SIM_TIMEOUT_S)
     except subprocess.TimeoutExpired:
-        raise PowerError(f"the simulator ran past {SIM_TIMEOUT_S} s")
+        raise PowerError(f"the run from tick {start_tick} went past {SIM_TIMEOUT_S} s")
     except OSError as error:
         raise PowerError(f"cannot start the simulator: {error}")
     elapsed = time.time() - started
-    log_path.write_text(completed.stdout + completed.stderr)
-    print(f"simulation: exit {completed.returncode} after {elapsed:.0f} s, log {log_path}", flush=True)
-    if elapsed > LONG_RUN_S:
-        print(f"note: the workload took {elapsed / 60:.1f} minutes", flush=True)
-
+    log = completed.stdout + completed.stderr
+    (folder / "workload.log").write_text(log)
     lines = completed.stdout.splitlines()
-    cycles = next((line.split()[-1] for line in lines if line.startswith("FIGURE cycles")), None)
     verdict = next((line.strip() for line in reversed(lines) if line.strip() in ("BENCH PASS", "BENCH FAIL")), None)
     if completed.returncode != 0 or verdict != "BENCH PASS":
-        tail = "\n".join((completed.stdout + completed.stderr).splitlines()[-20:])
-        raise PowerError(f"the workload ended with exit {completed.returncode} and {verdict or 'no verdict'}:\n{tail}")
+        tail = "\n".join(log.splitlines()[-20:])
+        raise PowerError(f"the run from tick {start_tick} ended with exit {completed.returncode} and "
+                         f"{verdict or 'no verdict'}:\n{tail}")
     if not net_saif.is_file():
         raise PowerError(f"the simulator wrote no activity to {net_saif}")
-    print(f"workload: BENCH PASS, {cycles} cycles", flush=True)
-    return net_saif, elapsed, cycles
+    say(f"simulation from tick {start_tick}: BENCH PASS after {elapsed:.0f} s, log {folder / 'workload.log'}")
+    if elapsed > LONG_RUN_S:
+        say(f"note: the run from tick {start_tick} took {elapsed / 60:.1f} minutes")
+    return {"start": start_tick, "log": log, "saif": net_saif, "seconds": elapsed}
+
+
+# Windows of the run, each a list of (from, to) in ns with None for the run's end
+def window_spans(facts, period_ns, segments):
+    found = stream_window.windows(segments, facts["start_cycle"], period_ns)
+    spans = {"whole": [(0.0, None)],
+             "after-reset": [(round(facts["reset_cycle"] * period_ns, 6), None)],
+             STREAM_WINDOW: found["stream"]}
+    for kind, name in SEGMENT_WINDOWS.items():
+        spans[name] = found[kind]
+    return spans
+
+
+def check_configured_window(config, stream, segments, start_cycle, period_ns):
+    try:
+        configured = stream_window.configured_window(config)
+        problems = stream_window.check_bounds(configured, stream, segments, start_cycle, period_ns)
+    except (stream_window.WindowError, OSError) as error:
+        raise PowerError(str(error))
+    for problem in problems:
+        print(f"FAIL {config}: {problem}", flush=True)
+    if problems:
+        raise PowerError(f"the stream window of this run, {stream[0]} to {stream[1]} ns, differs from {config}'s by more "
+                         f"than {stream_window.BOUND_TOLERANCE_NS * 1e3:g} ps")
+    print(f"ok   {config}: the stream window {configured[0]} to {configured[1]} ns is this run's", flush=True)
+    return configured
+
+
+def to_ticks(value_ns, timescale_s):
+    if value_ns is None:
+        return None
+    ticks = round(value_ns * 1e-9 / timescale_s)
+    if abs(ticks * timescale_s - value_ns * 1e-9) > 1e-3 * timescale_s:
+        raise PowerError(f"{value_ns} ns is not a whole number of simulator ticks")
+    return ticks
+
+
+def window_activity(runs, spans, name):
+    parts = []
+    for start, end in spans:
+        label = f"{name} window from tick {start}" + (f" to {end}" if end is not None else "")
+        parts.append(runs[start] if end is None else subtract_saif(runs[start], runs[end], label))
+    return parts[0] if len(parts) == 1 else add_saif(parts, name)
+
+
+def check_runs_alike(results, base):
+    for result in results:
+        if result["log"] == base["log"]:
+            continue
+        ours, theirs = result["log"].splitlines(), base["log"].splitlines()
+        line = next((index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b), min(len(ours), len(theirs)))
+        raise PowerError(f"the run from tick {result['start']} logs otherwise than the run from 0 at line {line + 1}, "
+                         "so the runs are not the same simulation")
 
 
 def command_activity(options):
     out = Path(options.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    bench_root = Path(options.bench_root).resolve()
+    options.period_ns = design_period_ns(options.design)
+    print(f"clock: {options.period_ns} ns from {options.design}", flush=True)
     print(f"reading {options.netlist}", flush=True)
     netlist = read_netlist(options.netlist, options.top)
     print(f"read {len(netlist.instances)} instances", flush=True)
 
-    if options.saif:
-        net_saif = Path(options.saif)
-        elapsed, cycles = None, None
-    else:
-        net_saif, elapsed, cycles = run_workload(options, out)
-    saif = read_saif(net_saif)
-    total, escaped, missing = write_pin_activity(saif, netlist, out)
-    summary = {
-        "net_saif": str(net_saif),
-        "duration_s": saif.duration * saif.timescale_s,
-        "simulation_s": elapsed,
-        "cycles": cycles,
-        "pins": total,
-        "pins_escaped": escaped,
-        "pins_without_record": len(missing),
-    }
-    (out / "activity.json").write_text(json.dumps(summary, indent=2) + "\n")
-    for name in missing[:10]:
-        print(f"no activity for {name}", flush=True)
+    # Write the simulation inputs
+    file_list = out / "workload.f"
+    rvt_netlist = write_rvt_netlist(options.netlist, out)
+    files = [*cell_model_files(), *sorted(MACRO_MODELS.glob("*.sv")), rvt_netlist, *(bench_root / name for name in BENCH_FILES)]
+    for path in files:
+        if not Path(path).is_file():
+            raise PowerError(f"missing simulation input {path}")
+    # The bench includes its own files from its root
+    file_list.write_text(f"+incdir+{bench_root}\n" + "".join(f"{path}\n" for path in files))
+
+    # Run the whole workload once for the stream's position and the clock
+    started = time.time()
+    base = simulate(options, out, file_list, bench_root, 0)
+    facts = workload_facts(base["log"], options.period_ns)
+    whole = read_saif(base["saif"])
+    clk = whole.scope(DUT_SCOPE).get("clk")
+    if clk is None or clk["TC"] != 2 * facts["cycles"]:
+        raise PowerError(f"clk toggles {clk and clk['TC']} times in the run of {facts['cycles']} cycles")
+    period_ns = round(whole.duration * whole.timescale_s * 1e9 / facts["cycles"], 6)
+    bench_ns = stream_window.bench_period_ns(options.period_ns)
+    print(f"workload: {facts['cycles']} cycles of {period_ns:.4f} ns in the simulator (the bench's rounding gives "
+          f"{bench_ns:.4f} ns), reset acted by cycle {facts['reset_cycle']}, stream from edge {facts['start_cycle']}", flush=True)
+
+    # Place the windows and hold the stream against the configured one
+    try:
+        segments = stream_window.stream_segments(stream_window.workload_lines(bench_root / "model"))
+    except stream_window.WindowError as error:
+        raise PowerError(str(error))
+    spans = window_spans(facts, period_ns, segments)
+    configured = check_configured_window(options.config, spans[STREAM_WINDOW][0], segments, facts["start_cycle"], period_ns)
+
+    # Run once more from every other boundary
+    tick_spans = {name: [(to_ticks(first, whole.timescale_s), to_ticks(last, whole.timescale_s)) for first, last in found]
+                  for name, found in spans.items()}
+    starts = sorted({tick for found in tick_spans.values() for span in found for tick in span if tick} - {0})
+    print(f"running from {len(starts)} more boundaries, {options.jobs} at a time", flush=True)
+    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        futures = [pool.submit(simulate, options, out, file_list, bench_root, tick) for tick in starts]
+        failures = []
+        results = []
+        for future in futures:
+            try:
+                results.append(future.result())
+            except PowerError as error:
+                failures.append(str(error))
+    if failures:
+        raise PowerError(f"{len(failures)} of {len(starts)} runs failed; the first: {failures[0]}")
+    check_runs_alike(results, base)
+    print(f"ok   {len(results) + 1} runs log alike", flush=True)
+
+    runs = {0: whole}
+    for result in results:
+        saif = read_saif(result["saif"])
+        if saif.duration != whole.duration - result["start"]:
+            raise PowerError(f"the run from tick {result['start']} lasts {saif.duration:g} ticks, not "
+                             f"{whole.duration - result['start']:g}, so the simulator took the start in another unit")
+        runs[result["start"]] = saif
+
+    # Difference the runs into windows
+    period_ticks = period_ns * 1e-9 / whole.timescale_s
+    summary = []
+    for name in WINDOWS:
+        saif = window_activity(runs, tick_spans[name], name)
+        toggles = saif.scope(DUT_SCOPE)["clk"]["TC"]
+        if abs(toggles - 2 * saif.duration / period_ticks) > 1e-6:
+            raise PowerError(f"clk toggles {toggles} times in the {name} window of {saif.duration:g} ticks")
+        folder = out / name
+        folder.mkdir(exist_ok=True)
+        (folder / "activity_nets.saif").write_text(format_saif(saif))
+        pins, escaped, missing = write_pin_activity(saif, netlist, folder)
+        if missing:
+            raise PowerError(f"{len(missing)} pins have no net record in the {name} window, such as {missing[:3]}")
+        unknown = net_unknown_share(saif)
+        print(f"window {name}: {len(spans[name])} spans, {saif.duration * whole.timescale_s * 1e9:.3f} ns, "
+              f"{toggles // 2} cycles, {100 * unknown:.2f}% of net time unknown", flush=True)
+        summary.append({"name": name,
+                         "spans_ns": [[first, last if last is not None else round(whole.duration * whole.timescale_s * 1e9, 6)]
+                                      for first, last in spans[name]],
+                         "spans_ticks": [[first, last if last is not None else int(whole.duration)] for first, last in tick_spans[name]],
+                         "duration_ns": saif.duration * whole.timescale_s * 1e9,
+                         "cycles": toggles // 2,
+                         "net_unknown_share": unknown,
+                         "pins": pins,
+                         "pins_escaped": escaped})
+
+    facts.update({"design_period_ns": options.period_ns, "bench_period_ns": bench_ns, "period_ns": period_ns,
+                  "configured_window_ns": list(configured), "config": str(options.config),
+                  "tick_s": whole.timescale_s, "runs": len(runs), "seed": options.seed,
+                  "simulation_s": [base["seconds"], *(result["seconds"] for result in results)],
+                  "elapsed_s": time.time() - started, "windows": summary})
+    (out / "windows.json").write_text(json.dumps(facts, indent=2) + "\n")
+    (out / "windows.txt").write_text("".join(f"{name}\n" for name in WINDOWS))
+    print(f"activity: {len(WINDOWS)} windows from {len(runs)} runs in {facts['elapsed_s']:.0f} s, {out / 'windows.json'}",
+          flush=True)
     return 0
 
 
@@ -993,6 +1272,48 @@ def idle_candidates(registers, idle_share, minimum_bits):
     return candidates
 
 
+# Every register group with its output activity and clock-pin power
+def register_groups(registers):
+    groups = defaultdict(list)
+    for register in registers:
+        groups[register["group"]].append(register)
+    found = []
+    for group, members in sorted(groups.items()):
+        shares = [member["q_share"] for member in members]
+        found.append({
+            "group": group,
+            "unit": members[0]["unit"],
+            "bits": len(members),
+            "gated_bits": sum(1 for member in members if member["gate"]),
+            "enable_flops": sum(1 for member in members if "$_DFFE" in member["name"] or "$_SDFFE" in member["name"]),
+            "mean_q_share": statistics.fmean(shares),
+            "max_q_share": max(shares),
+            "clock_share": statistics.fmean(member["clock_share"] for member in members),
+            "clock_pin_mw": sum(member["clock_pin_w"] for member in members) * 1e3,
+            "power_mw": sum(member["total_w"] for member in members) * 1e3,
+        })
+    return found
+
+
+def unit_group(unit):
+    return next((name for name, members in UNIT_GROUPS if unit in members), OTHER_UNITS)
+
+
+def power_classes(parts):
+    def part(label, key):
+        return parts.get(label, {}).get(key, 0.0)
+
+    return {
+        "clock network": part("clock tree cells", "internal_w") + part("clock gates", "internal_w")
+        + part("clock nets", "switching_w"),
+        "register clock pins": part("register clock pins", "internal_w"),
+        "register internal": part("registers, other", "internal_w"),
+        "combinational switching": part("combinational logic", "internal_w") + part("combinational logic", "switching_w")
+        + part("registers, other", "switching_w"),
+        "leakage": sum(entry["leakage_w"] for entry in parts.values()),
+    }
+
+
 # Share of a cell's dynamic power that comes from the timer's own activity
 def excess_share(deviation):
     if not deviation or deviation[0] <= 0:
@@ -1210,9 +1531,18 @@ def breakdown(netlist, saif, timer, liberty, options):
     counted = [name for name, kind in kinds.items() if kind not in ("macro", "physical")]
     vt_counts = Counter(vt_of(netlist.masters[name]) for name in counted)
 
+    unit_groups = {}
+    for unit, entries in unit_parts.items():
+        group = unit_groups.setdefault(unit_group(unit), {})
+        for label, entry in entries.items():
+            add(group, label, entry["internal_w"], entry["switching_w"], entry["leakage_w"], entry["cells"])
+
     return {
         "settings": timer["settings"],
         "cycles": cycles,
+        "classes": power_classes(parts),
+        "unit_groups": unit_groups,
+        "register_groups": register_groups([register for register in registers if register["unit"] != "spares"]),
         "duration_ns": saif.duration * saif.timescale_s * 1e9,
         "parts": parts,
         "cell_total_w": cell_total_w,
@@ -1247,7 +1577,7 @@ def share(part, whole):
     return f"{100.0 * part / whole:5.1f}%" if whole else "    -"
 
 
-def format_report(result, reference_mw, tolerance_pct, listed=30):
+def format_report(result, listed=30):
     settings = result["settings"]
     lines = []
     total_w = result["cell_total_w"]
@@ -1257,20 +1587,20 @@ def format_report(result, reference_mw, tolerance_pct, listed=30):
         return entry["internal_w"] + entry["switching_w"] + entry["leakage_w"]
 
     # Header
-    lines.append("Standard-cell power of the final layout at the workload")
+    lines.append(f"The {result['window']} window in detail")
     lines.append("")
     lines.append(f"corner        {settings['corner'][0]}, {len(settings['liberty'])} Liberty files (RVT, LVT, SLVT and the macros)")
     lines.append(f"layout        {settings['database'][0]}")
     lines.append(f"parasitics    {settings['spef'][0]}")
     lines.append(f"constraints   {settings['sdc'][0]}")
-    lines.append(f"activity      {' '.join(WORKLOAD)} on the final netlist, {result['duration_ns']:.0f} ns, "
-                 f"{result['cycles']:.0f} clk cycles, net SAIF {result['net_saif']}")
+    lines.append(f"activity      {' '.join(WORKLOAD)} on the final netlist, {result['duration_ns']:.3f} ns and "
+                 f"{result['cycles']:.0f} clk cycles of it, net SAIF {result['net_saif']}")
     lines.append(f"              spread to the pins in {settings['saif'][0]}, read under {settings['scope'][0]}")
     lines.append(f"annotation    {settings['unannotated_saif'][0]} pins without activity after read_saif, "
                  f"{settings['unannotated'][0]} once the pins of instances with '/' in their names were set one by one")
     unknown = result["unknown_share"]
-    lines.append(f"unknown       {100 * unknown['nets']:.1f}% of net time and {100 * unknown['register_outputs']:.1f}% of "
-                 "register output time at X, because the netlist starts from X and some registers have no reset")
+    lines.append(f"unknown       {100 * unknown['nets']:.2f}% of net time and {100 * unknown['register_outputs']:.2f}% of "
+                 "register output time at X")
     lines.append("")
 
     # Parts
@@ -1373,18 +1703,8 @@ def format_report(result, reference_mw, tolerance_pct, listed=30):
                  "Spare registers are left out.")
     lines.append("")
 
-    # Comparison
     macro_w = sum(total(entry) for entry in result["macros"].values())
     lines.append(f"Macros by their Liberty, outside the total: {macro_w * 1e3:.3f} mW")
-    if reference_mw:
-        difference = 100.0 * (total_w * 1e3 - reference_mw) / reference_mw
-        verdict = "within" if abs(difference) <= tolerance_pct else "outside"
-        lines.append(f"Standard cells {total_w * 1e3:.3f} mW against sign-off's {reference_mw:.2f} mW: {difference:+.1f}%, "
-                     f"{verdict} {tolerance_pct:g}%")
-        if result["excess_w"]:
-            corrected = 100.0 * ((total_w - result["excess_w"]) * 1e3 - reference_mw) / reference_mw
-            lines.append(f"With the SAIF's activity on the set-aside clock pins, about {(total_w - result['excess_w']) * 1e3:.3f} mW, "
-                         f"{corrected:+.1f}%")
     return "\n".join(lines) + "\n"
 
 
@@ -1397,91 +1717,259 @@ def result_json(result, reference_mw):
                 "leakage_mw": entry["leakage_w"] * 1e3, "total_mw": total(entry) * 1e3}
 
     return {
+        "window": result["window"],
+        "spans_ns": result["spans_ns"],
         "settings": result["settings"],
         "net_saif": result["net_saif"],
         "cycles": result["cycles"],
-        "workload_ns": result["duration_ns"],
+        "window_ns": result["duration_ns"],
+        "unknown_share": result["unknown_share"],
         "standard_cell_mw": result["cell_total_w"] * 1e3,
         "clock_network_mw": result["clock_network_w"] * 1e3,
         "reference_mw": reference_mw,
+        "classes_mw": {label: value * 1e3 for label, value in result["classes"].items()},
+        "unit_groups": {group: {label: as_mw(entry) for label, entry in parts.items()}
+                        for group, parts in result["unit_groups"].items()},
         "parts": {label: as_mw(entry) for label, entry in result["parts"].items()},
         "threshold_voltage": {VT_NAMES[vt]: {**as_mw(entry), "counted_cells": result["vt_counts"].get(vt, 0)}
                               for vt, entry in result["vt_power"].items() if vt},
         "counted_cells": result["counted_cells"],
-        "macros": {master: as_mw(entry) for master, entry in result["macros"].items()},
+        "macros": {master: {**as_mw(entry), "assumed_mw": result["macro_assumed_mw"].get(master)}
+                   for master, entry in result["macros"].items()},
         "units": {unit: {label: as_mw(entry) for label, entry in parts.items()} for unit, parts in result["unit_parts"].items()},
         "register_units": {unit: {(key[:-2] + "_mw" if key.endswith("_w") else key): value * 1e3 if key.endswith("_w") else value
                                   for key, value in entry.items()}
                            for unit, entry in result["register_units"].items()},
         "gates": result["gates"],
         "candidates": result["candidates"],
+        "register_groups": result["register_groups"],
         "clock_pin_check_median": statistics.median(result["checks"]) if result["checks"] else None,
         "set_aside_pins": len(result["deviations"]),
         "set_aside_excess_mw": result["excess_w"] * 1e3,
     }
 
 
-def command_report(options):
-    power_dir = Path(options.power_dir)
-    settings = parse_settings(read_text(power_dir / "settings.tsv", "the timer's settings"))
+def entry_total(entry):
+    return entry["internal_w"] + entry["switching_w"] + entry["leakage_w"]
+
+
+def compare_reference(total_w, excess_w, reference_mw, tolerance_pct):
+    """Lines on the agreement with sign-off's figure, and whether it holds."""
+    difference = 100.0 * (total_w * 1e3 - reference_mw) / reference_mw
+    agrees = abs(difference) <= tolerance_pct
+    lines = [f"Standard cells {total_w * 1e3:.3f} mW against sign-off's {reference_mw:.3f} mW: {difference:+.2f}%, "
+             f"{'within' if agrees else 'outside'} {tolerance_pct:g}%"]
+    if excess_w:
+        corrected = 100.0 * ((total_w - excess_w) * 1e3 - reference_mw) / reference_mw
+        lines.append(f"With the SAIF's activity on the set-aside clock pins, about {(total_w - excess_w) * 1e3:.3f} mW, "
+                     f"{corrected:+.2f}%")
+    return lines, agrees
+
+
+def format_windows(results, facts, reference_mw, tolerance_pct):
+    names = [result["window"] for result in results]
+    width = max(11, *(len(name) + 1 for name in names))
+    stream = next(result for result in results if result["window"] == STREAM_WINDOW)
+    settings = stream["settings"]
+    lines = ["Standard-cell power of the final layout by window of the workload", ""]
+    lines.append(f"corner        {settings['corner'][0]}, {len(settings['liberty'])} Liberty files (RVT, LVT, SLVT and the macros)")
+    lines.append(f"layout        {settings['database'][0]}")
+    lines.append(f"parasitics    {settings['spef'][0]}")
+    lines.append(f"workload      {' '.join(WORKLOAD)} +period_ns={facts['design_period_ns']}, {facts['cycles']} cycles of "
+                 f"{facts['period_ns']:.4f} ns in the simulator, seed {facts['seed']}")
+    lines.append(f"              reset acted by cycle {facts['reset_cycle']}, stream line 0 at falling edge {facts['start_cycle']}, "
+                 f"stream window {facts['configured_window_ns'][0]} to {facts['configured_window_ns'][1]} ns as in {facts['config']}")
+    lines.append(f"              windows are differences of {facts['runs']} runs of one simulation, each started at a window boundary")
+    lines.append("")
+
+    def row(label, values, form="{:.3f}"):
+        return f"  {label:26s}" + "".join(f"{form.format(value):>{width}s}" for value in values)
+
+    lines.append(f"  {'window':26s}" + "".join(f"{name:>{width}s}" for name in names))
+    lines.append(row("spans", [len(result["spans_ns"]) for result in results], "{:d}"))
+    lines.append(row("from ns", [result["spans_ns"][0][0] for result in results]))
+    lines.append(row("to ns", [result["spans_ns"][-1][1] for result in results]))
+    lines.append(row("length ns", [result["duration_ns"] for result in results], "{:.1f}"))
+    lines.append(row("clk cycles", [int(result["cycles"]) for result in results], "{:d}"))
+    lines.append(row("net time at X", [100 * result["unknown_share"]["nets"] for result in results], "{:.2f}%"))
+    lines.append(row("register outputs at X", [100 * result["unknown_share"]["register_outputs"] for result in results], "{:.2f}%"))
+    lines.append("")
+
+    # Classes and units side by side
+    lines.append(f"  {'class (mW)':26s}" + "".join(f"{name:>{width}s}" for name in names))
+    for label in CLASSES:
+        lines.append(row(label, [result["classes"][label] * 1e3 for result in results]))
+    lines.append(row("standard cells", [result["cell_total_w"] * 1e3 for result in results]))
+    lines.append("The clock network holds the tree cells, the clock gates and the clock nets. Combinational switching "
+                 "holds the internal power of the logic cells and the switching power of every data net, register "
+                 "outputs among them.")
+    lines.append("")
+    lines.append(f"  {'unit (mW)':26s}" + "".join(f"{name:>{width}s}" for name in names))
+    for group in [name for name, _ in UNIT_GROUPS] + [OTHER_UNITS]:
+        lines.append(row(group, [sum(entry_total(entry) for entry in result["unit_groups"].get(group, {}).values()) * 1e3
+                                 for result in results]))
+    lines.append("The filters hold their LMS update. Other holds the reader sum and slicer, the clock divider, the reset "
+                 "synchronizer and the spare cells.")
+    lines.append("")
+    units = sorted({unit for result in results for unit in result["unit_parts"]})
+    lines.append(f"  {'instance (mW)':26s}" + "".join(f"{name:>{width}s}" for name in names))
+    for unit in units:
+        lines.append(row(unit, [sum(entry_total(entry) for entry in result["unit_parts"].get(unit, {}).values()) * 1e3
+                                for result in results]))
+    lines.append("")
+
+    # Macros beside the drop analysis's assumption
+    lines.append(f"  {'macros (mW)':26s}" + "".join(f"{name:>{width}s}" for name in names))
+    masters = sorted({master for result in results for master in result["macros"]})
+    for master in masters:
+        count = stream["macros"][master]["cells"]
+        lines.append(row(f"{master} x{count}", [entry_total(result["macros"][master]) * 1e3 for result in results]))
+        assumed = stream["macro_assumed_mw"].get(master)
+        if assumed is not None:
+            lines.append(row("  assumed", [assumed] * len(results)))
+    lines.append("Macro power is the timer's from the macros' Liberty at each window's activity. The assumed rows are the "
+                 "fixed figures of the static drop analysis, per instance times the instances.")
+    lines.append("")
+
+    # Agreement with sign-off at the stream window
+    agrees = True
+    if reference_mw:
+        comparison, agrees = compare_reference(stream["cell_total_w"], stream["excess_w"], reference_mw, tolerance_pct)
+        lines += [f"At the {STREAM_WINDOW} window: {line}" for line in comparison]
+    else:
+        lines.append(f"No sign-off figure was given, so the {STREAM_WINDOW} window's "
+                     f"{stream['cell_total_w'] * 1e3:.3f} mW is not compared.")
+    lines.append("")
+    return "\n".join(lines) + "\n", agrees
+
+
+def read_window_timer(folder):
+    settings = parse_settings(read_text(folder / "settings.tsv", "the timer's settings"))
     for key in ("corner", "liberty", "database", "spef", "sdc", "saif", "scope", "unannotated_saif", "unannotated"):
         if key not in settings:
-            raise PowerError(f"the timer's settings lack {key}")
-    print(f"reading {power_dir / 'instances.rpt'}", flush=True)
-    rows = parse_power_rows(read_text(power_dir / "instances.rpt", "the power rows"))
-    clock_pins = parse_clock_pins(read_text(power_dir / "clock_pins.tsv", "the clock pin slews"))
-    used = parse_activity_used(read_text(power_dir / "activity_used.tsv", "the timer's own activity"))
-    print(f"read {len(rows)} power rows and {len(clock_pins)} clock pins", flush=True)
+            raise PowerError(f"the timer's settings in {folder} lack {key}")
+    rows = parse_power_rows(read_text(folder / "instances.rpt", "the power rows"))
+    clock_pins = parse_clock_pins(read_text(folder / "clock_pins.tsv", "the clock pin slews"))
+    used = parse_activity_used(read_text(folder / "activity_used.tsv", "the timer's own activity"))
+    return {"rows": rows, "clock_pins": clock_pins, "settings": settings, "used": used}
+
+
+def read_macro_assumption(path):
+    try:
+        with open(path, "rb") as handle:
+            power = tomllib.load(handle).get("power", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise PowerError(f"cannot read {path}: {error}")
+    assumed = power.get("macro_mw")
+    if not assumed:
+        raise PowerError(f"{path} gives no [power] macro_mw")
+    return {master: float(value) for master, value in assumed.items()}
+
+
+def command_report(options):
+    power_dir = Path(options.power_dir)
+    try:
+        facts = json.loads(read_text(power_dir / "windows.json", "the windows"))
+    except ValueError as error:
+        raise PowerError(f"cannot read {power_dir / 'windows.json'}: {error}")
+    windows = facts.get("windows", [])
+    if STREAM_WINDOW not in [window["name"] for window in windows]:
+        raise PowerError(f"{power_dir / 'windows.json'} has no {STREAM_WINDOW} window")
+    per_instance = read_macro_assumption(options.limits)
 
     print(f"reading {options.netlist}", flush=True)
     netlist = read_netlist(options.netlist, options.top)
-    print(f"reading {options.saif}", flush=True)
-    saif = read_saif(options.saif)
+    macro_counts = Counter(master for master in netlist.masters.values() if kind_of(master) == "macro")
+    missing = sorted(set(macro_counts) - set(per_instance))
+    if missing:
+        raise PowerError(f"{options.limits} assumes no power for the macros {missing}")
 
-    masters = {master for name, master in netlist.masters.items() if kind_of(master) == "register"}
-    liberty = {}
-    for path in settings["liberty"]:
-        liberty.update(read_liberty_cells(path, masters))
-    print(f"read the clock pin power of {len(liberty)} register cells", flush=True)
+    liberty = None
+    results = []
+    failures = []
+    for window in windows:
+        folder = power_dir / window["name"]
+        print(f"window {window['name']}: reading {folder}", flush=True)
+        timer = read_window_timer(folder)
+        if liberty is None:
+            masters = {master for master in netlist.masters.values() if kind_of(master) == "register"}
+            liberty = {}
+            for path in timer["settings"]["liberty"]:
+                liberty.update(read_liberty_cells(path, masters))
+            print(f"read the clock pin power of {len(liberty)} register cells", flush=True)
+        saif = read_saif(folder / "activity_nets.saif")
+        result = breakdown(netlist, saif, timer, liberty, options)
+        result.update({"window": window["name"], "spans_ns": window["spans_ns"], "net_saif": str(folder / "activity_nets.saif"),
+                       "idle_share": options.idle_share, "minimum_bits": options.minimum_bits,
+                       "macro_assumed_mw": {master: per_instance[master] * count for master, count in macro_counts.items()}})
+        reference = options.reference_mw if window["name"] == STREAM_WINDOW else None
+        (folder / "power_breakdown.json").write_text(json.dumps(result_json(result, reference), indent=2) + "\n")
+        print(f"window {window['name']}: {result['cell_total_w'] * 1e3:.3f} mW of standard cells, "
+              f"{100 * result['unknown_share']['nets']:.2f}% of net time at X, {folder / 'power_breakdown.json'}", flush=True)
+        if int(timer["settings"]["unannotated"][0]) > options.unannotated_limit:
+            failures.append(f"{timer['settings']['unannotated'][0]} pins have no activity in the {window['name']} window, "
+                            f"more than {options.unannotated_limit}")
+        results.append(result)
 
-    timer = {"rows": rows, "clock_pins": clock_pins, "settings": settings, "used": used}
-    result = breakdown(netlist, saif, timer, liberty, options)
-    result["net_saif"] = options.saif
-    result["idle_share"] = options.idle_share
-    result["minimum_bits"] = options.minimum_bits
-    report = format_report(result, options.reference_mw, options.tolerance)
+    # Write the windows side by side, then the stream in detail
+    stream = next(result for result in results if result["window"] == STREAM_WINDOW)
+    text, agrees = format_windows(results, facts, options.reference_mw, options.tolerance)
+    text += "\n" + format_report(stream)
     out = Path(options.out)
     out.parent.mkdir(parents=True, exist_ok=True)
-    out.with_suffix(".rpt").write_text(report)
-    out.with_suffix(".json").write_text(json.dumps(result_json(result, options.reference_mw), indent=2) + "\n")
-    print(report, flush=True)
+    out.with_suffix(".rpt").write_text(text)
+    summary = {
+        "window": STREAM_WINDOW,
+        "standard_cell_mw": stream["cell_total_w"] * 1e3,
+        "reference_mw": options.reference_mw,
+        "tolerance_pct": options.tolerance,
+        "activity": {key: value for key, value in facts.items() if key != "windows"},
+        "windows": {result["window"]: {"json": str(power_dir / result["window"] / "power_breakdown.json"),
+                                       "spans_ns": result["spans_ns"],
+                                       "window_ns": result["duration_ns"],
+                                       "cycles": result["cycles"],
+                                       "unknown_share": result["unknown_share"],
+                                       "standard_cell_mw": result["cell_total_w"] * 1e3,
+                                       "classes_mw": {label: value * 1e3 for label, value in result["classes"].items()},
+                                       "unit_groups_mw": {group: sum(entry_total(entry) for entry in parts.values()) * 1e3
+                                                          for group, parts in result["unit_groups"].items()},
+                                       "macros_mw": {master: entry_total(entry) * 1e3 for master, entry in result["macros"].items()},
+                                       "macros_assumed_mw": result["macro_assumed_mw"]}
+                    for result in results},
+    }
+    out.with_suffix(".json").write_text(json.dumps(summary, indent=2) + "\n")
+    print(text, flush=True)
     print(f"report: {out.with_suffix('.rpt')} and {out.with_suffix('.json')}", flush=True)
-    if int(settings["unannotated"][0]) > options.unannotated_limit:
-        print(f"FAIL {settings['unannotated'][0]} pins have no activity, more than {options.unannotated_limit}", flush=True)
-        return 1
-    return 0
+    if options.reference_mw and not agrees:
+        failures.append(f"the {STREAM_WINDOW} window's standard cells differ from sign-off's {options.reference_mw} mW "
+                        f"by more than {options.tolerance:g}%")
+    for failure in failures:
+        print(f"FAIL {failure}", flush=True)
+    return 1 if failures else 0
 
 
 def parse_arguments(argv):
     parser = argparse.ArgumentParser(description="Run the workload for activity and break the standard-cell power of a layout down.")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    activity = commands.add_parser("activity", help="simulate the workload on the netlist and write pin activity")
+    activity = commands.add_parser("activity", help="simulate the workload on the netlist and write each window's pin activity")
     activity.add_argument("--netlist", required=True, help="final netlist")
     activity.add_argument("--top", default="rcfe", help="top module")
     activity.add_argument("--out", required=True, help="power folder")
+    activity.add_argument("--design", required=True, help="design description whose first clock the bench runs at")
+    activity.add_argument("--config", required=True, help="grade's sign-off settings, whose [power] window the stream must match")
     activity.add_argument("--seed", type=int, default=1, help="simulator seed")
-    activity.add_argument("--bench-root", default=str(ROOT), help="folder holding tb/ and the vectors, such as a patched copy")
-    activity.add_argument("--saif", help="take this net SAIF instead of running the workload")
+    activity.add_argument("--jobs", type=int, default=SIM_JOBS, help=f"runs at a time ({SIM_JOBS})")
+    activity.add_argument("--bench-root", default=str(ROOT), help="folder holding tb/, model/ and the vectors, such as a patched copy")
 
-    report = commands.add_parser("report", help="break the timer's power rows down")
+    report = commands.add_parser("report", help="break the timer's power rows of every window down")
     report.add_argument("--netlist", required=True, help="final netlist")
     report.add_argument("--top", default="rcfe", help="top module")
-    report.add_argument("--power-dir", required=True, help="folder of the timer's rows and settings")
-    report.add_argument("--saif", required=True, help="net SAIF that the simulator wrote for the workload")
+    report.add_argument("--power-dir", required=True, help="power folder with windows.json and a folder a window")
     report.add_argument("--out", required=True, help="report path, written as .rpt and .json")
-    report.add_argument("--reference-mw", type=float, help="sign-off's standard-cell power of the same layout, mW")
-    report.add_argument("--tolerance", type=float, default=5.0, help="agreement with the reference, %% (5)")
+    report.add_argument("--limits", required=True, help="sign-off limits with the drop analysis's macro power")
+    report.add_argument("--reference-mw", type=float, help="sign-off's standard-cell power of the same layout over the stream, mW")
+    report.add_argument("--tolerance", type=float, default=2.0, help="agreement with the reference, %% (2)")
     report.add_argument("--idle-share", type=float, default=0.05, help="highest output change share of a candidate register (0.05)")
     report.add_argument("--minimum-bits", type=int, default=4, help="fewest bits of a candidate group (4)")
     report.add_argument("--unannotated-limit", type=int, default=0, help="most pins left without activity (0)")

@@ -2,6 +2,7 @@
 
 import importlib.util
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -21,6 +22,7 @@ def load_script():
 
 
 power = load_script()
+stream_window = power.stream_window
 
 NETLIST = r"""
 module tiny (clk, d, q);
@@ -152,26 +154,50 @@ def rows_text(rows):
     return "\n".join(lines) + "\n"
 
 
+LIMITS = """[power]
+macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.fakeram7_256x32 = 4.0
+"""
+
+# Two windows of the tiny design: the stream, and the whole run at twice its rows
+WINDOW_FACTS = {"cycles": 200, "period_ns": 0.01, "design_period_ns": 0.01, "seed": 1, "reset_cycle": 2,
+                "start_cycle": 40, "configured_window_ns": [0.0, 1.0], "config": "grade.toml", "runs": 3,
+                "windows": [{"name": "whole", "spans_ns": [[0.0, 2.0]]},
+                            {"name": "stream", "spans_ns": [[0.0, 1.0]]}]}
+
+
+def window_folder(folder, name):
+    return folder / "power" / name
+
+
 def write_case(folder):
     (folder / "power").mkdir(parents=True)
     (folder / "final.v").write_text(NETLIST)
-    (folder / "nets.saif").write_text(NET_SAIF)
+    (folder / "limits.toml").write_text(LIMITS)
     liberty = folder / "tiny_SEQ_TT.lib"
     liberty.write_text(LIBERTY)
-    (folder / "power" / "instances.rpt").write_text(rows_text(ROWS))
+    (folder / "power" / "windows.json").write_text(json.dumps(WINDOW_FACTS))
     registers = [name for name in ROWS if "$_" in name]
-    (folder / "power" / "clock_pins.tsv").write_text("".join(f"{name}\tCLK\t12.0\t11.0\n" for name in registers))
-    settings = [("corner", "typical"), ("liberty", str(liberty)), ("database", "final.odb"), ("spef", "final.spef"),
-                ("sdc", "rcfe_func.sdc"), ("saif", "activity.saif"), ("scope", "rcfe_tb/dut"),
-                ("unannotated_saif", "3"), ("unannotated", "0")]
-    (folder / "power" / "settings.tsv").write_text("".join(f"{key}\t{value}\n" for key, value in settings))
-    (folder / "power" / "activity_used.tsv").write_text("clkbuf_0_clk/A\t2.0e+11\t0.5\tclock\n")
+    for window in WINDOW_FACTS["windows"]:
+        power_dir = window_folder(folder, window["name"])
+        power_dir.mkdir()
+        scale = 2.0 if window["name"] == "whole" else 1.0
+        toggles = re.sub(r"\(TC (\d+)\)", lambda match: f"(TC {int(scale * int(match.group(1)))})", NET_SAIF)
+        (power_dir / "activity_nets.saif").write_text(toggles)
+        (power_dir / "instances.rpt").write_text(rows_text({name: tuple(scale * value for value in row)
+                                                           for name, row in ROWS.items()}))
+        (power_dir / "clock_pins.tsv").write_text("".join(f"{name}\tCLK\t12.0\t11.0\n" for name in registers))
+        settings = [("corner", "typical"), ("liberty", str(liberty)), ("database", "final.odb"), ("spef", "final.spef"),
+                    ("sdc", "rcfe_func.sdc"), ("saif", "activity.saif"), ("scope", "rcfe_tb/dut"),
+                    ("unannotated_saif", "3"), ("unannotated", "0")]
+        (power_dir / "settings.tsv").write_text("".join(f"{key}\t{value}\n" for key, value in settings))
+        (power_dir / "activity_used.tsv").write_text("clkbuf_0_clk/A\t2.0e+11\t0.5\tclock\n")
     return folder
 
 
 def run_report(folder, *extra):
     command = [sys.executable, str(SCRIPT), "report", "--top", "tiny", "--netlist", str(folder / "final.v"),
-               "--power-dir", str(folder / "power"), "--saif", str(folder / "nets.saif"),
+               "--power-dir", str(folder / "power"), "--limits", str(folder / "limits.toml"),
                "--out", str(folder / "power" / "breakdown"), *extra]
     print("running:", " ".join(command), flush=True)
     completed = subprocess.run(command, capture_output=True, text=True, timeout=120)
@@ -225,6 +251,140 @@ def test_power_row_faults(damage, message):
     print(f"refused: {caught.value}", flush=True)
 
 
+# Window arithmetic
+
+def run_saif(duration, counts):
+    """A run's SAIF from one start: counts maps a net to (T0, T1, TX, TC)."""
+    nets = "\n".join(f"({name} (T0 {t0}) (T1 {t1}) (TX {tx}) (TC {tc}))" for name, (t0, t1, tx, tc) in counts.items())
+    return power.parse_saif(f"""(SAIFILE
+(TIMESCALE 1 ps)
+(DURATION {duration})
+(INSTANCE rcfe_tb
+(INSTANCE dut
+(NET
+{nets}
+)
+)
+)
+)
+""")
+
+
+# One simulation of 100 ps seen from starts at 0, 40 and 70 ps; clk has a period of 10 ps
+RUNS = {
+    0: run_saif(100, {"clk": (50, 50, 0, 20), "d": (20, 60, 20, 3)}),
+    40: run_saif(60, {"clk": (30, 30, 0, 12), "d": (10, 50, 0, 2)}),
+    70: run_saif(30, {"clk": (15, 15, 0, 6), "d": (0, 30, 0, 0)}),
+}
+
+
+def test_saif_subtraction():
+    window = power.subtract_saif(RUNS[0], RUNS[40])
+    nets = window.scope(power.DUT_SCOPE)
+    print(f"window of {window.duration} ticks: {nets}", flush=True)
+    assert window.duration == 40
+    assert nets["clk"] == {"T0": 20, "T1": 20, "TX": 0, "TC": 8, "IG": 0}
+    assert nets["d"] == {"T0": 10, "T1": 10, "TX": 20, "TC": 1, "IG": 0}
+    assert window.header["DURATION"] == ["40"]
+
+    # The window survives a write and a read
+    again = power.parse_saif(power.format_saif(window))
+    assert again.duration == 40 and again.scope(power.DUT_SCOPE) == nets
+
+
+def test_saif_subtraction_fails_on_more_toggles_from_the_later_start():
+    later = run_saif(60, {"clk": (30, 30, 0, 12), "d": (10, 50, 0, 4)})
+    with pytest.raises(power.PowerError, match="rcfe_tb/dut/d has TC 3 from the earlier start and 4 from the later one") as caught:
+        power.subtract_saif(RUNS[0], later)
+    print(f"refused: {caught.value}", flush=True)
+
+
+@pytest.mark.parametrize("later, message", [
+    (run_saif(120, {"clk": (60, 60, 0, 24), "d": (20, 60, 40, 3)}), "ticks longer"),
+    (run_saif(60, {"clk": (30, 30, 0, 12)}), "different nets"),
+    (run_saif(60, {"clk": (30, 30, 0, 12), "d": (10, 40, 0, 2)}), "cover 50 ticks of 40"),
+])
+def test_saif_subtraction_faults(later, message):
+    with pytest.raises(power.PowerError, match=message) as caught:
+        power.subtract_saif(RUNS[0], later)
+    print(f"refused: {caught.value}", flush=True)
+
+
+def test_window_sums_its_spans():
+    # Spans 0 to 40 and 70 to the end, as a window of two segments
+    window = power.window_activity(RUNS, [(0, 40), (70, None)], "segments")
+    nets = window.scope(power.DUT_SCOPE)
+    print(f"window of {window.duration} ticks: {nets}", flush=True)
+    assert window.duration == 70
+    assert nets["clk"]["TC"] == 8 + 6 and nets["clk"]["T1"] == 20 + 15
+    assert nets["d"]["TX"] == 20 and nets["d"]["TC"] == 1
+    whole = power.window_activity(RUNS, [(0, 40), (40, 70), (70, None)], "whole")
+    assert whole.scope(power.DUT_SCOPE) == {name: {**record, "IG": 0} for name, record in RUNS[0].scope(power.DUT_SCOPE).items()}
+    assert power.net_unknown_share(whole) == pytest.approx(0.1)
+
+
+# Workload log and the configured stream window
+
+LOG = """info cycle 0: test workload, AXI clock on even clk edges, clk period 0.7405 ns
+info cycle 15: rst_n released at cycle 13, axi_aresetn released, AXI clock rises on even edges
+ok   cycle 28: main domain out of reset: STATUS bit 0 is 0
+info cycle 32897: eq_valid first high after the run write, stream starts (R = 32896)
+FIGURE cycles 71817
+BENCH PASS
+"""
+
+
+def test_workload_facts():
+    facts = power.workload_facts(LOG, 0.7405)
+    print(facts, flush=True)
+    assert facts == {"start_cycle": 32897, "reset_cycle": 28, "cycles": 71817}
+    with pytest.raises(power.PowerError, match="clock period"):
+        power.workload_facts(LOG, 0.6665)
+    with pytest.raises(power.PowerError, match="stream start 0 times"):
+        power.workload_facts(LOG.replace("stream starts", "stream begins"), 0.7405)
+    with pytest.raises(power.PowerError, match="reset 0 times"):
+        power.workload_facts(LOG.replace("main domain out of reset", "main domain free"), 0.7405)
+
+
+def stream_case(tmp_path, from_ns, to_ns):
+    config = tmp_path / "grade.toml"
+    config.write_text(f"[power]\nfrom_ns = {from_ns}\nto_ns = {to_ns}\n")
+    segments = stream_window.stream_segments(stream_window.workload_lines())
+    return config, segments
+
+
+def test_windows_match_the_configured_one(tmp_path):
+    config, segments = stream_case(tmp_path, 24388.533, 27288.807)
+    spans = power.window_spans({"start_cycle": 32897, "reset_cycle": 28}, 0.741, segments)
+    print(spans, flush=True)
+    assert spans["stream"] == [(24388.533, 27288.807)]
+    assert spans["after-reset"] == [(20.748, None)]
+    assert len(spans["data"]) == 3 and len(spans["wedges"]) == 2 and len(spans["swaps"]) == 4
+    inside = sum(last - first for name in ("data", "wedges", "swaps") for first, last in spans[name])
+    assert inside == pytest.approx(27288.807 - 24388.533)
+    assert power.check_configured_window(config, spans["stream"][0], segments, 32897, 0.741) == (24388.533, 27288.807)
+
+
+@pytest.mark.parametrize("from_ns, to_ns, period_ns", [
+    (24388.533 + 0.741, 27288.807, 0.741),
+    (24388.533, 27288.807 - 0.741, 0.741),
+    (24388.533, 27288.807, 0.740),
+])
+def test_window_check_fails_on_a_moved_bound(tmp_path, from_ns, to_ns, period_ns):
+    config, segments = stream_case(tmp_path, round(from_ns, 3), round(to_ns, 3))
+    spans = power.window_spans({"start_cycle": 32897, "reset_cycle": 28}, period_ns, segments)
+    with pytest.raises(power.PowerError, match="differs from") as caught:
+        power.check_configured_window(config, spans["stream"][0], segments, 32897, period_ns)
+    print(f"refused: {caught.value}", flush=True)
+
+
+def test_ticks_of_a_bound():
+    assert power.to_ticks(24388.533, 1e-12) == 24388533
+    assert power.to_ticks(None, 1e-12) is None
+    with pytest.raises(power.PowerError, match="whole number"):
+        power.to_ticks(24388.5335, 1e-12)
+
+
 # Pin activity
 
 def test_pin_activity_splits_names_with_slash(tmp_path):
@@ -248,12 +408,14 @@ def test_pin_activity_splits_names_with_slash(tmp_path):
 
 
 def test_simulator_command_needs_its_fields(monkeypatch):
+    monkeypatch.setenv("SIM_ACTIVITY", "--activity {activity} --activity-scope {scope} --activity-from {start}")
+    command = power.simulator_command("SIM_ACTIVITY", ("activity", "scope", "start"), activity="a.saif",
+                                      scope="rcfe_tb.dut", start=24388533)
+    assert command == ["--activity", "a.saif", "--activity-scope", "rcfe_tb.dut", "--activity-from", "24388533"]
     monkeypatch.setenv("SIM_ACTIVITY", "--activity {activity} --activity-scope {scope}")
-    command = power.simulator_command("SIM_ACTIVITY", ("activity", "scope"), activity="a.saif", scope="rcfe_tb.dut")
-    assert command == ["--activity", "a.saif", "--activity-scope", "rcfe_tb.dut"]
-    monkeypatch.setenv("SIM_ACTIVITY", "--activity {activity}")
-    with pytest.raises(power.PowerError, match="must hold {scope}"):
-        power.simulator_command("SIM_ACTIVITY", ("activity", "scope"), activity="a.saif", scope="rcfe_tb.dut")
+    with pytest.raises(power.PowerError, match="must hold {start}"):
+        power.simulator_command("SIM_ACTIVITY", ("activity", "scope", "start"), activity="a.saif", scope="rcfe_tb.dut",
+                                start=0)
     monkeypatch.delenv("SIM_ACTIVITY")
     with pytest.raises(power.PowerError, match="is not set"):
         power.simulator_command("SIM_ACTIVITY", ("activity", "scope"), activity="a.saif", scope="rcfe_tb.dut")
@@ -319,23 +481,66 @@ def test_clock_pin_model(tmp_path):
 
 # Whole report
 
+def stream_result(folder):
+    return json.loads((window_folder(folder, "stream") / "power_breakdown.json").read_text())
+
+
 def test_report_on_a_tiny_design(tmp_path):
     folder = write_case(tmp_path)
     completed = run_report(folder, "--reference-mw", "0.31")
     assert completed.returncode == 0
-    result = json.loads((folder / "power" / "breakdown.json").read_text())
+    result = stream_result(folder)
     assert result["parts"]["register clock pins"]["total_mw"] == pytest.approx(4 * QUIET_W * 1e3 + 0.006)
     assert result["clock_pin_check_median"] == pytest.approx(1.0, abs=1e-3)
     assert result["threshold_voltage"]["SLVT"]["counted_cells"] == 1
     assert [candidate["group"] for candidate in result["candidates"]] == ["u_b/s[*]"]
     gate = result["gates"][0]
     assert gate["registers"] == 1 and gate["open_share"] == pytest.approx(0.1)
-    assert "Standard cells" in completed.stdout and "within 5%" in completed.stdout
+    assert "Standard cells" in completed.stdout and "within 2%" in completed.stdout
+
+
+def test_report_sums_each_window(tmp_path):
+    folder = write_case(tmp_path)
+    completed = run_report(folder)
+    assert completed.returncode == 0
+    summary = json.loads((folder / "power" / "breakdown.json").read_text())
+    rows_mw = sum(sum(row) for row in ROWS.values()) * 1e3
+    for name, scale in (("whole", 2.0), ("stream", 1.0)):
+        window = summary["windows"][name]
+        detail = json.loads(Path(window["json"]).read_text())
+        print(f"{name}: {window['standard_cell_mw']:.6f} mW, classes {window['classes_mw']}", flush=True)
+        assert window["standard_cell_mw"] == pytest.approx(scale * rows_mw)
+        assert sum(window["classes_mw"].values()) == pytest.approx(window["standard_cell_mw"])
+        assert sum(window["unit_groups_mw"].values()) == pytest.approx(window["standard_cell_mw"])
+        parts = sum(entry["total_mw"] for label, entry in detail["parts"].items())
+        assert parts == pytest.approx(window["standard_cell_mw"])
+        assert detail["window"] == name
+    assert summary["standard_cell_mw"] == summary["windows"]["stream"]["standard_cell_mw"]
+    report = (folder / "power" / "breakdown.rpt").read_text()
+    header = next(line for line in report.splitlines() if line.startswith("  window "))
+    assert header.split()[1:] == ["whole", "stream"]
+    assert "The stream window in detail" in report
+
+
+def test_report_fails_outside_the_tolerance(tmp_path):
+    folder = write_case(tmp_path)
+    completed = run_report(folder, "--reference-mw", "0.30")
+    assert completed.returncode == 1
+    assert "outside 2%" in completed.stdout and "FAIL the stream window's standard cells" in completed.stdout
+
+
+def test_report_fails_without_the_stream_window(tmp_path):
+    folder = write_case(tmp_path)
+    facts = dict(WINDOW_FACTS, windows=WINDOW_FACTS["windows"][:1])
+    (folder / "power" / "windows.json").write_text(json.dumps(facts))
+    completed = run_report(folder)
+    assert completed.returncode == 1
+    assert "has no stream window" in completed.stdout
 
 
 def test_report_fails_on_an_unparsed_row(tmp_path):
     folder = write_case(tmp_path)
-    rows = folder / "power" / "instances.rpt"
+    rows = window_folder(folder, "stream") / "instances.rpt"
     rows.write_text(rows.read_text().replace("_9_\n", "_9_ trailing words\n"))
     completed = run_report(folder)
     assert completed.returncode == 1
@@ -344,7 +549,7 @@ def test_report_fails_on_an_unparsed_row(tmp_path):
 
 def test_report_fails_on_a_missing_file(tmp_path):
     folder = write_case(tmp_path)
-    (folder / "power" / "clock_pins.tsv").unlink()
+    (window_folder(folder, "stream") / "clock_pins.tsv").unlink()
     completed = run_report(folder)
     assert completed.returncode == 1
     assert "FAIL cannot read the clock pin slews" in completed.stdout
@@ -355,7 +560,7 @@ def test_report_fails_when_the_clock_pin_model_disagrees(tmp_path):
     rows = dict(ROWS)
     for bit in range(4):
         rows[f"u_b/s[{bit}]$_DFFE_PP_"] = (2 * QUIET_W, 0.0, 1.0e-09)
-    (folder / "power" / "instances.rpt").write_text(rows_text(rows))
+    (window_folder(folder, "stream") / "instances.rpt").write_text(rows_text(rows))
     completed = run_report(folder)
     assert completed.returncode == 1
     assert "clock-pin model gives 0.500" in completed.stdout
@@ -363,12 +568,12 @@ def test_report_fails_when_the_clock_pin_model_disagrees(tmp_path):
 
 def test_report_weighs_the_timers_own_clock_activity(tmp_path):
     folder = write_case(tmp_path)
-    used = folder / "power" / "activity_used.tsv"
+    used = window_folder(folder, "stream") / "activity_used.tsv"
     used.write_text(used.read_text() + "u_a/u_gate/u_icg/GCLK\t4.0e+10\t0.1\tpropagated\n"
                     "u_a/r[0]$_DFF_P_/CLK\t4.0e+10\t0.1\tpropagated\n")
     completed = run_report(folder)
     assert completed.returncode == 0
-    result = json.loads((folder / "power" / "breakdown.json").read_text())
+    result = stream_result(folder)
     assert result["set_aside_pins"] == 2
     # Half of the gate's switching and of the register's clock-pin part
     assert result["set_aside_excess_mw"] == pytest.approx(0.5 * 2.0e-06 * 1e3 + 0.5 * 0.012)
@@ -377,7 +582,7 @@ def test_report_weighs_the_timers_own_clock_activity(tmp_path):
 
 def test_report_fails_when_a_logic_pin_keeps_other_activity(tmp_path):
     folder = write_case(tmp_path)
-    used = folder / "power" / "activity_used.tsv"
+    used = window_folder(folder, "stream") / "activity_used.tsv"
     used.write_text(used.read_text() + "_7_/A\t1.0e+09\t0.5\tpropagated\n")
     completed = run_report(folder)
     assert completed.returncode == 1
@@ -386,8 +591,8 @@ def test_report_fails_when_a_logic_pin_keeps_other_activity(tmp_path):
 
 def test_report_fails_on_unannotated_pins(tmp_path):
     folder = write_case(tmp_path)
-    settings = folder / "power" / "settings.tsv"
+    settings = window_folder(folder, "stream") / "settings.tsv"
     settings.write_text(settings.read_text().replace("unannotated\t0", "unannotated\t12"))
     completed = run_report(folder)
     assert completed.returncode == 1
-    assert "FAIL 12 pins have no activity" in completed.stdout
+    assert "FAIL 12 pins have no activity in the stream window" in completed.stdout
