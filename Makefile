@@ -39,9 +39,10 @@ CTS_INPUTS = $(BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
 GROUTE_INPUTS = $(BUILD)/cts.odb flow/groute.tcl $(FLOW_COMMON)
 RECOVER_INPUTS = $(BUILD)/groute.odb flow/recover.tcl $(FLOW_COMMON)
 ROUTE_INPUTS = $(BUILD)/recover.odb flow/route.tcl $(FLOW_COMMON)
-FINAL_INPUTS = $(BUILD)/route.odb flow/final.tcl flow/gds.py flow/timing_model.tcl $(FLOW_COMMON)
+GRID_INPUTS = $(BUILD)/route.odb flow/grid.tcl flow/pdn.tcl $(FLOW_COMMON)
+FINAL_INPUTS = $(BUILD)/grid.odb flow/final.tcl flow/gds.py flow/timing_model.tcl $(FLOW_COMMON)
 
-.PHONY: all deps synth floorplan place cts groute recover route final image views clean FORCE
+.PHONY: all deps synth floorplan place cts groute recover route grid final image views clean FORCE
 all: final
 
 # Packages that the build needs beyond the installed tools
@@ -76,7 +77,9 @@ $(STAMPS)/recover.sha256: $(BUILD)/groute.odb FORCE
 	$(call content_stamp,$(RECOVER_INPUTS))
 $(STAMPS)/route.sha256: $(BUILD)/recover.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
-$(STAMPS)/final.sha256: $(BUILD)/route.odb FORCE
+$(STAMPS)/grid.sha256: $(BUILD)/route.odb FORCE
+	$(call content_stamp,$(GRID_INPUTS))
+$(STAMPS)/final.sha256: $(BUILD)/grid.odb FORCE
 	$(call content_stamp,$(FINAL_INPUTS))
 
 # Synthesis
@@ -123,6 +126,12 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
 	$(RUN_PNR) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# Grid straps added to the routed layout, and the touched nets routed again
+grid: $(BUILD)/grid.odb
+$(BUILD)/grid.odb: $(STAMPS)/grid.sha256
+	@mkdir -p $(LOGS)
+	$(RUN_PNR) flow/grid.tcl 2>&1 | tee $(LOGS)/grid.log
 
 # Fill, views and GDS through KLayout
 final: $(BUILD)/final.gds
@@ -282,6 +291,20 @@ power:
 	done
 	python3 scripts/power_breakdown.py report --netlist $(BUILD)/final.v --power-dir $(POWER_DIR) --limits $(POWER_LIMITS) \
 		--out $(POWER_DIR)/power_breakdown $(if $(POWER_REFERENCE_MW),--reference-mw $(POWER_REFERENCE_MW)) 2>&1 | tee -a $(LOGS)/power.log
+
+# Static drop of the final layout, or of a grid candidate, in the router
+# DROP_POWER names a table of instance power in W (instance, cell, internal,
+# switching, leakage, total), such as sign-off's power/instances.tsv of the
+# same layout. DROP_GRID names a grid file that is built in place of the
+# layout's own. The figures are estimates for comparing grids.
+DROP_POWER ?=
+DROP_GRID ?=
+.PHONY: drop-what-if
+drop-what-if: $(BUILD)/final.gds
+	@test -n "$(DROP_POWER)" || { echo "drop-what-if: give DROP_POWER"; exit 1; }
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(abspath $(BUILD)) DROP_POWER=$(abspath $(DROP_POWER)) DROP_OUT=$(abspath $(BUILD))/drop \
+		$(if $(DROP_GRID),DROP_GRID=$(abspath $(DROP_GRID))) $(RUN_PNR) flow/drop_what_if.tcl 2>&1 | tee $(LOGS)/drop.log
 
 # Whole sign-off of every configuration from a clean build
 # SIGNOFF_FLAGS passes options such as --record or --release to every run.

@@ -4,7 +4,7 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source $flow_dir/common.tcl
 
 set ::clock_tree_built 1
-open_stage route slow
+open_stage grid slow
 
 # Fill the rows
 filler_placement $fill_masters

@@ -52,6 +52,21 @@ foreach column $merged {
             -offset [expr {$fine_offset + $first * $strap_pitch}] -number_of_straps [expr {$last - $first + 1}]
     }
 }
+# Grid stage additions
+# The routed layout gets two more strap sets, judged on the drop over the
+# workload's stream. An M5 pair between the last coarse strap and the core's
+# east edge feeds the open rail ends there, placed two thirds of the way out
+# so that the one-sided run to the edge drops as much as the span between
+# the straps. The cell band between the macro rows takes the fine M6 pitch
+# too, the two straps that the fine sets above leave out.
+if {[info exists grid_reinforced] && $grid_reinforced} {
+    set core_width [expr {[[[ord::get_db_block] getCoreArea] dx] / 1000.0}]
+    set last_coarse [expr {2.7 + floor(($core_width - 2.7) / $strap_pitch) * $strap_pitch}]
+    set edge_offset [expr {round(($last_coarse + 2.0 * ($core_width - $last_coarse) / 3.0) / 0.054) * 0.054}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $edge_offset -number_of_straps 1
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+        -offset [expr {$fine_offset + 3 * $strap_pitch}] -number_of_straps 2
+}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 6.0
