@@ -36,8 +36,9 @@ set_case_analysis 1 [get_ports scan_en]
 # test pin at 1, so every register behind a gate would go untimed. With the
 # test pin at 0 and the enable unknown, it keeps the gate's one rising arc,
 # which an open gate uses too. The timer warns on each of these pins that the
-# value differs from scan_en's.
-set_case_analysis 0 [get_pins */u_icg/SE]
+# value differs from scan_en's. The gates are found by their cell, whatever
+# their instance name, so that no gate is left out.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_*"] -filter "lib_pin_name == SE"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

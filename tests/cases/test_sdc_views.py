@@ -240,7 +240,7 @@ import sys
 script = open(sys.argv[-1]).read()
 sdc = open(re.findall(r"read_sdc [{](.+?)[}]", script)[-1]).read()
 own = "at_mean_arrival" in sdc
-held = "set_case_analysis 1 [get_ports scan_en]" in sdc and "set_case_analysis 0 [get_pins */u_icg/SE]" not in sdc
+held = "set_case_analysis 1 [get_ports scan_en]" in sdc and not re.search(r"^set_case_analysis 0 \[get_pins .*\bSE\b", sdc, re.M)
 print("check: liberty 0")
 for library in re.findall(r"^# liberty (\S+)$", sdc, re.M):
     print("library|" + library)
@@ -296,8 +296,8 @@ def test_check_passes_when_the_reference_clocks_agree(tmp_path):
 def release_shift_constraints(folder):
     """The shift mode's own constraints as in release 1.2, with the gates' test pins left to scan_en."""
     text = CONSTRAINTS[1].read_text()
-    release = re.sub(r"\n# Clock gates' test pins held low\n(#.*\n)*set_case_analysis 0 \[get_pins \*/u_icg/SE\]\n", "", text)
-    assert release != text and "u_icg" not in release
+    release = re.sub(r"\n# Clock gates' test pins held low\n(#.*\n)*set_case_analysis 0 \[get_pins .*\n", "", text)
+    assert release != text and "lib_pin_name == SE" not in release
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "rcfe_shift.sdc").write_text(release)
     return folder / "rcfe_shift.sdc"

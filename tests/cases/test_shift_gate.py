@@ -14,13 +14,23 @@ LIBERTY = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_n
 GATE = "ICGx1_ASAP7_75t_R"
 FALL_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
 
+# The gates' test pins, found by the kit's clock gate cell, and by instance name as in release 1.3
+BY_CELL = 'set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_*"] -filter "lib_pin_name == SE"]'
+BY_NAME = "set_case_analysis 0 [get_pins */u_icg/SE]"
 
-def run_case(variant, liberty=None):
-    """Sections of the timer's output for one SDC variant, by the name after 'gate:'."""
-    environment = dict(os.environ, SHIFT_GATE_SDC=str(CASE / f"{variant}.sdc"))
+# The case's netlist with the gate under another instance name than u_icg
+RENAMED = "shift_gate_renamed.v"
+
+
+def run_case(variant, liberty=None, netlist=None):
+    """Sections of the timer's output for one SDC variant, a name in the case or a path, by the name after 'gate:'."""
+    sdc = variant if isinstance(variant, Path) else CASE / f"{variant}.sdc"
+    environment = dict(os.environ, SHIFT_GATE_SDC=str(sdc))
     if liberty:
         environment["SHIFT_GATE_LIBERTY"] = str(liberty)
-    print(f"shift gate: {variant} in the timer", flush=True)
+    if netlist:
+        environment["SHIFT_GATE_NETLIST"] = str(CASE / netlist)
+    print(f"shift gate: {sdc.name} on {netlist or 'shift_gate.v'} in the timer", flush=True)
     completed = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(CASE / "run.tcl")],
                                capture_output=True, text=True, timeout=60, env=environment)
     text = completed.stdout + completed.stderr
@@ -125,8 +135,69 @@ def test_test_pin_held_low_times_the_register():
 def test_shift_constraints_carry_the_lines_of_the_fixed_case():
     case = (CASE / "fixed.sdc").read_text().splitlines()
     shipped = SHIFT.read_text().splitlines()
-    for row in ("set_case_analysis 1 [get_ports scan_en]", "set_case_analysis 0 [get_pins */u_icg/SE]"):
+    for row in ("set_case_analysis 1 [get_ports scan_en]", BY_CELL):
         assert row in case and row in shipped
+
+    # No line of the shift constraints finds a gate by its instance name
+    assert BY_NAME in (CASE / "by_name.sdc").read_text().splitlines()
+    assert not [row for row in shipped if "u_icg" in row and not row.startswith("#")]
+
+
+def shipped_gate_line():
+    """The line of the shift constraints that holds the gates' test pins, below its heading."""
+    rows = SHIFT.read_text().splitlines()
+    start = rows.index("# Clock gates' test pins held low")
+    commands = []
+    for row in rows[start + 1:]:
+        if not row:
+            break
+        if not row.startswith("#"):
+            commands.append(row)
+    assert len(commands) == 1, commands
+    return commands[0]
+
+
+def with_gate_line(folder, line):
+    """The release 1.2 case's constraints with one line that holds the gates' test pins."""
+    sdc = folder / "shipped.sdc"
+    sdc.write_text((CASE / "release.sdc").read_text() + "\n# Clock gates' test pins held low\n" + line + "\n")
+    return sdc
+
+
+@pytest.mark.parametrize("netlist, gate", [(None, "u_gate/u_icg"), (RENAMED, "u_gate/u_cg")])
+def test_test_pin_held_low_by_cell_times_a_gate_of_any_name(netlist, gate):
+    text, sections = run_case("fixed", netlist=netlist)
+    assert untimed(sections) == 0
+    assert f"Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin {gate}/SE." in text
+    assert "not found" not in text
+    assert "CLK GCLK" not in "\n".join(sections["disabled"])
+    assert any(row.startswith("(clk ^) r ") for row in sections["arrival"])
+    assert "No paths found." not in sections["scan"]
+
+
+def test_test_pin_held_low_by_name_misses_a_gate_of_another_name():
+    # The name finds the gate named u_icg
+    text, sections = run_case("by_name")
+    assert untimed(sections) == 0
+
+    # It finds nothing else, with a warning only, and the register behind the gate goes untimed
+    text, sections = run_case("by_name", netlist=RENAMED)
+    assert untimed(sections) == 1
+    assert "Warning 363: by_name.sdc line 20, pin '*/u_icg/SE' not found." in text
+    disabled = "\n".join(sections["disabled"])
+    assert "u_gate/u_cg CLK GCLK constant SE=1" in disabled
+    assert "No paths found." in sections["scan"]
+
+
+def test_shift_constraints_time_a_gate_of_another_name(tmp_path):
+    text, sections = run_case(with_gate_line(tmp_path, shipped_gate_line()), netlist=RENAMED)
+    assert untimed(sections) == 0
+    assert "Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin u_gate/u_cg/SE." in text
+
+    # The same constraints with the line of release 1.3 leave the register untimed
+    text, sections = run_case(with_gate_line(tmp_path, BY_NAME), netlist=RENAMED)
+    assert untimed(sections) == 1
+    assert "pin '*/u_icg/SE' not found" in text
 
 
 def test_gate_without_the_condition_on_its_falling_arc_is_timed(tmp_path):

@@ -15,8 +15,8 @@ set_timing_derate -late -cell_delay 1.05
 # Scan enable held high
 set_case_analysis 1 [get_ports scan_en]
 
-# Clock gates' test pins held low
-set_case_analysis 0 [get_pins */u_icg/SE]
+# Clock gates' test pins held low, the gates found by their cell
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_*"] -filter "lib_pin_name == SE"]
 
 # Gate enable
 # In the block the enable comes from registers, so it is never constant here.

@@ -7,17 +7,24 @@ if {[info exists ::env(SHIFT_GATE_LIBERTY)]} {
 }
 set sdc $::env(SHIFT_GATE_SDC)
 
-# Read the cell views, the netlist and one variant
+# Read the cell views, the netlist (the case's own unless another is given)
+# and one variant of the constraints
 puts "gate: liberty $liberty"
 read_liberty $liberty
-read_verilog $here/shift_gate.v
+set netlist $here/shift_gate.v
+if {[info exists ::env(SHIFT_GATE_NETLIST)]} {
+    set netlist $::env(SHIFT_GATE_NETLIST)
+}
+read_verilog $netlist
 link_design shift_gate
 puts "gate: constraints $sdc"
 read_sdc $sdc
 
 # Report what the timer makes of the gate
 puts "gate: arcs"
-report_edges -from [get_pins */u_icg/CLK] -to [get_pins */u_icg/GCLK]
+set gate [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_*"]
+report_edges -from [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+    -to [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
 puts "gate: disabled"
 report_disabled_edges
 puts "gate: clocks"
