@@ -313,7 +313,7 @@ drop-what-if: $(BUILD)/final.gds
 # the trees' shape tests, the XOR and the drop-in comparison run first, then
 # the sign-off command on each configuration, one after the other.
 signoff: final views view-check checks scan-sim reset-check equiv power clock-report clock-shape revb-sim-all revb-model-test revb-views \
-		revb-view-check revb-checks revb-equiv xor fast fast-views fast-view-check fast-checks fast-equiv fast-power \
+		revb-view-check revb-checks revb-equiv xor revb-power fast fast-views fast-view-check fast-checks fast-equiv fast-power \
 		fast-clock-report fast-clock-shape dropin
 	signoff run signoff/rcfe.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_revb.toml -j 8 $(SIGNOFF_FLAGS)

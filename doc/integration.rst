@@ -223,8 +223,9 @@ through your interface registers. Balance the clock of those registers
 against the arrival at the ``clk`` pin plus the mean arrival at the block's
 registers from the table, as the budgets above assume.
 
-In scan shift mode ``scan_en`` is held at 1, and the test pins of the 60
-clock gates (``*/u_icg/SE``) are held at 0. OpenSTA passes no rising edge
+In scan shift mode ``scan_en`` is held at 1, and the test pins (``SE``) of
+the 60 clock gates are held at 0. The constraints find them by the kit's
+clock gate cell (``ICG*_ASAP7_75t_*``), whatever the instance is called. OpenSTA passes no rising edge
 through the kit's clock gate while it sees the test pin or the enable at 1,
 because it drops the gate's only rising arc whenever the condition of one of
 the gate's falling arcs is true. With the test pins at 0 and the enables
@@ -243,7 +244,7 @@ time with those views, add this line after the case analysis on
 
 .. code-block:: text
 
-   set_case_analysis 0 [get_pins */u_icg/SE]
+   set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_*"] -filter "lib_pin_name == SE"]
 
 If you time the block inside your SoC in a shift mode of your own that holds
 ``scan_en`` at 1, hold the same pins at 0, with the block's instance path in
