@@ -94,6 +94,11 @@ power, and its purpose is the threshold-voltage mix.
 Candidates for RTL clock gates
 ------------------------------
 
+This list is drawn from the whole workload run, in which the datapath is
+idle for all but about 4,000 of 71,817 cycles, and so describes the idle
+block. Record r28 (``runs/r28-operating-power.rst``) replaces it with a list
+drawn from the workload's stream, the block's operating point.
+
 A candidate is a register bus of at least four free-running bits whose
 clock pins toggle on every cycle while each output changes on at most 5% of
 the workload's cycles. The SAIF can't show whether D equals Q, so the
