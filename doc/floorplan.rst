@@ -234,7 +234,11 @@ M5                0.12      10.8      vertical straps at the west and east ends
 M5, over macros   0.12      2.16      on each macro's M4 rails
 M6                0.288     5.4       horizontal straps over the macro rows and
                                       one strap pair beside each
-M6                0.288     10.8      horizontal straps over the cell band
+M5                0.12      one pair  vertical straps between the last 10.8 um
+                                      strap and the core's east edge, added on the
+                                      routed layout
+M6                0.288     5.4       horizontal straps over the cell band, half
+                                      of them added on the routed layout
 M7                0.544     10.8      vertical straps
 M8                1.6       12.5      horizontal mesh
 M9                1.6       12.5      vertical mesh and block pins
@@ -273,6 +277,21 @@ block's share, at the cells of the east end of the cell band
 (x = 185.8 um, y = 56.4 um). Run r16's layout, with another clock tree,
 read 1.06% on VSS and 0.93% on VDD. A trial with M5 at 10.8 um in the pockets read 1.58%, at the
 cells of a pocket between two context column pairs.
+
+Those figures were taken over the whole workload run, in which the
+datapath is idle for all but about 4,000 of its 71,817 clocks. Over the
+stream of samples, the block's operating point, the standard cells draw
+22.5 mW instead of 9.0 mW, and the drop of that grid was 1.51% on VDD and
+1.80% on VSS, over the block's share, at the rail ends east of the last
+coarse M5 strap, which ran 10.3 um to the core's edge unfed. The grid stage
+(``flow/grid.tcl``) therefore builds the grid again on the routed layout with
+two more strap sets: an M5 pair two thirds of the way from the last coarse
+strap to the core's east edge, and the fine M6 pitch through the cell band.
+It routes the signal nets that touch the new straps again, about 900, and
+leaves the cells, the placement, M1 and the M8 and M9 straps as they are,
+so that it is a metal-only change of the layout before it. The drop over
+the stream is then 1.00% on VDD and 1.02% on VSS, and 0.92% and 1.00% over
+the whole run (run r28).
 
 Spare cells
 -----------
@@ -329,10 +348,12 @@ final cells (no fill, decap, tap)   44,819           45,843
 SLVT, LVT, RVT of the final cells   8.1, 26.6, 65.3% 13.6, 30.5, 56.0%
 clock buffers, routed tree wire     351, 8,846 um    361, 9,375 um
 spare cells                         2.4%, 91 groups  2.4%, 91 groups
-static drop, VDD and VSS            1.17%, 1.11%     1.27%, 1.24%
+static drop at the stream, VDD, VSS 1.00%, 1.02%     1.32%, 1.27%
 =================================== ================ ================
 
 The worst drop of the 1.5 GHz grade lies at the west end of the cell band
 (x = 8.7 um, y = 40.8 um), beside the clock tree's first leaf buffers, where
-the M5 straps keep their 10.8 um pitch. It stays within the block's 1.5%
-share, so the grid was not changed.
+the M5 straps keep their 10.8 um pitch. Before the grid stage it read 1.58%
+on VDD and 1.59% on VSS over the stream, and the fine M6 pitch of the band
+brought it within the block's 1.5% share (run r28). The M5 pair at the east
+edge does nothing there, but both grades take the same grid.

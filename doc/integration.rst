@@ -387,11 +387,15 @@ The static drop limit is 3% per rail. The block's drop is analysed with its
 M9 pins as ideal supplies, and drops at the two levels add, so the limit is
 divided between them. The block takes 1.5% (10.5 mV at 0.7 V) and leaves
 1.5% for your grid from the bumps to its M9 pins. The split is even
-because your grid carries the block's whole current, about 76 mW at the
-workload, to the M9 pins over paths as long as the block's own, and the
-block's grid is sized to hold its half with the macros at their assumed
-power. The block's own
-figure is in its sign-off results.
+because your grid carries the block's whole current to the M9 pins over
+paths as long as the block's own, and the block's grid is sized to hold its
+half with the macros at their assumed power. Size your grid for the block
+while it reads, not for the workload run as a whole: over the stream of
+samples the block draws 88.8 mW at 1.35 GHz and 92.3 mW at 1.5 GHz, against
+75.8 mW and 77.2 mW over the whole run, most of which is firmware traffic
+with the datapath stopped. The block's own drop over the stream is 1.00% on
+VDD and 1.02% on VSS at 1.35 GHz, and 1.32% and 1.27% at 1.5 GHz. These
+are the sign-off figures, which take power over the stream only.
 
 The drop analysis assumes 3 mW for each context macro during a swap and
 4 mW for each capture macro while it writes, on top of the Liberty power.
@@ -490,11 +494,12 @@ arrival, 1.35 GHz (r21) and 1.5 GHz (r26)   slow            typical         fast
 ``axi_clk``, mean at its registers          240.8, 234.8    178.0, 171.9    143.2, 136.1
 =========================================== =============== =============== ===============
 
-The standard cells of the 1.5 GHz grade draw 10.29 mW at the workload
-against 8.97 mW (sign-off, typical corner), 11% of it from the clock rate
-alone, and the block draws 77.1 mW with the macros' assumed power against
-75.8 mW. Its static drop is 1.27% on VDD and 1.24% on VSS, within the
-block's 1.5% share, so your grid keeps the same 1.5%.
+The standard cells of the 1.5 GHz grade draw 25.57 mW over the workload's
+stream against 22.10 mW at 1.35 GHz (sign-off, typical corner), and the
+block draws 92.3 mW with the macros' assumed power against 88.8 mW. Over
+the whole workload run the figures are 10.29 mW and 8.99 mW. Its static
+drop over the stream is 1.32% on VDD and 1.27% on VSS, within the block's
+1.5% share, so your grid keeps the same 1.5%.
 
 Revision B
 ----------
