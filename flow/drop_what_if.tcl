@@ -35,14 +35,13 @@ set total 0.0
 set block [ord::get_db_block]
 while {[gets $handle line] >= 0} {
     lassign [split $line "\t"] name master internal switching leakage watts
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "drop: no instance $name in the layout"
-    }
     if {[info exists macro_assumed($master)]} {
         set watts [expr {$watts + $macro_assumed($master)}]
     }
     if {$watts > 0} {
+        if {[$block findInst $name] eq "NULL"} {
+            error "drop: no instance $name in the layout"
+        }
         set_pdnsim_inst_power -inst $name -power $watts
         incr loaded
         set total [expr {$total + $watts}]
