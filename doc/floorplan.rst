@@ -287,11 +287,12 @@ coarse M5 strap, which ran 10.3 um to the core's edge unfed. The grid stage
 (``flow/grid.tcl``) therefore builds the grid again on the routed layout with
 two more strap sets: an M5 pair two thirds of the way from the last coarse
 strap to the core's east edge, and the fine M6 pitch through the cell band.
-It routes the signal nets that touch the new straps again, about 900, and
-leaves the cells, the placement, M1 and the M8 and M9 straps as they are,
-so that it is a metal-only change of the layout before it. The drop over
-the stream is then 1.00% on VDD and 1.02% on VSS, and 0.92% and 1.00% over
-the whole run (run r28).
+It cuts the new straps around the clock wires, so that no clock route
+changes, routes the signal nets that touch them again (755 in the 1.35 GHz
+layout, 866 in the 1.5 GHz one), and leaves the cells, the placement, M1
+and the M8 and M9 straps as they are, so that it is a metal-only change of
+the layout before it. The drop over the stream is then 1.00% on VDD and
+1.15% on VSS (run r29), and 0.92% and 1.00% over the whole run (run r28).
 
 Spare cells
 -----------
@@ -348,7 +349,7 @@ final cells (no fill, decap, tap)   44,819           45,843
 SLVT, LVT, RVT of the final cells   8.1, 26.6, 65.3% 13.6, 30.5, 56.0%
 clock buffers, routed tree wire     351, 8,846 um    361, 9,375 um
 spare cells                         2.4%, 91 groups  2.4%, 91 groups
-static drop at the stream, VDD, VSS 1.00%, 1.02%     1.32%, 1.27%
+static drop at the stream, VDD, VSS 1.00%, 1.15%     1.33%, 1.27%
 =================================== ================ ================
 
 The worst drop of the 1.5 GHz grade lies at the west end of the cell band

@@ -394,7 +394,7 @@ while it reads, not for the workload run as a whole: over the stream of
 samples the block draws 88.8 mW at 1.35 GHz and 92.3 mW at 1.5 GHz, against
 75.8 mW and 77.2 mW over the whole run, most of which is firmware traffic
 with the datapath stopped. The block's own drop over the stream is 1.00% on
-VDD and 1.02% on VSS at 1.35 GHz, and 1.32% and 1.27% at 1.5 GHz. These
+VDD and 1.15% on VSS at 1.35 GHz, and 1.33% and 1.27% at 1.5 GHz. These
 are the sign-off figures, which take power over the stream only.
 
 The drop analysis assumes 3 mW for each context macro during a swap and
@@ -495,10 +495,10 @@ arrival, 1.35 GHz (r21) and 1.5 GHz (r26)   slow            typical         fast
 =========================================== =============== =============== ===============
 
 The standard cells of the 1.5 GHz grade draw 25.57 mW over the workload's
-stream against 22.10 mW at 1.35 GHz (sign-off, typical corner), and the
+stream against 22.09 mW at 1.35 GHz (sign-off, typical corner), and the
 block draws 92.3 mW with the macros' assumed power against 88.8 mW. Over
-the whole workload run the figures are 10.29 mW and 8.99 mW. Its static
-drop over the stream is 1.32% on VDD and 1.27% on VSS, within the block's
+the whole workload run the figures are 10.29 mW and 8.98 mW. Its static
+drop over the stream is 1.33% on VDD and 1.27% on VSS, within the block's
 1.5% share, so your grid keeps the same 1.5%.
 
 Revision B

@@ -62,36 +62,39 @@ unknown after 20 us, on the capture macros' read data and on reads of
 unwritten context rows, so a window after reset alone could not bring the
 share under 1%.
 
-Standard-cell power in mW. Sign-off's figure is its power less the macros'
-(Liberty plus the assumed power), from the runs named in the last column.
+Standard-cell power in mW from ``make power`` of release run r29, and
+sign-off's figure, its power less the macros' (Liberty plus the assumed
+power), over the whole run from partial runs of this record with the window
+taken out and over the stream from r29.
 
 ============================= ====== =========== ====== ====== ====== ====== ===============================
 configuration                 whole  after reset stream data   wedges swaps  sign-off, whole / stream
 ============================= ====== =========== ====== ====== ====== ====== ===============================
-revision A                    9.177  9.176       22.520 24.611 18.016 15.361 8.986 / 22.099
-revision B                    9.179  9.178       22.522 24.613 18.018 15.360 n/a / 22.101
-1.5 GHz grade                 10.497 10.497      26.035 28.472 20.780 17.719 10.294 / 25.567
+revision A                    9.166  9.165       22.504 24.594 18.003 15.348 8.976 / 22.085
+revision B                    9.167  9.166       22.506 24.595 18.005 15.347 8.977 / 22.087
+1.5 GHz grade                 10.496 10.495      26.032 28.469 20.777 17.717 10.293 / 25.566
 ============================= ====== =========== ====== ====== ====== ====== ===============================
 
-At the stream the script reads 1.91% (A), 1.90% (B) and 1.83% (1.5 GHz)
-above sign-off, inside the 2% that the report checks. About 0.6 points of
-that are the AXI clock's tree, where the timer sets the SAIF aside and
-propagates ``clk``'s activity through the divider. With the SAIF's activity
-there the differences are 1.35%, 1.35% and 1.28%. Over the whole run the
-new layouts read 8.986 mW (revision A) and 10.294 mW (1.5 GHz) in
+At the stream the script reads 1.90% (A), 1.90% (B) and 1.82% (1.5 GHz)
+above sign-off, inside the 2% that its report checks when it is given
+sign-off's figure. About 0.6 points of that are the AXI clock's tree, where
+the timer sets the SAIF aside and propagates ``clk``'s activity through the
+divider. With the SAIF's activity there the differences are 1.34%, 1.34%
+and 1.28%. Over the whole run the
+new layouts read 8.976 mW (revision A) and 10.293 mW (1.5 GHz) in
 sign-off, against 8.97 mW and 10.29 mW of release 1.3 and the limits of
-9.1 mW and 11.0 mW, which were set on the whole run. The stream draws 2.5 times the whole
-run's power in both grades.
+9.1 mW and 11.0 mW, which were set on the whole run. The stream draws 2.5
+times the whole run's power in both grades.
 
 By class, revision A (the 1.5 GHz grade in brackets), in mW:
 
 ======================== ============= =============== =============== ============= =============
 class                    whole         stream          data            wedges        swaps
 ======================== ============= =============== =============== ============= =============
-clock network            2.782 (3.153) 3.704 (4.179)   4.050 (4.566)   2.864 (3.237) 2.881 (3.265)
-register clock pins      5.475 (6.246) 6.735 (7.746)   7.291 (8.408)   5.522 (6.293) 5.529 (6.314)
+clock network            2.771 (3.151) 3.691 (4.177)   4.036 (4.564)   2.853 (3.235) 2.870 (3.263)
+register clock pins      5.475 (6.246) 6.735 (7.746)   7.291 (8.408)   5.522 (6.292) 5.529 (6.314)
 register internal        0.097 (0.107) 1.526 (1.795)   1.656 (1.947)   1.234 (1.452) 0.983 (1.153)
-combinational switching  0.756 (0.874) 10.495 (12.210) 11.554 (13.446) 8.330 (9.683) 5.902 (6.871)
+combinational switching  0.756 (0.874) 10.492 (12.209) 11.551 (13.446) 8.328 (9.683) 5.900 (6.871)
 leakage                  0.067 (0.118) 0.060 (0.105)   0.059 (0.105)   0.066 (0.115) 0.066 (0.115)
 ======================== ============= =============== =============== ============= =============
 
@@ -101,16 +104,16 @@ hold their LMS updates.
 ======================== ============= ============= ============== ============= =============
 unit                     whole         stream        data           wedges        swaps
 ======================== ============= ============= ============== ============= =============
-filter 0                 2.282 (2.636) 8.194 (9.616) 9.180 (10.780) 6.011 (7.035) 5.121 (5.987)
-filter 1                 2.278 (2.594) 7.772 (8.910) 8.621 (9.895)  5.901 (6.736) 4.978 (5.701)
+filter 0                 2.281 (2.635) 8.192 (9.615) 9.177 (10.779) 6.010 (7.035) 5.119 (5.987)
+filter 1                 2.277 (2.594) 7.770 (8.911) 8.619 (9.896)  5.900 (6.737) 4.977 (5.701)
 timing loop              0.283 (0.324) 0.584 (0.701) 0.618 (0.742)  0.540 (0.646) 0.399 (0.472)
-gain and offset loops    0.275 (0.313) 0.595 (0.716) 0.603 (0.728)  0.605 (0.724) 0.512 (0.610)
-servo detector           0.055 (0.060) 0.220 (0.245) 0.072 (0.076)  0.642 (0.727) 0.086 (0.094)
+gain and offset loops    0.275 (0.313) 0.594 (0.716) 0.602 (0.728)  0.604 (0.724) 0.510 (0.609)
+servo detector           0.055 (0.060) 0.220 (0.245) 0.072 (0.076)  0.641 (0.726) 0.086 (0.094)
 context engine           0.484 (0.565) 0.580 (0.652) 0.644 (0.717)  0.441 (0.511) 0.428 (0.494)
 capture                  0.137 (0.155) 0.163 (0.173) 0.162 (0.174)  0.165 (0.173) 0.160 (0.168)
 register port            0.274 (0.312) 0.264 (0.301) 0.265 (0.301)  0.262 (0.300) 0.258 (0.296)
-clock tree               2.655 (3.021) 3.438 (3.905) 3.738 (4.246)  2.725 (3.096) 2.731 (3.107)
-other                    0.455 (0.519) 0.710 (0.816) 0.707 (0.813)  0.724 (0.832) 0.688 (0.790)
+clock tree               2.646 (3.019) 3.430 (3.904) 3.730 (4.244)  2.717 (3.094) 2.723 (3.106)
+other                    0.454 (0.518) 0.709 (0.816) 0.705 (0.812)  0.722 (0.832) 0.687 (0.790)
 ======================== ============= ============= ============== ============= =============
 
 "Other" holds the reader sum and slicer, the clock divider, the reset
@@ -139,27 +142,28 @@ Drop at the stream
 Over the stream, release 1.3's layouts broke the block's 1.5% share on both
 rails of every configuration, though all stayed under the 3% limit:
 
-============= ======== ===================================================== =======================================================
-configuration rail     release 1.3 layout, worst place                       grid stage, worst place
-============= ======== ===================================================== =======================================================
-revision A    VDD      1.51% (10.58 mV), cells at x = 187.4, y = 41.3 um     1.00% (7.00 mV), leaf buffer at x = 40.2, y = 52.7
-revision A    VSS      1.80% (12.60 mV), cells at x = 186.9, y = 41.6 um     1.02% (7.12 mV), context macro 0 at x = 132.9, y = 80.9
-revision B    VDD, VSS 1.51%, 1.80%, as revision A                           1.00%, 1.02%, as revision A
-1.5 GHz grade VDD      1.58% (11.05 mV), cells at x = 8.7, y = 40.8 um       1.32% (9.26 mV), the same place
-1.5 GHz grade VSS      1.59% (11.12 mV), leaf buffer at x = 8.7, y = 41.0 um 1.27% (8.86 mV), the same place
-============= ======== ===================================================== =======================================================
+============= ==== ===================================================== =====================================================
+configuration rail release 1.3 layout, worst place                       grid stage, worst place
+============= ==== ===================================================== =====================================================
+revision A    VDD  1.51% (10.58 mV), cells at x = 187.4, y = 41.3 um     1.00% (6.99 mV), leaf buffer at x = 40.2, y = 52.7 um
+revision A    VSS  1.80% (12.60 mV), cells at x = 186.9, y = 41.6 um     1.15% (8.07 mV), cells at x = 185.7, y = 56.7 um
+revision B    both 1.51%, 1.80%, as revision A                           1.00%, 1.15%, as revision A
+1.5 GHz grade VDD  1.58% (11.05 mV), cells at x = 8.7, y = 40.8 um       1.33% (9.33 mV), the same place
+1.5 GHz grade VSS  1.59% (11.12 mV), leaf buffer at x = 8.7, y = 41.0 um 1.27% (8.92 mV), the same place
+============= ==== ===================================================== =====================================================
 
-Over the whole run the new layouts read 0.92% (VDD) and 1.00% (VSS) for
-revision A and 1.13% and 1.05% for the 1.5 GHz grade, against release
-1.3's 1.17% and 1.11%, and 1.27% and 1.24%.
+The grid stage's figures are those of the release run r29. Over the whole
+run the new layouts read 0.92% (VDD) and 1.00% (VSS) for revision A and
+1.14% and 1.06% for the 1.5 GHz grade, against release 1.3's 1.17% and
+1.11%, and 1.27% and 1.24%.
 
 At the stream the standard cells draw 22.5 mW against 9.0 mW over the whole
 run, and the cells stand mostly in the band between the macro rows. There
-the grid had M5 and M6 straps at 10.8 um only, and the
-rails east of the last coarse M5 strap (x = 177.7 um) ran 10.3 um to the
-core's edge with no strap at their end. Revision A's worst tiles were those
-rail ends at y = 24 to 57 um (9 to 12.6 mV), and the 1.5 GHz grade's the
-west end of the band beside the first clock leaf buffers (11.1 mV).
+the grid had M5 and M6 straps at 10.8 um only, and the rails east of the
+last coarse M5 strap (x = 177.7 um) ran 10.3 um to the core's edge with no
+strap at their end. Revision A's worst tiles were those rail ends at
+y = 24 to 57 um (9 to 12.6 mV), and the 1.5 GHz grade's the west end of the
+band beside the first clock leaf buffers (11.1 mV).
 
 The grid stage (``flow/grid.tcl``, after detailed routing) rips up the
 power grid and builds it again with two more strap sets from
@@ -168,10 +172,30 @@ strap to the core's east edge (x = 184.5 um), so that the one-sided run to
 the edge drops about as much as the span between the straps, and the fine
 M6 pitch of 5.4 um through the cell band, which the macro rows already had.
 The stage checks that every earlier supply shape is built again (30 M6
-straps grow to reach the new M5 pair), finds the signal nets whose wires
-touch the new shapes, routes them again with every other net held, and
-leaves cells, placement and M1 alone. The M8 and M9 straps and the pins are
-unchanged, and ``make dropin`` still passes.
+straps grow to reach the new M5 pair), cuts the new straps around the
+clock nets' wires, leaves out the vias over them with the rest of their
+stack and any new piece that no via joins, finds the signal nets whose
+wires touch the new shapes, and routes those again with every other net
+held. Cells, placement, M1, the clock routes, the pins and the M8 and M9
+straps stay, and ``make dropin`` still passes.
+
+The first form of the stage routed the touched clock nets again too, 19 of
+them, among them the trunk. Revision A's clock then arrived 5.2 ps later
+at the slow corner, its skew at the fast corner grew from 29.5 to 33.0 ps,
+and the 1.5 GHz grade's skew at the slow corner from 27.1 to 30.7 ps, over
+the 30 ps aim. Its drop in partial sign-off runs was 1.00% and 1.02%
+(revision A) and 1.32% and 1.27% (1.5 GHz). Cutting the straps around the
+clock wires keeps every clock route:
+
+======================================= ============= ============= =============
+stage form                              clock nets    signal nets   gaps, vias
+                                        routed again  routed again  left out
+======================================= ============= ============= =============
+first form, revision A                  19            852           none
+first form, 1.5 GHz grade               not counted   960           none
+clock wires kept, revision A            0             755           18, 123
+clock wires kept, 1.5 GHz grade         0             866           24, 200
+======================================= ============= ============= =============
 
 Candidates were compared in the router's own drop estimate
 (``make drop-what-if``, ``flow/drop_what_if.tcl``) with sign-off's power by
@@ -184,44 +208,46 @@ grid                                    revision A    1.5 GHz grade
 release 1.3's, estimate                 1.68%, 1.90%  1.76%, 1.88%
 east M5 pair only, estimate             1.47%, 1.35%  1.76%, 1.88%
 east M5 pair and band M6, estimate      1.24%, 1.35%  1.50%, 1.53%
+the same, clock wires kept, estimate    1.25%, 1.35%  1.50%, 1.54%
 release 1.3's, sign-off                 1.51%, 1.80%  1.58%, 1.59%
-east M5 pair and band M6, sign-off      1.00%, 1.02%  1.32%, 1.27%
+clock wires kept, sign-off (r29)        1.00%, 1.15%  1.33%, 1.27%
 ======================================= ============= =============
 
 The east pair alone does nothing for the 1.5 GHz grade, whose worst place
 is at the west end of the band, so both sets went in for all three
 configurations.
 
-The change was judged at global route. Revision A's stage touched 852 nets,
-and the global route left 9 gcell edges over their adjusted capacity with
-free tracks (51 at the route stage). The 1.5 GHz grade touched 960 nets,
-with 1 such edge (87 at the route stage). The router cleared 370 and 226
-violations in six iterations to 0. Setup at the slow corner on the global
-route's estimates read +11.7 ps for revision A and -7.9 ps for the 1.5 GHz
-grade, against +12.6 and +6.9 ps at the route stage, and extraction of the
-routed layout gave back most of it:
+The change was judged at global route. In revision A the global route
+left 1 gcell edge over its adjusted capacity, with free tracks (51 at the
+route stage), and in the 1.5 GHz grade none (87 at the route stage). The
+router cleared 186 and 201 violations to 0 in six iterations. Setup at the
+slow corner on the global route's estimates read +13.0 ps for revision A
+and -7.0 ps for the 1.5 GHz grade, against +12.6 and +6.9 ps at the route
+stage, and extraction of the routed layout gave it back:
 
 ============================== ============== ============== ============== ==============
 timing                         A, release 1.3 A, grid stage  1.5, rel. 1.3  1.5, grid stage
 ============================== ============== ============== ============== ==============
-flow, setup at SS              +20.3 ps       +18.4 ps       +12.9 ps       +11.1 ps
-flow, hold at FF               +10.8 ps       +6.3 ps        +13.8 ps       +13.9 ps
-sign-off, setup                +29.0 ps       +27.5 ps       +22.5 ps       +22.2 ps
-sign-off, hold                 +9.4 ps        +8.8 ps        +13.7 ps       +13.4 ps
+flow, setup at SS              +20.3 ps       +19.9 ps       +12.9 ps       +12.6 ps
+flow, hold at FF               +10.8 ps       +10.7 ps       +13.8 ps       +13.9 ps
+sign-off, setup (r29)          +29.0 ps       +28.5 ps       +22.5 ps       +22.1 ps
+sign-off, hold (r29)           +9.4 ps        +9.8 ps        +13.7 ps       +13.7 ps
+clock skew at SS, own          31.6 ps        30.3 ps        27.1 ps        27.6 ps
+clock skew, sign-off (r29)     30.2 ps        29.2 ps        28.8 ps        29.5 ps
+clock skew at FF, own          29.5 ps        29.5 ps        24.2 ps        24.6 ps
 ============================== ============== ============== ============== ==============
 
 Revision B is made by the same metal-only change on the new revision A, and
 its XOR against revision A still finds the 20 layers below V1 identical.
-Against release 1.3's revision A the new revision A differs in M2 to M7 and
-V1 to V6 only, so both 1.35 GHz layouts stay metal-only changes of the
-revision A that release 1.3 holds.
+Against release 1.3's layouts the new revision A and the new 1.5 GHz grade
+differ in M2 to M7 and V1 to V6 only (``scripts/gds_xor.py``), so both
+1.35 GHz layouts stay metal-only changes of the revision A that release 1.3
+holds.
 
-The sign-off figures of this record come from partial runs
-(``--only power,ir`` and ``--only slack,electrical``) on this session's
-build, in which the configurations pointed at scratch copies of the final
-layouts. The DEFs of those copies are byte for byte those that ``make``
-then built in ``build/``. The whole-run figures come from the same partial
-runs with the ``[power]`` window taken out of the settings.
+The whole-run figures come from partial sign-off runs (``--only
+power,ir``) on this session's build of the same commit, with the
+``[power]`` window taken out of the settings. The final DEFs of that build
+are byte for byte those of r29.
 
 Power-recovery candidates at the stream
 ---------------------------------------
