@@ -45,12 +45,17 @@ r26             18     sign-off  +22.5    0       +13.7   n/a        0     6,354
 r27   8fb46db   18     sign-off  +29.0    0       +9.4    n/a        0     6,245 um2    :doc:`r27-release`, revision A
 r27   8fb46db   18     sign-off  +29.0    0       +9.4    n/a        0     6,245 um2    :doc:`r27-release`, revision B
 r27   8fb46db   18     sign-off  +22.5    0       +13.7   n/a        0     6,354 um2    :doc:`r27-release`, 1.5 GHz
-r28   cfb89e1   18     grid      +11.7    0       n/a     9 (adj.)   0     n/a          :doc:`r28-operating-power`, A
+r28   cfb89e1   18     grid      +11.7    0       n/a     9 (adj.)   0     n/a          :doc:`r28-operating-power`, A, first form
 r28             18     final     +18.4    0       +6.3    n/a        0     n/a
-r28             18     sign-off  +27.5    0       +8.8    n/a        n/a   6,245 um2
-r28   cfb89e1   18     grid      -7.9     -11.8   n/a     1 (adj.)   0     n/a          :doc:`r28-operating-power`, 1.5 GHz
+r28   26887a1   18     grid      +13.0    0       n/a     1 (adj.)   0     n/a          :doc:`r28-operating-power`, A
+r28             18     final     +19.9    0       +10.7   n/a        0     n/a
+r28   cfb89e1   18     grid      -7.9     -11.8   n/a     1 (adj.)   0     n/a          :doc:`r28-operating-power`, 1.5 GHz, first form
 r28             18     final     +11.1    0       +13.9   n/a        0     n/a
-r28             18     sign-off  +22.2    0       +13.4   n/a        n/a   6,354 um2
+r28   26887a1   18     grid      -7.0     -9.2    n/a     0          0     n/a          :doc:`r28-operating-power`, 1.5 GHz
+r28             18     final     +12.6    0       +13.9   n/a        0     n/a
+r29   26887a1   18     sign-off  +28.5    0       +9.8    n/a        0     6,245 um2    :doc:`r29-release`, revision A
+r29   26887a1   18     sign-off  +28.5    0       +9.8    n/a        0     6,245 um2    :doc:`r29-release`, revision B
+r29   26887a1   18     sign-off  +22.1    0       +13.7   n/a        0     6,354 um2    :doc:`r29-release`, 1.5 GHz
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -107,10 +112,13 @@ them off as release 1.3; its layouts are byte for byte those of r21
 
 Run r28 adds the grid stage to the routed layouts of release 1.3 and times
 them again. Its grid rows are at the slow corner on the global route's
-estimates after the touched nets were routed again in global routing, and
-its sign-off rows come from partial sign-off runs (``--only
-slack,electrical``). It also takes power and drop over the workload's
-stream (:doc:`r28-operating-power`).
+estimates. The first form of the stage routed clock nets again too, and the
+form that keeps the clock routes is the released one. The record also takes
+power and drop over the workload's stream (:doc:`r28-operating-power`).
+
+Run r29 rebuilt all three configurations from a clean checkout of commit
+26887a1 and signed them off as release 1.4; its final layouts are byte for
+byte those that the same commit built for record r28.
 
 Run r25 puts the worst path of every group of the two grades' final layouts
 side by side and names the cause of each difference, and counts their cells
@@ -122,5 +130,5 @@ r28, drawn by ``make image IMAGE_STAGE=grid`` and reduced to 720 pixels
 wide with 64 colours for the README. ``rcfe-fast-layout.png`` is the 1.5 GHz
 grade's, drawn by ``make fast-image IMAGE_STAGE=grid`` and reduced the same
 way. ``signoff.csv``
-holds the main figures of the r27 sign-off of all three configurations,
+holds the main figures of the r29 sign-off of all three configurations,
 written by the sign-off command's ``--record``.

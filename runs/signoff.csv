@@ -9,14 +9,14 @@ rcfe,core_area_um2,17253.4
 rcfe,die_area_um2,18475.8
 rcfe,excepted_endpoints,157
 rcfe,exceptions,12
-rcfe,hold_slack_ns,0.009378
+rcfe,hold_slack_ns,0.009759
 rcfe,max_delays_ns,0.74
 rcfe,period_ns,0.7405
-rcfe,power_mw,75.8057
-rcfe,setup_slack_ns,0.029023
+rcfe,power_mw,88.7731
+rcfe,setup_slack_ns,0.028511
 rcfe,synth_cells,36223
 rcfe,timed_endpoints,26799
-rcfe,wire_length_um,368623
+rcfe,wire_length_um,368512
 rcfe-fast,bench_adc_to_eq_clocks,7
 rcfe-fast,bench_adc_to_phase_clocks,10
 rcfe-fast,bench_cycles,71817
@@ -27,14 +27,14 @@ rcfe-fast,core_area_um2,17253.4
 rcfe-fast,die_area_um2,18475.8
 rcfe-fast,excepted_endpoints,157
 rcfe-fast,exceptions,12
-rcfe-fast,hold_slack_ns,0.01366
+rcfe-fast,hold_slack_ns,0.013667
 rcfe-fast,max_delays_ns,0.666
 rcfe-fast,period_ns,0.6665
-rcfe-fast,power_mw,77.1488
-rcfe-fast,setup_slack_ns,0.022463
+rcfe-fast,power_mw,92.2662
+rcfe-fast,setup_slack_ns,0.022086
 rcfe-fast,synth_cells,36701
 rcfe-fast,timed_endpoints,26815
-rcfe-fast,wire_length_um,377246
+rcfe-fast,wire_length_um,377095
 rcfe-revb,bench_adc_to_eq_clocks,7
 rcfe-revb,bench_adc_to_phase_clocks,10
 rcfe-revb,bench_cycles,71817
@@ -45,12 +45,12 @@ rcfe-revb,core_area_um2,17253.4
 rcfe-revb,die_area_um2,18475.8
 rcfe-revb,excepted_endpoints,157
 rcfe-revb,exceptions,12
-rcfe-revb,hold_slack_ns,0.009378
+rcfe-revb,hold_slack_ns,0.009773
 rcfe-revb,max_delays_ns,0.74
 rcfe-revb,period_ns,0.7405
-rcfe-revb,power_mw,75.8066
-rcfe-revb,respin_nets_rerouted,61
-rcfe-revb,setup_slack_ns,0.029005
+rcfe-revb,power_mw,88.7747
+rcfe-revb,respin_nets_rerouted,59
+rcfe-revb,setup_slack_ns,0.028492
 rcfe-revb,synth_cells,35835
 rcfe-revb,timed_endpoints,26807
-rcfe-revb,wire_length_um,369307
+rcfe-revb,wire_length_um,369203
