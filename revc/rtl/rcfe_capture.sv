@@ -1,0 +1,118 @@
+// Raw sample capture
+
+module rcfe_capture (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [6:0]  sample_rd0_even,
+  input  logic [6:0]  sample_rd0_odd,
+  input  logic [6:0]  sample_rd1_even,
+  input  logic [6:0]  sample_rd1_odd,
+  input  logic        servo_gate,
+  input  logic        read_gate,
+  input  logic        mode_servo,
+  input  logic        arm,
+  input  logic        cap_req,
+  input  logic [9:0]  cap_address,
+  output logic        busy,
+  output logic        done,
+  output logic        cap_ack,
+  output logic [31:0] cap_rdata
+);
+
+  logic        gate_last;
+  logic        arm_last;
+  logic        capture_start;
+  logic        read_start;
+  logic        ram_read;
+  logic        read_ready;
+  logic [9:0]  ram_address;
+  logic [30:0] capture_word;
+  logic [31:0] ram_rdata [4];
+
+  // Detect the gate edge
+  always_ff @(posedge clk) begin
+    gate_last <= servo_gate;
+  end
+
+  assign capture_start = arm && !busy && servo_gate && !gate_last;
+
+  // Hold reads during a capture
+  assign read_start = cap_req && !cap_ack && !ram_read && !read_ready && !busy && !capture_start;
+
+  // Sequence the capture
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      arm_last <= 1'b0;
+    end else begin
+      arm_last <= arm;
+      if (capture_start) begin
+        busy <= 1'b1;
+        done <= 1'b0;
+      end else if (busy && ram_address == 10'd1023) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+      end else if (arm && !arm_last) begin
+        done <= 1'b0;
+      end
+    end
+  end
+
+  // Register the capture word
+  always_ff @(posedge clk) begin
+    if (capture_start || busy) begin
+      capture_word <= {mode_servo, read_gate, servo_gate,
+                       sample_rd1_odd, sample_rd1_even, sample_rd0_odd, sample_rd0_even};
+    end
+  end
+
+  // Count the macro address
+  always_ff @(posedge clk) begin
+    if (capture_start) begin
+      ram_address <= 10'd0;
+    end else if (busy) begin
+      ram_address <= ram_address + 10'd1;
+    end else if (read_start) begin
+      ram_address <= cap_address;
+    end
+  end
+
+  // Answer the firmware read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_read <= 1'b0;
+      read_ready <= 1'b0;
+      cap_ack <= 1'b0;
+    end else begin
+      ram_read <= read_start;
+      read_ready <= ram_read;
+      if (read_ready) begin
+        cap_ack <= 1'b1;
+      end else if (!cap_req) begin
+        cap_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_ready) begin
+      cap_rdata <= ram_rdata[cap_address[9:8]];
+    end
+  end
+
+  // Build the capture buffer
+  for (genvar macro = 0; macro < 4; macro++) begin : g_buffer
+    rcfe_cap_ram u_ram (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .enable       ((busy || ram_read) && ram_address[9:8] == 2'(macro)),
+      .write_enable (busy),
+      .address      (ram_address[7:0]),
+      .write_data   ({1'b0, capture_word}),
+      .read_data    (ram_rdata[macro])
+    );
+  end
+
+endmodule
