@@ -1,5 +1,3 @@
-// Revision C sources
-// Paths count from revc/. Units that revision C leaves unchanged come from rtl/.
 ../rtl/rcfe_clock_gate.sv
 ../rtl/rcfe_clk_div.sv
 ../rtl/rcfe_reset_sync.sv
