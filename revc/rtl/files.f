@@ -4,7 +4,7 @@
 ../rtl/rcfe_ctx_ram.sv
 ../rtl/rcfe_cap_ram.sv
 ../rtl/rcfe_fir_recode.sv
-../rtl/rcfe_fir_product.sv
+rtl/rcfe_fir_product.sv
 ../rtl/rcfe_fir_compress.sv
 rtl/rcfe_fir_tap.sv
 rtl/rcfe_fir.sv

@@ -91,6 +91,9 @@ module rcfe #(
   logic          read_gate;
   logic          mode_servo;
   logic          running;
+  logic          run_clock_enable;
+  logic [4:0]    run_drain;
+  logic          adc_moved;
   logic          update_allow;
   logic          swap_pending;
   logic          restore_strobe;
@@ -170,208 +173,244 @@ module rcfe #(
     .rst   (rst)
   );
 
+  // Note an ADC sample change
+  // The ADC registers take a new sample at the edge where this flag is set.
+  always_ff @(posedge clk) begin
+    adc_moved <= (adc_rd0_even != sample_rd0_even) | (adc_rd0_odd != sample_rd0_odd)
+               | (adc_rd1_even != sample_rd1_even) | (adc_rd1_odd != sample_rd1_odd);
+  end
+
+  // Keep the run clock through the drain
+  // The drain restarts with every run, swap, reset and sample change, and
+  // its 31 edges outlast the longest settling path behind the run clock (a
+  // sample through the selects, copies, the nine chain pairs, the merge, the
+  // reader sum and the loops). A reset restarts it, so the registers without
+  // a reset settle after it whatever their start.
+  always_ff @(posedge clk) begin
+    if (rst | running | swap_busy | adc_moved) begin
+      run_drain <= 5'd31;
+    end else if (run_drain != 5'd0) begin
+      run_drain <= run_drain - 5'd1;
+    end
+  end
+
+  // Open the run clock from the first edge of a swap
+  assign run_clock_enable = rst | swap_busy | running | adc_moved | (run_drain != 5'd0);
+
   rcfe_fir #(
     .TAPS (TAPS)
   ) u_fir_0 (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .adc_even       (adc_rd0_even),
-    .adc_odd        (adc_rd0_odd),
-    .ctx_rvalid     (ctx_rvalid),
-    .ctx_rdata      (ctx_rdata[383:0]),
-    .restore_strobe (restore_strobe),
-    .lms_update     (lms_update_rd0),
-    .lms_delta      (lms_delta_rd0),
-    .lms_mu         (lms_mu),
-    .sample_even    (sample_rd0_even),
-    .sample_odd     (sample_rd0_odd),
-    .f_even         (f0_even),
-    .f_odd          (f0_odd),
-    .tap_words      (tap_words_rd0)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_clock_enable (run_clock_enable),
+    .adc_even         (adc_rd0_even),
+    .adc_odd          (adc_rd0_odd),
+    .ctx_rvalid       (ctx_rvalid),
+    .ctx_rdata        (ctx_rdata[383:0]),
+    .restore_strobe   (restore_strobe),
+    .lms_update       (lms_update_rd0),
+    .lms_delta        (lms_delta_rd0),
+    .lms_mu           (lms_mu),
+    .sample_even      (sample_rd0_even),
+    .sample_odd       (sample_rd0_odd),
+    .f_even           (f0_even),
+    .f_odd            (f0_odd),
+    .tap_words        (tap_words_rd0)
   );
 
   rcfe_fir #(
     .TAPS (TAPS)
   ) u_fir_1 (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .adc_even       (adc_rd1_even),
-    .adc_odd        (adc_rd1_odd),
-    .ctx_rvalid     (ctx_rvalid),
-    .ctx_rdata      (ctx_rdata[767:384]),
-    .restore_strobe (restore_strobe),
-    .lms_update     (lms_update_rd1),
-    .lms_delta      (lms_delta_rd1),
-    .lms_mu         (lms_mu),
-    .sample_even    (sample_rd1_even),
-    .sample_odd     (sample_rd1_odd),
-    .f_even         (f1_even),
-    .f_odd          (f1_odd),
-    .tap_words      (tap_words_rd1)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_clock_enable (run_clock_enable),
+    .adc_even         (adc_rd1_even),
+    .adc_odd          (adc_rd1_odd),
+    .ctx_rvalid       (ctx_rvalid),
+    .ctx_rdata        (ctx_rdata[767:384]),
+    .restore_strobe   (restore_strobe),
+    .lms_update       (lms_update_rd1),
+    .lms_delta        (lms_delta_rd1),
+    .lms_mu           (lms_mu),
+    .sample_even      (sample_rd1_even),
+    .sample_odd       (sample_rd1_odd),
+    .f_even           (f1_even),
+    .f_odd            (f1_odd),
+    .tap_words        (tap_words_rd1)
   );
 
   rcfe_lms #(
     .TAPS (TAPS)
   ) u_lms_0 (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .sample_even    (sample_rd0_even),
-    .sample_odd     (sample_rd0_odd),
-    .err_sign_even  (err_sign_even),
-    .err_sign_odd   (err_sign_odd),
-    .lms_qualify    (pair_loop_valid),
-    .lms_enable     (lms_enable),
-    .update_allow   (update_allow),
-    .restore_strobe (restore_strobe),
-    .lms_update     (lms_update_rd0),
-    .lms_delta      (lms_delta_rd0)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .sample_even      (sample_rd0_even),
+    .sample_odd       (sample_rd0_odd),
+    .err_sign_even    (err_sign_even),
+    .err_sign_odd     (err_sign_odd),
+    .lms_qualify      (pair_loop_valid),
+    .lms_enable       (lms_enable),
+    .update_allow     (update_allow),
+    .restore_strobe   (restore_strobe),
+    .swap_busy        (swap_busy),
+    .run_clock_enable (run_clock_enable),
+    .lms_update       (lms_update_rd0),
+    .lms_delta        (lms_delta_rd0)
   );
 
   rcfe_lms #(
     .TAPS (TAPS)
   ) u_lms_1 (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .sample_even    (sample_rd1_even),
-    .sample_odd     (sample_rd1_odd),
-    .err_sign_even  (err_sign_even),
-    .err_sign_odd   (err_sign_odd),
-    .lms_qualify    (pair_loop_valid),
-    .lms_enable     (lms_enable),
-    .update_allow   (update_allow),
-    .restore_strobe (restore_strobe),
-    .lms_update     (lms_update_rd1),
-    .lms_delta      (lms_delta_rd1)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .sample_even      (sample_rd1_even),
+    .sample_odd       (sample_rd1_odd),
+    .err_sign_even    (err_sign_even),
+    .err_sign_odd     (err_sign_odd),
+    .lms_qualify      (pair_loop_valid),
+    .lms_enable       (lms_enable),
+    .update_allow     (update_allow),
+    .restore_strobe   (restore_strobe),
+    .swap_busy        (swap_busy),
+    .run_clock_enable (run_clock_enable),
+    .lms_update       (lms_update_rd1),
+    .lms_delta        (lms_delta_rd1)
   );
 
   rcfe_reader_sum #(
     .TAPS (TAPS)
   ) u_reader_sum (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .f0_even         (f0_even),
-    .f0_odd          (f0_odd),
-    .f1_even         (f1_even),
-    .f1_odd          (f1_odd),
-    .running         (running),
-    .mode_servo      (mode_servo),
-    .read_gate       (read_gate),
-    .restore_strobe  (restore_strobe),
-    .slicer_level    (slicer_level),
-    .eq_even         (eq_even),
-    .eq_odd          (eq_odd),
-    .pair_valid      (pair_valid),
-    .pair_loop_valid (pair_loop_valid),
-    .pair_servo      (pair_servo),
-    .decision_even   (decision_even),
-    .decision_odd    (decision_odd),
-    .err_sign_even   (err_sign_even),
-    .err_sign_odd    (err_sign_odd),
-    .eq_sample_even  (eq_sample_even),
-    .eq_sample_odd   (eq_sample_odd),
-    .eq_valid        (eq_valid)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_clock_enable (run_clock_enable),
+    .f0_even          (f0_even),
+    .f0_odd           (f0_odd),
+    .f1_even          (f1_even),
+    .f1_odd           (f1_odd),
+    .running          (running),
+    .mode_servo       (mode_servo),
+    .read_gate        (read_gate),
+    .restore_strobe   (restore_strobe),
+    .slicer_level     (slicer_level),
+    .eq_even          (eq_even),
+    .eq_odd           (eq_odd),
+    .pair_valid       (pair_valid),
+    .pair_loop_valid  (pair_loop_valid),
+    .pair_servo       (pair_servo),
+    .decision_even    (decision_even),
+    .decision_odd     (decision_odd),
+    .err_sign_even    (err_sign_even),
+    .err_sign_odd     (err_sign_odd),
+    .eq_sample_even   (eq_sample_even),
+    .eq_sample_odd    (eq_sample_odd),
+    .eq_valid         (eq_valid)
   );
 
   rcfe_timing_loop u_timing_loop (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .eq_even         (eq_even),
-    .eq_odd          (eq_odd),
-    .decision_even   (decision_even),
-    .decision_odd    (decision_odd),
-    .pair_loop_valid (pair_loop_valid),
-    .timing_enable   (timing_enable),
-    .kp              (kp),
-    .ki              (ki),
-    .running         (running),
-    .swap_pending    (swap_pending),
-    .servo_gate      (servo_gate),
-    .mode_servo      (mode_servo),
-    .ctx_rvalid      (ctx_rvalid),
-    .ctx_rdata       (ctx_rdata[831:768]),
-    .restore_strobe  (restore_strobe),
-    .state_word      (timing_state),
-    .phy_phase_code  (phy_phase_code)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_clock_enable (run_clock_enable),
+    .eq_even          (eq_even),
+    .eq_odd           (eq_odd),
+    .decision_even    (decision_even),
+    .decision_odd     (decision_odd),
+    .pair_loop_valid  (pair_loop_valid),
+    .timing_enable    (timing_enable),
+    .kp               (kp),
+    .ki               (ki),
+    .running          (running),
+    .swap_pending     (swap_pending),
+    .servo_gate       (servo_gate),
+    .mode_servo       (mode_servo),
+    .ctx_rvalid       (ctx_rvalid),
+    .ctx_rdata        (ctx_rdata[831:768]),
+    .restore_strobe   (restore_strobe),
+    .state_word       (timing_state),
+    .phy_phase_code   (phy_phase_code)
   );
 
   rcfe_gain_loop u_gain_loop_0 (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .sample_even    (sample_rd0_even),
-    .sample_odd     (sample_rd0_odd),
-    .read_gate      (read_gate),
-    .mode_servo     (mode_servo),
-    .update_allow   (update_allow),
-    .enable         (gain_enable),
-    .shift          (gain_shift),
-    .target         (gain_target),
-    .ctx_rvalid     (ctx_rvalid),
-    .ctx_rdata      (ctx_rdata[847:832]),
-    .restore_strobe (restore_strobe),
-    .state          (gain_state_rd0),
-    .phy_gain       (phy_gain_rd0)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_clock_enable (run_clock_enable),
+    .sample_even      (sample_rd0_even),
+    .sample_odd       (sample_rd0_odd),
+    .read_gate        (read_gate),
+    .mode_servo       (mode_servo),
+    .update_allow     (update_allow),
+    .enable           (gain_enable),
+    .shift            (gain_shift),
+    .target           (gain_target),
+    .ctx_rvalid       (ctx_rvalid),
+    .ctx_rdata        (ctx_rdata[847:832]),
+    .restore_strobe   (restore_strobe),
+    .state            (gain_state_rd0),
+    .phy_gain         (phy_gain_rd0)
   );
 
   rcfe_gain_loop u_gain_loop_1 (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .sample_even    (sample_rd1_even),
-    .sample_odd     (sample_rd1_odd),
-    .read_gate      (read_gate),
-    .mode_servo     (mode_servo),
-    .update_allow   (update_allow),
-    .enable         (gain_enable),
-    .shift          (gain_shift),
-    .target         (gain_target),
-    .ctx_rvalid     (ctx_rvalid),
-    .ctx_rdata      (ctx_rdata[863:848]),
-    .restore_strobe (restore_strobe),
-    .state          (gain_state_rd1),
-    .phy_gain       (phy_gain_rd1)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_clock_enable (run_clock_enable),
+    .sample_even      (sample_rd1_even),
+    .sample_odd       (sample_rd1_odd),
+    .read_gate        (read_gate),
+    .mode_servo       (mode_servo),
+    .update_allow     (update_allow),
+    .enable           (gain_enable),
+    .shift            (gain_shift),
+    .target           (gain_target),
+    .ctx_rvalid       (ctx_rvalid),
+    .ctx_rdata        (ctx_rdata[863:848]),
+    .restore_strobe   (restore_strobe),
+    .state            (gain_state_rd1),
+    .phy_gain         (phy_gain_rd1)
   );
 
   rcfe_offset_loop u_offset_loop_0 (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .sample_even    (sample_rd0_even),
-    .sample_odd     (sample_rd0_odd),
-    .read_gate      (read_gate),
-    .mode_servo     (mode_servo),
-    .update_allow   (update_allow),
-    .enable         (offset_enable),
-    .shift          (offset_shift),
-    .ctx_rvalid     (ctx_rvalid),
-    .ctx_rdata      (ctx_rdata[879:864]),
-    .restore_strobe (restore_strobe),
-    .state          (offset_state_rd0),
-    .phy_offset     (phy_offset_rd0)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_clock_enable (run_clock_enable),
+    .sample_even      (sample_rd0_even),
+    .sample_odd       (sample_rd0_odd),
+    .read_gate        (read_gate),
+    .mode_servo       (mode_servo),
+    .update_allow     (update_allow),
+    .enable           (offset_enable),
+    .shift            (offset_shift),
+    .ctx_rvalid       (ctx_rvalid),
+    .ctx_rdata        (ctx_rdata[879:864]),
+    .restore_strobe   (restore_strobe),
+    .state            (offset_state_rd0),
+    .phy_offset       (phy_offset_rd0)
   );
 
   rcfe_offset_loop u_offset_loop_1 (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .sample_even    (sample_rd1_even),
-    .sample_odd     (sample_rd1_odd),
-    .read_gate      (read_gate),
-    .mode_servo     (mode_servo),
-    .update_allow   (update_allow),
-    .enable         (offset_enable),
-    .shift          (offset_shift),
-    .ctx_rvalid     (ctx_rvalid),
-    .ctx_rdata      (ctx_rdata[895:880]),
-    .restore_strobe (restore_strobe),
-    .state          (offset_state_rd1),
-    .phy_offset     (phy_offset_rd1)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .run_clock_enable (run_clock_enable),
+    .sample_even      (sample_rd1_even),
+    .sample_odd       (sample_rd1_odd),
+    .read_gate        (read_gate),
+    .mode_servo       (mode_servo),
+    .update_allow     (update_allow),
+    .enable           (offset_enable),
+    .shift            (offset_shift),
+    .ctx_rvalid       (ctx_rvalid),
+    .ctx_rdata        (ctx_rdata[895:880]),
+    .restore_strobe   (restore_strobe),
+    .state            (offset_state_rd1),
+    .phy_offset       (phy_offset_rd1)
   );
 
   rcfe_servo u_servo (

@@ -45,6 +45,7 @@ module rcfe_axi (
   logic        write_ready;
   logic        write_error;
   logic        read_error;
+  logic        request_clock;
 
   // Register the reset
   always_ff @(posedge axi_clk) begin
@@ -62,21 +63,29 @@ module rcfe_axi (
     arvalid_q <= axi_arvalid;
   end
 
-  // Hold the accepted transfer
-  assign idle = !pending && !axi_bvalid && !axi_rvalid;
-
-  always_ff @(posedge axi_clk) begin
-    if (idle) begin
-      awaddr_q <= axi_awaddr;
-      araddr_q <= axi_araddr;
-      request_wdata <= axi_wdata;
-      request_wstrb <= axi_wstrb;
-    end
-  end
-
   // Accept one transfer, write first
+  assign idle = !pending && !axi_bvalid && !axi_rvalid;
   assign accept_write = idle && awvalid_q && wvalid_q;
   assign accept_read = idle && !(awvalid_q && wvalid_q) && arvalid_q;
+
+  // Hold the accepted transfer
+  // The registers load at the edge that accepts a transfer and are only read
+  // while it is pending. They also load in reset, because an interface reset
+  // ends the transfer one cycle before the register port drops its context
+  // request, and a write started in that cycle takes its data afterwards.
+  rcfe_clock_gate u_request_gate (
+    .clk         (axi_clk),
+    .enable      (accept_write || accept_read || axi_rst),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    awaddr_q <= axi_awaddr;
+    araddr_q <= axi_araddr;
+    request_wdata <= axi_wdata;
+    request_wstrb <= axi_wstrb;
+  end
 
   always_ff @(posedge axi_clk) begin
     if (interface_reset) begin

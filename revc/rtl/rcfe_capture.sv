@@ -26,6 +26,11 @@ module rcfe_capture (
   logic        read_start;
   logic        ram_read;
   logic        read_ready;
+  logic        word_enable;
+  logic        word_clock;
+  logic        rdata_clock;
+  logic        sample_enable;
+  logic [27:0] samples;
   logic [9:0]  ram_address;
   logic [30:0] capture_word;
   logic [31:0] ram_rdata [4];
@@ -60,16 +65,32 @@ module rcfe_capture (
     end
   end
 
+  // Gate the word and address clock
+  assign word_enable = capture_start || busy || read_start;
+
+  rcfe_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  // Isolate the samples while disarmed
+  // The arm bit clears once the capture starts, so busy keeps the samples
+  // flowing to the end of the buffer.
+  assign sample_enable = arm || busy;
+  assign samples = {sample_rd1_odd, sample_rd1_even, sample_rd0_odd, sample_rd0_even}
+                 & {28{sample_enable}};
+
   // Register the capture word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clock) begin
     if (capture_start || busy) begin
-      capture_word <= {mode_servo, read_gate, servo_gate,
-                       sample_rd1_odd, sample_rd1_even, sample_rd0_odd, sample_rd0_even};
+      capture_word <= {mode_servo, read_gate, servo_gate, samples};
     end
   end
 
   // Count the macro address
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clock) begin
     if (capture_start) begin
       ram_address <= 10'd0;
     end else if (busy) begin
@@ -96,7 +117,15 @@ module rcfe_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the read data clock
+  rcfe_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read_ready),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
     if (read_ready) begin
       cap_rdata <= ram_rdata[cap_address[9:8]];
     end

@@ -76,6 +76,11 @@ module rcfe_context #(
   logic        head_moved;
   logic        save_now;
   logic        bank_start;
+  logic        settings_load;
+  logic        port_enable;
+  logic        port_clock;
+  logic        settings_clock;
+  logic        rdata_clock;
 
   logic [3:0]  head_last;
   logic [1:0]  swap_step;
@@ -118,7 +123,7 @@ module rcfe_context #(
   assign restore_context = source_register[5] ? {1'b1, source_register[4:0]} : own_context;
 
   // Detect head changes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clock) begin
     head_last <= head;
   end
 
@@ -137,25 +142,32 @@ module rcfe_context #(
       swap_step <= 2'd0;
       swap_restore <= 1'b0;
       target_mode <= 1'b0;
-      swap_head <= 4'd0;
       swap_zone <= 1'b0;
-      save_address <= 5'd0;
-      save_row <= 5'd0;
     end else if (swap_start) begin
       swap_busy <= 1'b1;
       swap_step <= 2'd0;
       swap_restore <= !stop_request;
       target_mode <= servo_gate;
-      swap_head <= head;
       swap_zone <= !stop_request && source_register[5];
-      save_address <= save_row;
-      if (!stop_request) begin
-        save_row <= {head, servo_gate};
-      end
     end else if (swap_busy) begin
       swap_step <= swap_step + 2'd1;
       if (swap_step == 2'd2) begin
         swap_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Keep the head and save rows
+  always_ff @(posedge port_clock) begin
+    if (rst) begin
+      swap_head <= 4'd0;
+      save_address <= 5'd0;
+      save_row <= 5'd0;
+    end else if (swap_start) begin
+      swap_head <= head;
+      save_address <= save_row;
+      if (!stop_request) begin
+        save_row <= {head, servo_gate};
       end
     end
   end
@@ -228,31 +240,49 @@ module rcfe_context #(
   // Load the settings. The macro output still holds the restore row at the
   // load, because no read can start while a swap owns the bank.
   assign settings_row = ctx_rdata[64 * SETTINGS_MACRO +: 40];
+  assign settings_load = swap_busy && swap_step == 2'd2 && swap_restore;
 
+  // Keep lms_mu and the enables on the free clock
+  // lms_mu starts the worst setup path through the step decode, so its
+  // launch clock is not moved behind a gate.
   always_ff @(posedge clk) begin
     if (rst) begin
       lms_enable <= 1'b0;
       lms_mu <= 4'd0;
-      slicer_level <= 9'd0;
       timing_enable <= 1'b0;
-      kp <= 4'd0;
-      ki <= 4'd0;
       gain_enable <= 1'b0;
-      gain_shift <= 4'd0;
-      gain_target <= 7'd0;
       offset_enable <= 1'b0;
-      offset_shift <= 4'd0;
-    end else if (swap_busy && swap_step == 2'd2 && swap_restore) begin
+    end else if (settings_load) begin
       lms_enable <= settings_row[0];
       lms_mu <= settings_row[4:1];
-      slicer_level <= settings_row[13:5];
       timing_enable <= settings_row[14];
+      gain_enable <= settings_row[23];
+      offset_enable <= settings_row[35];
+    end
+  end
+
+  // Gate the wider settings
+  rcfe_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (rst || settings_load),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
+    if (rst) begin
+      slicer_level <= 9'd0;
+      kp <= 4'd0;
+      ki <= 4'd0;
+      gain_shift <= 4'd0;
+      gain_target <= 7'd0;
+      offset_shift <= 4'd0;
+    end else if (settings_load) begin
+      slicer_level <= settings_row[13:5];
       kp <= settings_row[18:15];
       ki <= settings_row[22:19];
-      gain_enable <= settings_row[23];
       gain_shift <= settings_row[27:24];
       gain_target <= settings_row[34:28];
-      offset_enable <= settings_row[35];
       offset_shift <= settings_row[39:36];
     end
   end
@@ -260,8 +290,22 @@ module rcfe_context #(
   // Admit firmware between swaps
   assign bank_start = bank_req && !bank_ack && !bank_busy && !bank_read_ready && !swap_busy && !swap_start;
 
+  // Gate the bank port clock
+  // The port enables are cleared the clock after they are set, so the gate
+  // also stays open while either of them is nonzero.
+  assign save_now = swap_busy && swap_step == 2'd1 && loaded && !head_moved;
+  assign port_enable = rst || swap_start || bank_start || save_now || head_changed
+                    || read_enable != '0 || write_enable != '0;
+
+  rcfe_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clock)
+  );
+
   // Drive the read port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clock) begin
     if (rst) begin
       read_enable <= 16'd0;
     end else if (swap_start && !stop_request) begin
@@ -273,7 +317,7 @@ module rcfe_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clock) begin
     if (swap_start && !stop_request) begin
       read_address <= restore_context;
     end else if (bank_start && !bank_write) begin
@@ -282,9 +326,7 @@ module rcfe_context #(
   end
 
   // Drive the write port
-  assign save_now = swap_busy && swap_step == 2'd1 && loaded && !head_moved;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clock) begin
     if (rst) begin
       write_enable <= 16'd0;
     end else if (save_now) begin
@@ -296,7 +338,7 @@ module rcfe_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clock) begin
     if (save_now) begin
       write_address <= {1'b0, save_address};
       byte_mask <= 8'hff;
@@ -345,13 +387,21 @@ module rcfe_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clock) begin
     if (bank_start) begin
       bank_read_word <= bank_word;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the read data clock
+  rcfe_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (bank_read_ready),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
     if (bank_read_ready) begin
       bank_rdata <= ctx_rdata[32 * bank_read_word +: 32];
     end

@@ -6,6 +6,7 @@ module rcfe_fir #(
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
+  input  logic              run_clock_enable,
   input  logic [6:0]        adc_even,
   input  logic [6:0]        adc_odd,
   input  logic              ctx_rvalid,
@@ -35,9 +36,13 @@ module rcfe_fir #(
   logic [18:0] group_even [GROUPS];
   logic [18:0] group_odd [GROUPS];
   logic [18:0] group_odd_previous [GROUPS];
-  logic        tap_clock [GROUPS];
+  logic        tap_clock [TAPS];
+  logic        triple_clock [GROUPS];
   logic        stage_clock [GROUPS];
-  logic        tap_enable;
+  logic        pipe_clock;
+  logic        chain_clock [GROUPS];
+  logic [TAPS-1:0]   step_carry;
+  logic [GROUPS-1:0] group_carry;
   logic [11:0] step_one;
   logic [11:0] step_fill;
   logic [20:0] word [TAPS];
@@ -62,6 +67,17 @@ module rcfe_fir #(
     sample_odd <= adc_odd;
   end
 
+  // Gate the pipeline while the samples rest
+  // The selects, broadcast copies, chain and merge registers only change
+  // within a drain of an ADC sample change, a swap or a run, so they take
+  // the run clock. The ADC registers stay on the free clock.
+  rcfe_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (run_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clock)
+  );
+
   // Stage 2: radix-8 digit selects
   rcfe_fir_recode u_recode_even (
     .sample (sample_even),
@@ -73,7 +89,7 @@ module rcfe_fir #(
     .select (recoded_odd)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clock) begin
     select_even <= recoded_even;
     select_odd <= recoded_odd;
   end
@@ -87,25 +103,39 @@ module rcfe_fir #(
     end
   end
 
-  assign tap_enable = restore_strobe | lms_update;
+  // Collect the coefficient moves of each group
+  always_comb begin
+    group_carry = '0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      group_carry[(tap / 2) / GROUP_PAIRS] |= step_carry[tap];
+    end
+  end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
+
+    // Gate the group's chain pairs
+    rcfe_clock_gate u_chain_gate (
+      .clk         (clk),
+      .enable      (run_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clock[group])
+    );
 
     // Stage 3: broadcast copies of the selects
     // The even phase of an odd tap takes the odd sample of the pair before,
     // which each group keeps one clock longer.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clock) begin
       group_even[group] <= select_even;
       group_odd[group] <= select_odd;
       group_odd_previous[group] <= group_odd[group];
     end
 
-    // Gate the tap and staging clocks
-    rcfe_clock_gate u_tap_gate (
+    // Gate the premultiple and staging clocks
+    rcfe_clock_gate u_triple_gate (
       .clk         (clk),
-      .enable      (tap_enable),
+      .enable      (restore_strobe | lms_update & group_carry[group]),
       .test_enable (scan_en),
-      .gated_clk   (tap_clock[group])
+      .gated_clk   (triple_clock[group])
     );
 
     rcfe_clock_gate u_stage_gate (
@@ -121,9 +151,18 @@ module rcfe_fir #(
     localparam int GROUP = (tap / 2) / GROUP_PAIRS;
     localparam int FIELD = 64 * (tap / 3) + 21 * (tap % 3);
 
+    // Gate the word on a nonzero step
+    rcfe_clock_gate u_tap_gate (
+      .clk         (clk),
+      .enable      (restore_strobe | lms_update & (|lms_delta[3*tap +: 3])),
+      .test_enable (scan_en),
+      .gated_clk   (tap_clock[tap])
+    );
+
     // Pair tap 2j with x[2n] and x[2n+1], tap 2j+1 with x[2n-1] and x[2n]
     rcfe_fir_tap u_tap (
-      .tap_clock    (tap_clock[GROUP]),
+      .tap_clock    (tap_clock[tap]),
+      .triple_clock (triple_clock[GROUP]),
       .stage_clock  (stage_clock[GROUP]),
       .load         (restore_strobe),
       .context_word (ctx_rdata[FIELD +: 21]),
@@ -133,6 +172,7 @@ module rcfe_fir #(
       .select_even  ((tap % 2 == 0) ? group_even[GROUP] : group_odd_previous[GROUP]),
       .select_odd   ((tap % 2 == 0) ? group_odd[GROUP] : group_even[GROUP]),
       .word         (word[tap]),
+      .step_carry   (step_carry[tap]),
       .even_low     (even_low[tap]),
       .even_mid     (even_mid[tap]),
       .even_high    (even_high[tap]),
@@ -200,7 +240,7 @@ module rcfe_fir #(
 
     // Hold only the bits that can be set
     // The two low carry bits are always zero.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge chain_clock[pair / GROUP_PAIRS]) begin
       even_sum_held <= even_sum_next[pair][WIDTH-1:0];
       even_carry_held <= even_carry_next[pair][WIDTH-1:2];
       odd_sum_held <= odd_sum_next[pair][WIDTH-1:0];
@@ -215,7 +255,7 @@ module rcfe_fir #(
   end
 
   // Stage 5: merge adder
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clock) begin
     f_even <= even_sum[0] + even_carry[0] + SIGN_BIAS;
     f_odd <= odd_sum[0] + odd_carry[0] + SIGN_BIAS;
   end

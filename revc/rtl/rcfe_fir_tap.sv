@@ -2,6 +2,7 @@
 
 module rcfe_fir_tap (
   input  logic        tap_clock,
+  input  logic        triple_clock,
   input  logic        stage_clock,
   input  logic        load,
   input  logic [20:0] context_word,
@@ -11,6 +12,7 @@ module rcfe_fir_tap (
   input  logic [18:0] select_even,
   input  logic [18:0] select_odd,
   output logic [20:0] word,
+  output logic        step_carry,
   output logic [12:0] even_low,
   output logic [15:0] even_mid,
   output logic [16:0] even_high,
@@ -36,6 +38,9 @@ module rcfe_fir_tap (
   logic [11:0] triple_down;
   logic [20:0] adapted_word;
   logic [11:0] adapted_triple;
+  logic [10:0] carry_mask;
+  logic        carry_up;
+  logic        carry_down;
 
   // Stage the context word
   always_ff @(posedge stage_clock) begin
@@ -94,13 +99,29 @@ module rcfe_fir_tap (
     end
   end
 
+  // Foresee a coefficient move
+  // A step of one or two units of 2^mu crosses bit 11 only when word[10:mu+1]
+  // is all ones going up or all zeros going down. This is decoded from the
+  // registers instead of the adder's carry to keep it off the adder path, and
+  // it is a superset of coefficient_moved (mu of 10 always asks).
+  assign carry_mask = {step_fill[9:0], 1'b0};
+  assign carry_up = &(word[10:0] | ~carry_mask);
+  assign carry_down = ~|(word[10:0] & carry_mask);
+  assign step_carry = (~delta[2] & (delta[1] | delta[0]) & carry_up) | (delta[2] & carry_down);
+
   // Load or adapt the tap
   always_ff @(posedge tap_clock) begin
     if (load) begin
       word <= staged_word;
-      triple <= staged_triple;
     end else begin
       word <= adapted_word;
+    end
+  end
+
+  always_ff @(posedge triple_clock) begin
+    if (load) begin
+      triple <= staged_triple;
+    end else begin
       triple <= adapted_triple;
     end
   end

@@ -4,6 +4,7 @@ module rcfe_gain_loop (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        run_clock_enable,
   input  logic [6:0]  sample_even,
   input  logic [6:0]  sample_odd,
   input  logic        read_gate,
@@ -30,6 +31,8 @@ module rcfe_gain_loop (
   logic [15:0]       gain_next;
   logic [15:0]       context_gain;
   logic              update;
+  logic              stage_clock;
+  logic              run_clock;
 
   // Compare the pair level with the target
   assign magnitude_even = sample_even[6] ? 7'(-sample_even) : sample_even;
@@ -56,14 +59,29 @@ module rcfe_gain_loop (
   assign update = update_allow & enable & (mode_servo | read_gate);
 
   // Stage the context slice
-  always_ff @(posedge clk) begin
-    if (ctx_rvalid) begin
-      context_gain <= ctx_rdata;
-    end
+  rcfe_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (ctx_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    context_gain <= ctx_rdata;
   end
 
+  // Gate the accumulator clock
+  // The accumulator changes only on a reset clock or a clock in which
+  // running is high, and run_clock_enable covers the latter.
+  rcfe_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_clock_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (run_clock)
+  );
+
   // Load or update the accumulator
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clock) begin
     if (rst) begin
       gain <= '0;
     end else if (restore_strobe) begin

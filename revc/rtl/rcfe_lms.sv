@@ -14,6 +14,8 @@ module rcfe_lms #(
   input  logic              lms_enable,
   input  logic              update_allow,
   input  logic              restore_strobe,
+  input  logic              swap_busy,
+  input  logic              run_clock_enable,
   output logic              lms_update,
   output logic [3*TAPS-1:0] lms_delta
 );
@@ -31,6 +33,7 @@ module rcfe_lms #(
   logic                qualified;
   logic                request;
   logic                delta_clock;
+  logic                line_clock;
   logic [3*TAPS-1:0]   delta_next;
 
   // Sum -sgn(e) s(x) over both samples
@@ -47,14 +50,26 @@ module rcfe_lms #(
     return first_term + second_term;
   endfunction
 
+  // Gate the sign lines and error signs
+  // Run the lines from the first edge of every swap, because the settings
+  // load at its last edge and the earliest qualified pair after the load reads
+  // the odd line just as its ODD_DEPTH edges have passed. Outside a swap they
+  // run only with adaptation on and the engine running or draining.
+  rcfe_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (swap_busy | lms_enable & run_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (line_clock)
+  );
+
   // Delay the sample signs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clock) begin
     positive_even <= {positive_even[EVEN_DEPTH-1:1], ~sample_even[6]};
     positive_odd <= {positive_odd[ODD_DEPTH-1:1], ~sample_odd[6]};
   end
 
   // Register the error signs of the stage-6 pair
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clock) begin
     error_even <= err_sign_even;
     error_odd <= err_sign_odd;
   end

@@ -6,6 +6,7 @@ module rcfe_reader_sum #(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        run_clock_enable,
   input  logic [21:0] f0_even,
   input  logic [21:0] f0_odd,
   input  logic [21:0] f1_even,
@@ -46,6 +47,7 @@ module rcfe_reader_sum #(
   logic       servo_5;
   logic [9:0] eq_even_next;
   logic [9:0] eq_odd_next;
+  logic       flag_clock;
 
   // Round, scale and saturate one output
   function automatic logic [9:0] equalize(
@@ -104,7 +106,7 @@ module rcfe_reader_sum #(
   assign eq_even_next = equalize(f0_even, f1_even);
   assign eq_odd_next = equalize(f0_odd, f1_odd);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flag_clock) begin
     eq_even <= eq_even_next;
     eq_odd <= eq_odd_next;
   end
@@ -114,13 +116,22 @@ module rcfe_reader_sum #(
   assign {decision_odd, err_sign_odd} = slice(eq_odd, slicer_level);
 
   // Stage 7: eq_ port registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flag_clock) begin
     eq_sample_even <= eq_even;
     eq_sample_odd <= eq_odd;
   end
 
+  // Gate the sample and flag registers
+  // They settle within the run clock's drain after the last sample change.
+  rcfe_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (run_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clock)
+  );
+
   // Count the swap gap
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flag_clock) begin
     if (rst) begin
       gap_count <= '0;
     end else if (restore_strobe) begin
@@ -131,7 +142,7 @@ module rcfe_reader_sum #(
   end
 
   // Follow the mode of the loaded taps
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flag_clock) begin
     if (rst) begin
       tap_mode <= 1'b0;
     end else if (restore_strobe) begin
@@ -143,7 +154,7 @@ module rcfe_reader_sum #(
   // Stage 2 takes running and the mode after the capture edge with the read
   // gate of the capture cycle. Stage 4 drops mixed chain outputs and takes the
   // tap mode, and a load clears loop-valid in stages 4 and 5.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flag_clock) begin
     if (rst) begin
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;

@@ -75,6 +75,10 @@ module rcfe_regs #(
   logic        bank_done;
   logic        capture_read_done;
   logic        capture_busy_last;
+  logic        servo_settings_enable;
+  logic        servo_settings_clock;
+  logic        source_settings_enable;
+  logic        source_settings_clock;
 
   logic id_read_sel;
   logic config_read_sel;
@@ -172,23 +176,35 @@ module rcfe_regs #(
   assign byte_enable = {{8{request_wstrb[1]}}, {8{request_wstrb[0]}}};
   assign write_value = request_wdata[15:0] & byte_enable;
 
-  // Write the control registers
+  // Write the run bit
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       run <= 1'b0;
-      head <= 4'd0;
+    end else if (control_write_strobe && request_wstrb[0]) begin
+      run <= request_wdata[0];
+    end
+  end
+
+  // Gate the servo settings clock
+  assign servo_settings_enable = axi_rst || servo_sam_write_strobe || servo_window_write_strobe
+                                 || servo_format_write_strobe;
+
+  rcfe_clock_gate u_servo_settings_gate (
+    .clk         (axi_clk),
+    .enable      (servo_settings_enable),
+    .test_enable (scan_en),
+    .gated_clk   (servo_settings_clock)
+  );
+
+  // Write the servo settings
+  always_ff @(posedge servo_settings_clock) begin
+    if (axi_rst) begin
       sam_pattern <= 16'he5b3;
       sam_mismatch <= 4'd0;
       sam_window <= 16'h0400;
       gray_samples <= 4'd4;
       burst_quads <= 6'd8;
     end else begin
-      if (control_write_strobe && request_wstrb[0]) begin
-        run <= request_wdata[0];
-      end
-      if (head_write_strobe && request_wstrb[0]) begin
-        head <= request_wdata[3:0];
-      end
       if (servo_sam_write_strobe) begin
         sam_pattern <= (sam_pattern & ~byte_enable) | write_value;
       end
@@ -207,12 +223,34 @@ module rcfe_regs #(
     end
   end
 
+  // Gate the head and source clock
+  // A zone clear writes a source register without a strobe, so it opens the
+  // gate too.
+  assign source_settings_enable = axi_rst || head_write_strobe || data_source_write_strobe
+                                  || servo_source_write_strobe || (zone_clear[0] && !zone_clear_ack[0])
+                                  || (zone_clear[1] && !zone_clear_ack[1]);
+
+  rcfe_clock_gate u_source_settings_gate (
+    .clk         (axi_clk),
+    .enable      (source_settings_enable),
+    .test_enable (scan_en),
+    .gated_clk   (source_settings_clock)
+  );
+
+  // Write the head
+  always_ff @(posedge source_settings_clock) begin
+    if (axi_rst) begin
+      head <= 4'd0;
+    end else if (head_write_strobe && request_wstrb[0]) begin
+      head <= request_wdata[3:0];
+    end
+  end
+
   // Clear a used zone bit. A firmware write in the same cycle wins.
-  always_ff @(posedge axi_clk) begin
+  always_ff @(posedge source_settings_clock) begin
     if (axi_rst) begin
       data_source <= 6'd0;
       servo_source <= 6'd0;
-      zone_clear_ack <= 2'b00;
     end else begin
       if (zone_clear[0] && !zone_clear_ack[0]) begin
         data_source[5] <= 1'b0;
@@ -220,13 +258,21 @@ module rcfe_regs #(
       if (zone_clear[1] && !zone_clear_ack[1]) begin
         servo_source[5] <= 1'b0;
       end
-      zone_clear_ack <= zone_clear;
       if (data_source_write_strobe && request_wstrb[0]) begin
         data_source <= request_wdata[5:0];
       end
       if (servo_source_write_strobe && request_wstrb[0]) begin
         servo_source <= request_wdata[5:0];
       end
+    end
+  end
+
+  // Acknowledge the zone clear
+  always_ff @(posedge axi_clk) begin
+    if (axi_rst) begin
+      zone_clear_ack <= 2'b00;
+    end else begin
+      zone_clear_ack <= zone_clear;
     end
   end
 

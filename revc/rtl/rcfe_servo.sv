@@ -33,7 +33,11 @@ module rcfe_servo (
 
   state_t      state;
   logic        detector_clk;
+  logic        result_clk;
   logic        gate_enable;
+  logic [9:0]  even_in;
+  logic [9:0]  odd_in;
+  logic        pair_in;
   logic        restart;
   logic        pair_present;
   logic [9:0]  sample_even;
@@ -71,6 +75,13 @@ module rcfe_servo (
     .gated_clk   (detector_clk)
   );
 
+  // Hold the detector inputs while the gate is closed
+  // Every detector register takes these only on clocks where gate_enable is
+  // high, so the mark compare and the field logic see no data sector traffic.
+  assign even_in = eq_even & {10{gate_enable}};
+  assign odd_in = eq_odd & {10{gate_enable}};
+  assign pair_in = pair_valid & pair_servo & gate_enable;
+
   // Flag a load into servo mode
   // The restart acts one clock after the load, so the last pair of a wedge
   // whose data load was only four clocks earlier is still taken.
@@ -84,18 +95,18 @@ module rcfe_servo (
 
   // Register the reader-sum pair
   always_ff @(posedge detector_clk) begin
-    pair_present <= pair_valid & pair_servo;
-    sample_even <= eq_even;
-    sample_odd <= eq_odd;
+    pair_present <= pair_in;
+    sample_even <= even_in;
+    sample_odd <= odd_in;
     previous_odd <= sample_odd;
   end
 
   rcfe_servo_sam u_sam (
     .clk          (detector_clk),
     .restart      (restart),
-    .pair_in      (pair_valid & pair_servo),
-    .bit_even     (~eq_even[9]),
-    .bit_odd      (~eq_odd[9]),
+    .pair_in      (pair_in),
+    .bit_even     (~even_in[9]),
+    .bit_odd      (~odd_in[9]),
     .sam_pattern  (sam_pattern),
     .sam_mismatch (sam_mismatch),
     .sam_window   (sam_window),
@@ -204,20 +215,32 @@ module rcfe_servo (
     end
   end
 
-  // Register the result word
-  // Bits 23:16 are zero in every word and are tied off rather than registered.
+  // Flag the result word
   always_ff @(posedge clk) begin
     if (rst) begin
       servo_valid <= 1'b0;
-      servo_result[31:24] <= '0;
-      servo_result[15:0] <= '0;
     end else begin
       servo_valid <= word_pending;
-      if (word_pending) begin
-        servo_result[31:28] <= word_kind;
-        servo_result[27:24] <= word_head;
-        servo_result[15:0] <= word_value;
-      end
+    end
+  end
+
+  // Register the result word behind its gate
+  // Bits 23:16 are zero in every word and are tied off rather than registered.
+  rcfe_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (rst | word_pending),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (rst) begin
+      servo_result[31:24] <= '0;
+      servo_result[15:0] <= '0;
+    end else if (word_pending) begin
+      servo_result[31:28] <= word_kind;
+      servo_result[27:24] <= word_head;
+      servo_result[15:0] <= word_value;
     end
   end
 

@@ -4,6 +4,7 @@ module rcfe_timing_loop (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        run_clock_enable,
   input  logic [9:0]  eq_even,
   input  logic [9:0]  eq_odd,
   input  logic [1:0]  decision_even,
@@ -47,6 +48,8 @@ module rcfe_timing_loop (
   logic [23:0]        context_phase;
   logic [23:0]        context_frequency;
   logic [7:0]         phase_code_transport;
+  logic               stage_clock;
+  logic               run_clock;
 
   // Prepare the terms ahead of the decisions
   // P = eq[2n] (a[2n-1] - a[2n+1]) + a[2n] (eq[2n+1] - eq[2n-1]). The slicer
@@ -98,8 +101,10 @@ module rcfe_timing_loop (
 
   // Register the detector with its gains applied
   // Both shifts are taken here so that the loop filter stage is a single
-  // three-input add behind update_en.
-  always_ff @(posedge clk) begin
+  // three-input add behind update_en. The detector follows the reader sum's
+  // registers and the restored gains, which settle inside the run clock's
+  // drain, so it takes the run clock too.
+  always_ff @(posedge run_clock) begin
     previous_eq <= signed'(eq_odd);
     previous_decision <= signed'(decision_odd);
     phase_error <= signed'({detector, 10'd0}) >>> kp;
@@ -111,10 +116,21 @@ module rcfe_timing_loop (
     restore_hold <= restore_strobe & ~mode_servo;
   end
 
+  // Gate the loop state clock
+  // The update flag and the accumulators change only on a reset clock or a
+  // clock in which running is high, and run_clock_enable covers the latter.
+  // The detector registers above settle within its drain.
+  rcfe_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_clock_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (run_clock)
+  );
+
   // Qualify the update
   // The two samples in flight at a restore into data mode were filtered with
   // the servo taps, so the two updates after it are held.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clock) begin
     if (rst) begin
       update_en <= 1'b0;
     end else begin
@@ -136,15 +152,20 @@ module rcfe_timing_loop (
   end
 
   // Stage the context row
-  always_ff @(posedge clk) begin
-    if (ctx_rvalid) begin
-      context_phase <= ctx_rdata[23:0];
-      context_frequency <= ctx_rdata[47:24];
-    end
+  rcfe_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (ctx_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    context_phase <= ctx_rdata[23:0];
+    context_frequency <= ctx_rdata[47:24];
   end
 
   // Load or update the accumulators
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clock) begin
     if (rst) begin
       phase <= '0;
       frequency <= '0;
