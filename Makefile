@@ -31,7 +31,8 @@ export PLATFORM_DIR THREADS TAPS GRADE
 RTL_ROOT = $(filter-out ./,$(dir $(patsubst %/,%,$(dir $(FILE_LIST)))))
 RTL_SOURCES = $(FILE_LIST) $(addprefix $(RTL_ROOT),$(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILE_LIST) 2>/dev/null | grep -v '^[-+]'))
 CONSTRAINTS := constraints/rcfe_func.sdc constraints/rcfe_shift.sdc
-FLOW_COMMON = flow/settings.tcl flow/common.tcl $(GRADE_FILE) constraints/rcfe_func.sdc $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(GRADE_FILE) constraints/rcfe_func.sdc $(wildcard tools/hooks/*.tcl) \
+	$(if $(LAYOUT_SETTINGS),flow/stage.tcl flow/spare_clocks.tcl $(LAYOUT_SETTINGS))
 SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl flow/settings.tcl $(GRADE_FILE) constraints/rcfe_func.sdc
 FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
 PLACE_INPUTS = $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON)
@@ -53,6 +54,17 @@ deps:
 	apt-get update -qq
 	apt-get install -y -qq --no-install-recommends $(APT_PACKAGES)
 	python3 -m pip install --quiet -r requirements.txt
+
+# Layout settings of a configuration
+# LAYOUT_SETTINGS names a Tcl file of settings beside flow/settings.tcl, and
+# the layout stages then run through flow/stage.tcl, which reads it first.
+# Builds that name none run their stage scripts directly, so their stamps
+# and layouts stay as they are. GRID_STAGE=skip takes the routed layout as
+# the grid stage's, for a grid that is built whole at the floorplan.
+LAYOUT_SETTINGS ?=
+GRID_STAGE ?= run
+run_stage = $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LAYOUT_SETTINGS)) STAGE_SCRIPT=$(abspath $(1)) \
+	$(RUN_PNR) flow/stage.tcl,$(RUN_PNR) $(1))
 
 # Content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -95,49 +107,55 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha256
 	@mkdir -p $(LOGS)
 	python3 flow/floorplan.py --netlist $(BUILD)/synth.v --summary $(BUILD)/reports/synth_summary.rpt \
 		--settings flow/settings.tcl $(if $(DIE),--die $(DIE)) --output $(BUILD)/floorplan_geometry.tcl 2>&1 | tee $(LOGS)/floorplan.log
-	$(RUN_PNR) flow/floorplan.tcl 2>&1 | tee -a $(LOGS)/floorplan.log
+	$(call run_stage,flow/floorplan.tcl) 2>&1 | tee -a $(LOGS)/floorplan.log
 
 # Placement, spares and scan chains
 place: $(BUILD)/place.odb
 $(BUILD)/place.odb: $(STAMPS)/place.sha256
 	@mkdir -p $(LOGS)
-	$(RUN_PNR) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	$(call run_stage,flow/place.tcl) 2>&1 | tee $(LOGS)/place.log
 
 # Clock tree
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(LOGS)
-	$(RUN_PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	$(call run_stage,flow/cts.tcl) 2>&1 | tee $(LOGS)/cts.log
 
 # Global route and repair
 groute: $(BUILD)/groute.odb
 $(BUILD)/groute.odb: $(STAMPS)/groute.sha256
 	@mkdir -p $(LOGS)
-	$(RUN_PNR) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+	$(call run_stage,flow/groute.tcl) 2>&1 | tee $(LOGS)/groute.log
 
 # Threshold-voltage and size recovery
 recover: $(BUILD)/recover.odb
 $(BUILD)/recover.odb: $(STAMPS)/recover.sha256
 	@mkdir -p $(LOGS)
-	$(RUN_PNR) flow/recover.tcl 2>&1 | tee $(LOGS)/recover.log
+	$(call run_stage,flow/recover.tcl) 2>&1 | tee $(LOGS)/recover.log
 
 # Detailed routing
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
-	$(RUN_PNR) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+	$(call run_stage,flow/route.tcl) 2>&1 | tee $(LOGS)/route.log
 
 # Grid straps added to the routed layout, and the touched nets routed again
 grid: $(BUILD)/grid.odb
 $(BUILD)/grid.odb: $(STAMPS)/grid.sha256
 	@mkdir -p $(LOGS)
-	$(RUN_PNR) flow/grid.tcl 2>&1 | tee $(LOGS)/grid.log
+ifeq ($(GRID_STAGE),skip)
+	cp $(BUILD)/route.def $(BUILD)/grid.def
+	cp $(BUILD)/route.odb $@
+	@echo "grid: stage skipped, the routed layout stands" | tee $(LOGS)/grid.log
+else
+	$(call run_stage,flow/grid.tcl) 2>&1 | tee $(LOGS)/grid.log
+endif
 
 # Fill, views and GDS through KLayout
 final: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(STAMPS)/final.sha256
 	@mkdir -p $(LOGS)
-	$(RUN_PNR) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+	$(call run_stage,flow/final.tcl) 2>&1 | tee $(LOGS)/final.log
 	VIEW_CORNER=slow $(RUN_PNR) flow/timing_model.tcl 2>&1 | tee -a $(LOGS)/final.log
 	VIEW_CORNER=fast $(RUN_PNR) flow/timing_model.tcl 2>&1 | tee -a $(LOGS)/final.log
 	klayout -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
@@ -314,10 +332,12 @@ drop-what-if: $(BUILD)/final.gds
 # the sign-off command on each configuration, one after the other.
 signoff: final views view-check checks scan-sim reset-check equiv power clock-report clock-shape revb-sim-all revb-model-test revb-views \
 		revb-view-check revb-checks revb-equiv xor revb-power fast fast-views fast-view-check fast-checks fast-equiv fast-power \
-		fast-clock-report fast-clock-shape dropin
+		fast-clock-report fast-clock-shape dropin revc-sim-all revc-gate-test revc revc-views revc-view-check revc-checks revc-equiv \
+		revc-power revc-clock-report revc-clock-shape revc-dropin
 	signoff run signoff/rcfe.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_revb.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_fast.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/rcfe_revc.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Revision B
 # The patches in eco/ apply in order to a copy of the frozen sources, and the
@@ -454,6 +474,62 @@ dropin: $(BUILD)/final.gds fast
 	python3 scripts/check_dropin.py --base $(BUILD)/final.def --other $(FAST)/final.def --report $(FAST)/reports/dropin.rpt
 endif
 
+# Revision C
+# Revision B's function at 1.35 GHz with the power changes in revc/rtl/,
+# laid out again on all layers in revision A's outline. Its sources are
+# committed, so synthesis reads revc/rtl/files.f itself. The grid of the
+# grid stage is built at the floorplan (flow/revc.tcl), so the grid stage is
+# skipped and no signal net is routed twice.
+REVC ?= build/revc
+REVC_FILE_LIST := revc/rtl/files.f
+REVC_MAKE = $(MAKE) --no-print-directory BUILD=$(REVC) FILE_LIST=$(REVC_FILE_LIST) LAYOUT_SETTINGS=flow/revc.tcl \
+	GRID_STAGE=skip PERTURB=$(REVC)_perturb
+ifeq ($(filter $(BUILD),$(REVB) $(FAST) $(REVC)),)
+.PHONY: revc-design revc revc-views revc-view-check revc-checks revc-equiv revc-power revc-paths revc-clock-report \
+	revc-clock-shape revc-image revc-sim-all revc-gate-test revc-dropin
+revc-design: $(REVC)/design.json
+$(REVC)/design.json: $(REVB)/design.json $(REVC_FILE_LIST) scripts/revc_design.py
+	python3 scripts/revc_design.py --design $(REVB)/design.json --file-list $(REVC_FILE_LIST) --output $@
+revc: $(REVC)/design.json
+	$(REVC_MAKE) final
+revc-views: revc
+	$(REVC_MAKE) views
+revc-view-check: revc
+	$(REVC_MAKE) view-check
+revc-checks: revc
+	$(REVC_MAKE) checks scan-sim reset-check RESET_RTL_LIST=$(REVC_FILE_LIST)
+revc-equiv: revc
+	$(REVC_MAKE) equiv
+revc-paths: revc
+	$(REVC_MAKE) paths
+revc-clock-report: revc
+	$(REVC_MAKE) clock-report
+revc-clock-shape: revc
+	$(REVC_MAKE) clock-shape
+revc-image: revc
+	$(REVC_MAKE) image
+
+# Revision B's bench on revision C's sources, all sixteen runs
+revc-sim-all: $(REVB)/design.json
+	$(MAKE) --no-print-directory sim-all BUILD=$(REVC) FILE_LIST=$(REVC_FILE_LIST) BENCH_ROOT=$(REVB)/src/ \
+		SIM_PLUSARGS=+vectors=$(REVB)/src/tests/cases/vectors
+
+# Standard-cell power of revision C at the workload, in revision B's bench
+# at 1.35 GHz, on build/revc as it stands
+REVC_POWER_REFERENCE_MW ?=
+revc-power:
+	$(REVC_MAKE) power POWER_BENCH_ROOT=$(REVB)/src POWER_DESIGN=$(REVC)/design.json \
+		POWER_LIMITS=signoff/rcfe_revc.limits.toml POWER_REFERENCE_MW=$(REVC_POWER_REFERENCE_MW)
+
+# Clock gates of revision C closed in their stretches, in revision B's bench
+revc-gate-test: $(REVB)/design.json
+	python3 -m pytest -q -s tests/cases/test_gate_enables.py
+
+# Revision C drops into revision A's place
+revc-dropin: $(BUILD)/final.gds revc
+	python3 scripts/check_dropin.py --base $(BUILD)/final.def --other $(REVC)/final.def --report $(REVC)/reports/dropin.rpt
+endif
+
 # Continuous integration: function, the full flow, early constraints, own checks, equivalence
 ci:
 	$(MAKE) model-test
@@ -471,6 +547,6 @@ ci:
 	signoff run signoff/rcfe_fast.toml --only placement,macros,grid,routing,slack,constrained,exceptions --out $(SIGNOFF_OUT)/ci-fast-layout -j 4
 
 clean:
-	rm -rf $(BUILD) $(REVB) $(FAST)
+	rm -rf $(BUILD) $(REVB) $(FAST) $(REVC)
 
 FORCE:

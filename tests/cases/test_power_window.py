@@ -17,11 +17,15 @@ import stream_window as window  # noqa: E402
 SETTINGS = Path(os.environ.get("POWER_WINDOW_SETTINGS", ROOT / "signoff"))
 REVB_SOURCE = ROOT / "build" / "revb" / "src"
 
-# Configurations: grade settings, grade constraints and the bench they run
+# Configurations: the settings that give the window, grade constraints,
+# whether they run the patched bench, and their own file list
+# Revision C's window is set both by the grade settings and by its limits,
+# and each must be the stream's.
 CONFIGURATIONS = {
-    "rcfe": ("grade_rcfe.toml", "grade_rcfe.sdc", False),
-    "rcfe-revb": ("grade_rcfe.toml", "grade_rcfe.sdc", True),
-    "rcfe-fast": ("grade_rcfe_fast.toml", "grade_rcfe_fast.sdc", True),
+    "rcfe": (["grade_rcfe.toml"], "grade_rcfe.sdc", False, None),
+    "rcfe-revb": (["grade_rcfe.toml"], "grade_rcfe.sdc", True, None),
+    "rcfe-fast": (["grade_rcfe_fast.toml"], "grade_rcfe_fast.sdc", True, None),
+    "rcfe-revc": (["grade_rcfe.toml", "rcfe_revc.limits.toml"], "grade_rcfe.sdc", True, "revc/rtl/files.f"),
 }
 
 
@@ -40,13 +44,13 @@ def revb_source():
     return REVB_SOURCE
 
 
-def workload_log(tmp_path, period_ns, source):
+def workload_log(tmp_path, period_ns, source, file_list=None):
     """Run the workload in the simulator at one clock period and return its log."""
     command = ["make", "--no-print-directory", "sim", f"BUILD={tmp_path}",
                f"SIM_PLUSARGS=+period_ns={period_ns}"]
     if source:
         relative = source.relative_to(ROOT)
-        command += [f"FILE_LIST={relative}/rtl/files.f", f"BENCH_ROOT={relative}/",
+        command += [f"FILE_LIST={file_list or f'{relative}/rtl/files.f'}", f"BENCH_ROOT={relative}/",
                     f"SIM_PLUSARGS=+vectors={relative}/tests/cases/vectors +period_ns={period_ns}"]
     print("power window: running", " ".join(command), flush=True)
     completed = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=900)
@@ -111,16 +115,17 @@ def test_start_cycle_parse():
 
 @pytest.mark.parametrize("name", sorted(CONFIGURATIONS))
 def test_configured_window(name, segments, tmp_path, request):
-    settings, grade, patched = CONFIGURATIONS[name]
+    settings, grade, patched, file_list = CONFIGURATIONS[name]
     source = request.getfixturevalue("revb_source") if patched else None
     period = window.grade_period_ns(ROOT / "constraints" / grade)
-    start = window.stream_start_cycle(workload_log(tmp_path, period, source))
+    start = window.stream_start_cycle(workload_log(tmp_path, period, source, file_list))
     clock = window.bench_period_ns(period)
     expected = window.windows(segments, start, clock)["stream"][0]
-    configured = window.configured_window(SETTINGS / settings)
-    print(f"power window: {name} start edge {start}, clock {clock} ns, configured {configured}, "
-          f"stream {expected}", flush=True)
-    assert window.check_bounds(configured, expected, segments, start, clock) == []
+    for file_name in settings:
+        configured = window.configured_window(SETTINGS / file_name)
+        print(f"power window: {name} {file_name} start edge {start}, clock {clock} ns, configured {configured}, "
+              f"stream {expected}", flush=True)
+        assert window.check_bounds(configured, expected, segments, start, clock) == [], file_name
 
 
 @pytest.mark.parametrize("settings", ["grade_rcfe.toml", "grade_rcfe_fast.toml"])

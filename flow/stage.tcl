@@ -1,0 +1,11 @@
+# rcfe layout stage with a configuration's settings
+
+source $::env(LAYOUT_SETTINGS)
+source $::env(STAGE_SCRIPT)
+
+# Run the configuration's own step on the saved stage
+set stage_name [file rootname [file tail $::env(STAGE_SCRIPT)]]
+if {[info exists stage_end($stage_name)]} {
+    puts "flow: $stage_name end step $stage_end($stage_name)"
+    source $flow_dir/$stage_end($stage_name)
+}
