@@ -113,7 +113,11 @@ module rcfe_fir #(
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
 
-    // Gate the group's chain pairs
+    logic [18:0] copy_even;
+    logic [18:0] copy_odd;
+    logic [18:0] copy_odd_previous;
+
+    // Gate the group's copies and chain pairs
     rcfe_clock_gate u_chain_gate (
       .clk         (clk),
       .enable      (run_clock_enable),
@@ -123,12 +127,17 @@ module rcfe_fir #(
 
     // Stage 3: broadcast copies of the selects
     // The even phase of an odd tap takes the odd sample of the pair before,
-    // which each group keeps one clock longer.
-    always_ff @(posedge pipe_clock) begin
-      group_even[group] <= select_even;
-      group_odd[group] <= select_odd;
-      group_odd_previous[group] <= group_odd[group];
+    // which each group keeps one clock longer. The copies share the clock of
+    // the group's chain pairs, which are placed beside them.
+    always_ff @(posedge chain_clock[group]) begin
+      copy_even <= select_even;
+      copy_odd <= select_odd;
+      copy_odd_previous <= copy_odd;
     end
+
+    assign group_even[group] = copy_even;
+    assign group_odd[group] = copy_odd;
+    assign group_odd_previous[group] = copy_odd_previous;
 
     // Gate the premultiple and staging clocks
     rcfe_clock_gate u_triple_gate (
