@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/equiv_revc.mk
 
 DESIGN := rcfe
 TAPS ?= 18
