@@ -40,7 +40,6 @@ module rcfe_fir #(
   logic        triple_clock [GROUPS];
   logic        stage_clock [GROUPS];
   logic        pipe_clock;
-  logic        chain_clock [GROUPS];
   logic [TAPS-1:0]   step_carry;
   logic [GROUPS-1:0] group_carry;
   logic [11:0] step_one;
@@ -70,7 +69,8 @@ module rcfe_fir #(
   // Gate the pipeline while the samples rest
   // The selects, broadcast copies, chain and merge registers only change
   // within a drain of an ADC sample change, a swap or a run, so they take
-  // the run clock. The ADC registers stay on the free clock.
+  // the run clock. The ADC registers stay on the free clock. One gate serves
+  // the whole pipeline, so its registers share the tree's leaf clusters.
   rcfe_clock_gate u_pipe_gate (
     .clk         (clk),
     .enable      (run_clock_enable),
@@ -117,19 +117,10 @@ module rcfe_fir #(
     logic [18:0] copy_odd;
     logic [18:0] copy_odd_previous;
 
-    // Gate the group's copies and chain pairs
-    rcfe_clock_gate u_chain_gate (
-      .clk         (clk),
-      .enable      (run_clock_enable),
-      .test_enable (scan_en),
-      .gated_clk   (chain_clock[group])
-    );
-
     // Stage 3: broadcast copies of the selects
     // The even phase of an odd tap takes the odd sample of the pair before,
-    // which each group keeps one clock longer. The copies share the clock of
-    // the group's chain pairs, which are placed beside them.
-    always_ff @(posedge chain_clock[group]) begin
+    // which each group keeps one clock longer.
+    always_ff @(posedge pipe_clock) begin
       copy_even <= select_even;
       copy_odd <= select_odd;
       copy_odd_previous <= copy_odd;
@@ -249,7 +240,7 @@ module rcfe_fir #(
 
     // Hold only the bits that can be set
     // The two low carry bits are always zero.
-    always_ff @(posedge chain_clock[pair / GROUP_PAIRS]) begin
+    always_ff @(posedge pipe_clock) begin
       even_sum_held <= even_sum_next[pair][WIDTH-1:0];
       even_carry_held <= even_carry_next[pair][WIDTH-1:2];
       odd_sum_held <= odd_sum_next[pair][WIDTH-1:0];

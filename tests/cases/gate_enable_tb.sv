@@ -225,7 +225,7 @@ module rcfe_gate_tb;
     if (name == "u_reader_sum.u_flag_gate") return "idle";
     if (name == "u_servo.u_result_gate" || name == "u_servo.u_gate") return "data";
     if (starts_with(name, "u_fir_")) begin
-      if (ends_with(name, ".u_pipe_gate") || ends_with(name, ".u_chain_gate")) return "idle";
+      if (ends_with(name, ".u_pipe_gate")) return "idle";
       if (ends_with(name, ".u_triple_gate") || ends_with(name, ".u_tap_gate")) return "adapt";
       if (ends_with(name, ".u_stage_gate")) return "swap";
     end
