@@ -103,6 +103,12 @@ checks:
       only, not through a clock gate, and no spare input is floating. Limit:
       0 faults. A metal-only change must find every kind of cell it needs
       near the nets it changes, on a free-running clock.
+      With --spare-clock-gate NAME, a spare flop may also reach clk through
+      that one gate, which must be an ICG whose CLK comes from clk through
+      buffers, whose ENA is driven directly by a TIELO cell and whose SE
+      comes from scan_en through buffers. The spare flops then shift with
+      scan_en high and hold in functional mode. A flop that a change puts
+      to use must be moved onto a free-running clock net.
 
   macro_clocks
       Every clock pin of every macro (clk, rclk, wclk) is driven by a
@@ -1603,24 +1609,33 @@ class Connectivity:
                 nets.append(net)
         return nets
 
-    def trace_back(self, net):
+    def walk_back(self, net):
         inversions = 0
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
             driver = self.driver(net)
             if driver is None:
-                return "no single driver", "", inversions
+                return "no single driver", None, inversions
             instance, pin = driver
             if instance is None:
-                return "port", unescape(pin), inversions
+                return "port", pin, inversions
             master = self.design.layout.components[instance].master
             if self.design.is_inverter(master):
                 inversions += 1
             elif not self.design.is_buffer(master):
-                return "cell", f"{unescape(instance)} ({master})", inversions
+                return "cell", instance, inversions
             net = self.input_net(instance)
-        return "open", "", inversions
+        return "open", None, inversions
+
+    def trace_back(self, net):
+        kind, name, inversions = self.walk_back(net)
+        if kind == "port":
+            return kind, unescape(name), inversions
+        if kind == "cell":
+            master = self.design.layout.components[name].master
+            return kind, f"{unescape(name)} ({master})", inversions
+        return kind, "", inversions
 
 
 # Results
@@ -2204,13 +2219,23 @@ def check_spares(design, report):
     if not options.spare_min <= share <= options.spare_max:
         faults.append(f"spare area is {share:.2f}% of the cell area, outside {options.spare_min:g}% to {options.spare_max:g}%")
 
+    # Judge the spare clock gate
+    gate_faults = spare_gate_faults(design, connectivity, report) if options.spare_clock_gate else None
+    if gate_faults:
+        faults.extend(gate_faults)
+
     # Trace spare clocks and inputs
     gated = 0
+    behind_gate = 0
     floating = 0
     for cell in spares:
         master = design.master(cell)
         if design.library.is_flop(cell.master):
             net = connectivity.pin_net.get((cell.name, "CLK"))
+            kind, name, inversions = connectivity.walk_back(net) if net else ("unconnected", None, 0)
+            if kind == "cell" and gate_faults == [] and unescape(name) == options.spare_clock_gate and not inversions % 2:
+                behind_gate += 1
+                continue
             kind, name, inversions = connectivity.trace_back(net) if net else ("unconnected", "", 0)
             if kind != "port" or name != options.clock_port or inversions % 2:
                 gated += 1
@@ -2222,12 +2247,52 @@ def check_spares(design, report):
                 floating += 1
                 if floating <= 10:
                     faults.append(f"{pin.name} of {unescape(cell.name)} is floating")
+    if options.spare_clock_gate:
+        report.note(f"spare flops behind {options.spare_clock_gate}: {behind_gate}")
     if gated > 10:
         faults.append(f"{gated} spare flops in all are off the free-running clock")
     if floating > 10:
         faults.append(f"{floating} spare inputs in all are floating")
     list_faults(report, faults)
     report.record("spares", not faults, f"{len(faults)}_faults", "0_faults", value={"faults": len(faults), "groups": len(groups), "area_pct": share, "worst_um": design.um(worst)}, faults=faults)
+
+
+def spare_gate_faults(design, connectivity, report):
+    options = design.options
+    components = design.layout.components
+    names = [name for name in components if unescape(name) == options.spare_clock_gate]
+    if not names:
+        return [f"spare clock gate {options.spare_clock_gate} is not in the DEF"]
+    gate = names[0]
+    master = components[gate].master
+    faults = []
+    if not master.startswith("ICG"):
+        faults.append(f"spare clock gate {options.spare_clock_gate} is a {master}, not a clock gate")
+
+    # Clock from clk through buffers
+    net = connectivity.pin_net.get((gate, "CLK"))
+    kind, name, inversions = connectivity.trace_back(net) if net else ("unconnected", "", 0)
+    if kind != "port" or name != options.clock_port or inversions % 2:
+        faults.append(f"CLK of {options.spare_clock_gate} comes from {kind} {name} through {inversions} inverters, not from {options.clock_port}")
+
+    # Enable tied low by its own tie cell
+    # Only a TIELO right on ENA counts. A buffer or inverter in between could
+    # be rewired to a live net by a metal change that leaves the tie alone.
+    net = connectivity.pin_net.get((gate, "ENA"))
+    driver = connectivity.driver(net) if net else None
+    tie = components[driver[0]].master if driver and driver[0] else ""
+    if not tie.startswith("TIELO"):
+        source = f"{unescape(driver[0])} ({tie})" if tie else (f"port {unescape(driver[1])}" if driver else "no single driver")
+        faults.append(f"ENA of {options.spare_clock_gate} on {unescape(net) if net else 'no net'} is driven by {source}, not tied low")
+
+    # Test enable from scan_en through buffers
+    enable_port = f"{options.scan_prefix}en"
+    net = connectivity.pin_net.get((gate, "SE"))
+    kind, name, inversions = connectivity.trace_back(net) if net else ("unconnected", "", 0)
+    if kind != "port" or name != enable_port or inversions % 2:
+        faults.append(f"SE of {options.spare_clock_gate} comes from {kind} {name} through {inversions} inverters, not from {enable_port} through buffers")
+    report.note(f"spare clock gate {options.spare_clock_gate} ({master}), ENA driven by {tie or 'no tie cell'}, {len(faults)} faults")
+    return faults
 
 
 def check_macro_clocks(design, report):
@@ -2361,6 +2426,7 @@ def parse_arguments(argv):
     parser.add_argument("--spare-pitch", type=float, default=25.0, help="coarsest spare grid pitch, um (25)")
     parser.add_argument("--spare-min", type=float, default=1.5, help="lowest spare share of cell area, %% (1.5)")
     parser.add_argument("--spare-max", type=float, default=2.5, help="highest spare share of cell area, %% (2.5)")
+    parser.add_argument("--spare-clock-gate", default=os.environ.get("SPARE_CLOCK_GATE") or None, help="clock gate instance that may stop the spare flops' clock (default $SPARE_CLOCK_GATE, else none)")
     options = parser.parse_args(argv)
     options.checks = CHECKS if not options.only else [name.strip() for name in options.only.split(",") if name.strip()]
     unknown = [name for name in options.checks if name not in CHECKS]

@@ -433,6 +433,111 @@ def test_spares_catch_a_group_short_of_a_cell(text, design, baseline, tmp_path):
     assert_caught("spares", baseline, completed, results)
 
 
+# Spare clock gate
+# The placed DEF gets one ICG in front of every spare flop's CLK, enabled by
+# its own TIELO cell and with SE on the spare flops' scan enable, unless the
+# layout holds that gate already.
+
+SPARE_GATE = "clock_gate_spares"
+
+
+def append_statements(text, name, statements):
+    header, end = section_bounds(text, name)
+    count = int(header.group(0).split()[1]) + len(statements)
+    body = text[header.end():end].rstrip("\n") + "\n" + "".join(f"    {statement}\n" for statement in statements)
+    return text[:header.start()] + f"{name} {count} ;" + body + text[end:]
+
+
+def move_pin(text, instance, pin, net):
+    pattern = re.compile(rf"\(\s*{re.escape(instance)}\s+{pin}\s*\)")
+
+    def change(statement):
+        statement = pattern.sub("", statement)
+        if statement_name(statement) == net:
+            statement = statement.replace(f"- {net} ", f"- {net} ( {instance} {pin} ) ", 1)
+        return statement
+    return rewrite_section(text, "NETS", change)
+
+
+def spare_flops(design):
+    return [cell for cells in spare_groups(design).values() for cell in cells if cell.master.startswith("SDFH")]
+
+
+def gate_spare_clocks(text, design):
+    connectivity = design.connectivity()
+    if SPARE_GATE in design.layout.components:
+        print(f"the placed DEF holds {SPARE_GATE} already", flush=True)
+        return text, connectivity.pin_net[(SPARE_GATE, "ENA")]
+    flops = spare_flops(design)
+    clock = connectivity.pin_net[(flops[0].name, "CLK")]
+    scan_enable = connectivity.pin_net[(flops[0].name, "SE")]
+    pins = {f"( {cell.name} CLK )" for cell in flops}
+    print(f"gating {len(flops)} spare flops off {clock}, SE on {scan_enable}", flush=True)
+
+    # Hang the gate on the clock and the scan enable
+    def change(statement):
+        name = statement_name(statement)
+        if name == clock:
+            statement = re.sub(r"\(\s*(\S+)\s+CLK\s*\)", lambda match: "" if match.group(0) in pins else match.group(0), statement)
+            statement = statement.replace(f"- {clock} ", f"- {clock} ( {SPARE_GATE} CLK ) ", 1)
+        elif name == scan_enable:
+            statement = statement.replace(f"- {scan_enable} ", f"- {scan_enable} ( {SPARE_GATE} SE ) ", 1)
+        return statement
+    text = rewrite_section(text, "NETS", change)
+
+    # Add the gate, its tie cell and their nets
+    x, y = flops[0].x, flops[0].y
+    text = append_statements(text, "COMPONENTS", [
+        f"- {SPARE_GATE} ICGx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;",
+        f"- {SPARE_GATE}_tie TIELOx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;",
+    ])
+    text = append_statements(text, "NETS", [
+        f"- {SPARE_GATE}_enable ( {SPARE_GATE}_tie L ) ( {SPARE_GATE} ENA ) + USE SIGNAL ;",
+        f"- clock_spares ( {SPARE_GATE} GCLK ) " + " ".join(sorted(pins)) + " + USE CLOCK ;",
+    ])
+    return text, f"{SPARE_GATE}_enable"
+
+
+def live_net(design):
+    connectivity = design.connectivity()
+    for cell in design.cells:
+        if cell.master.startswith("SDFH") and not checker.unescape(cell.name).startswith("spare_"):
+            net = connectivity.pin_net.get((cell.name, "QN"))
+            if net:
+                return net
+    raise AssertionError("the placed DEF has no functional flop output to use")
+
+
+def test_spares_take_a_spare_gate_tied_low(text, design, baseline, tmp_path, monkeypatch):
+    monkeypatch.delenv("SPARE_CLOCK_GATE", raising=False)
+    gated, _ = gate_spare_clocks(text, design)
+    path = write_copy(tmp_path, gated)
+    completed, results = run_checks(path, "spares", tmp_path, ["--spare-clock-gate", SPARE_GATE])
+    if baseline["spares"]["status"] == "PASS":
+        assert check_line(completed.stdout, "spares") == "PASS", "spares refuses a spare gate whose enable is tied low"
+    else:
+        assert not new_faults(baseline["spares"], results["spares"]), "spares finds new faults at a spare gate whose enable is tied low"
+
+    # Refuse the same gate when it is not named
+    completed, results = run_checks(path, "spares", tmp_path)
+    assert check_line(completed.stdout, "spares") == "FAIL", "spares takes a spare gate that is not named"
+    assert completed.returncode != 0, "the script exits 0 on a failing check"
+
+
+@pytest.mark.parametrize("fault", ["enable_on_a_live_net", "test_enable_off_scan_en"])
+def test_spares_catch_a_spare_gate_that_can_open(text, design, baseline, tmp_path, fault):
+    gated, tie_net = gate_spare_clocks(text, design)
+    if fault == "enable_on_a_live_net":
+        net = live_net(design)
+        print(f"moving {SPARE_GATE}/ENA to {net}", flush=True)
+        broken = move_pin(gated, SPARE_GATE, "ENA", net)
+    else:
+        print(f"moving {SPARE_GATE}/SE to {tie_net}", flush=True)
+        broken = move_pin(gated, SPARE_GATE, "SE", tie_net)
+    completed, results = run_checks(write_copy(tmp_path, broken), "spares", tmp_path, ["--spare-clock-gate", SPARE_GATE])
+    assert_caught("spares", baseline, completed, results)
+
+
 # Macro clocks
 
 def test_macro_clocks_catch_an_ungated_pin(text, design, baseline, tmp_path):
