@@ -23,6 +23,20 @@ MASKS = {
     },
 }
 
+# Unit outputs compared only while a transfer is pending
+# The pending flag is rebuilt from the unit's pins: it rises with the request
+# and falls at the edge after the response, as the unit's own flag does.
+TRANSFER_MASKS = {
+    "rcfe_axi": {
+        "clock": "axi_clk",
+        "clear": "axi_rst || !axi_aresetn",
+        "start": "request_valid",
+        "end": "response_valid",
+        "outputs": ["request_address", "request_wdata", "request_wstrb"],
+    },
+}
+
+PORT = re.compile(r"\b(input|output)\s+(?:logic|wire)?\s*(\[[^\]]+\])?\s*(\w+)")
 INSTANCE = re.compile(r"\b(" + "|".join(MASKS) + r")\s+(\w+)\s*\(")
 CONNECTION = re.compile(r"\.(\w+)\s*\(")
 
@@ -74,11 +88,50 @@ def mask_instances(text, name):
         print(f"macro_pin_masks: {name}: {master} {instance} masked")
 
 
+def observed_unit(text, unit):
+    # Read the unit's ports
+    header = re.search(r"\bmodule\s+" + unit + r"\b.*?\((.*?)\);", text, re.S)
+    if not header:
+        raise ValueError(f"{unit}: no module header")
+    body = re.sub(r"//.*", "", header.group(1))
+    ports = [(direction, width or "", name) for direction, width, name in PORT.findall(body)]
+    mask = TRANSFER_MASKS[unit]
+    names = [name for _, _, name in ports]
+    missing = [name for name in mask["outputs"] if name not in names]
+    if missing:
+        raise ValueError(f"{unit}: no port {', '.join(missing)}")
+
+    # Write the wrapper, masked outputs reading 0 while idle
+    lines = [f"// {unit} observed at its transfer outputs\n", f"module {unit}_observed ("]
+    lines.append(",\n".join(f"  {direction} logic {width} {name}".replace("  ", " ").replace("logic  ", "logic ")
+                             for direction, width, name in ports))
+    lines.append(");\n")
+    lines.append("  logic observe;\n  logic held;")
+    for direction, width, name in ports:
+        if name in mask["outputs"]:
+            lines.append(f"  logic {width} {name}_raw;")
+    lines.append("")
+    connections = [f"    .{name} ({name}_raw)" if name in mask["outputs"] else f"    .{name} ({name})"
+                   for _, _, name in ports]
+    lines.append(f"  {unit} u_unit (\n" + ",\n".join(connections) + "\n  );\n")
+    lines.append(f"  assign observe = {mask['start']} || held;\n")
+    lines.append(f"  always_ff @(posedge {mask['clock']}) begin")
+    lines.append(f"    held <= !({mask['clear']}) && observe && !{mask['end']};")
+    lines.append("  end\n")
+    for direction, width, name in ports:
+        if name in mask["outputs"]:
+            lines.append(f"  assign {name} = {name}_raw & {{$bits({name}){{observe}}}};")
+    lines.append("\nendmodule")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--list", required=True, help="file list, paths from the folder above the list's")
     parser.add_argument("--out", required=True, help="folder for the masked sources and the new list")
     parser.add_argument("--name", required=True, help="name of the new list")
+    parser.add_argument("--observe", action="append", default=[], choices=sorted(TRANSFER_MASKS),
+                        help="also write a wrapper of this unit whose transfer outputs are masked while idle")
     arguments = parser.parse_args()
 
     list_file = Path(arguments.list).resolve()
@@ -88,6 +141,7 @@ def main():
 
     # Copy the sources that place a macro
     entries = []
+    extra = []
     total = 0
     for line in list_file.read_text().splitlines():
         word = re.sub(r"(//|#).*", "", line).strip()
@@ -98,6 +152,12 @@ def main():
             continue
         source = (base / word).resolve()
         text, count = mask_instances(source.read_text(), source.name)
+        for unit in arguments.observe:
+            if re.search(r"\bmodule\s+" + unit + r"\b", text):
+                wrapper = out / f"{unit}_observed.sv"
+                wrapper.write_text(observed_unit(text, unit))
+                extra.append(str(wrapper))
+                print(f"macro_pin_masks: {unit}: {', '.join(TRANSFER_MASKS[unit]['outputs'])} masked while idle")
         if count:
             source = out / source.name
             source.write_text(text)
@@ -106,7 +166,9 @@ def main():
 
     if total == 0:
         sys.exit(f"macro_pin_masks: no macro instance found in {list_file}")
-    (out / "files.f").write_text("\n".join(entries) + "\n")
+    if len(extra) != len(arguments.observe):
+        sys.exit(f"macro_pin_masks: a unit to observe is missing from {list_file}")
+    (out / "files.f").write_text("\n".join(entries + extra) + "\n")
     print(f"macro_pin_masks: {total} instances, list {out / 'files.f'}")
 
 
