@@ -334,7 +334,7 @@ drop-what-if: $(BUILD)/final.gds
 signoff: final views view-check checks scan-sim reset-check equiv power clock-report clock-shape revb-sim-all revb-model-test revb-views \
 		revb-view-check revb-checks revb-equiv xor revb-power fast fast-views fast-view-check fast-checks fast-equiv fast-power \
 		fast-clock-report fast-clock-shape dropin revc-sim-all revc-gate-test revc revc-views revc-view-check revc-checks revc-equiv \
-		revc-power revc-clock-report revc-clock-shape revc-dropin
+		revc-power revc-candidates revc-gate-report revc-clock-report revc-clock-shape revc-dropin
 	signoff run signoff/rcfe.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_revb.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_fast.toml -j 8 $(SIGNOFF_FLAGS)
@@ -522,6 +522,19 @@ revc-power:
 	$(REVC_MAKE) power POWER_BENCH_ROOT=$(REVB)/src POWER_DESIGN=$(REVC)/design.json \
 		POWER_LIMITS=signoff/rcfe_revc.limits.toml POWER_REFERENCE_MW=$(REVC_POWER_REFERENCE_MW)
 
+# Power saved by each candidate, from the power folders of revisions B and C
+# as they stand (make revb-power and make revc-power first).
+# CANDIDATE_BEFORE and CANDIDATE_AFTER name build folders that hold final.v
+# and power/.
+CANDIDATE_BEFORE ?= $(REVB)
+CANDIDATE_AFTER ?= $(REVC)
+.PHONY: revc-candidates
+revc-candidates:
+	python3 scripts/candidate_power.py --groups scripts/candidate_groups.tsv \
+		--before-netlist $(CANDIDATE_BEFORE)/final.v --before-power $(CANDIDATE_BEFORE)/power \
+		--after-netlist $(CANDIDATE_AFTER)/final.v --after-power $(CANDIDATE_AFTER)/power \
+		--out $(CANDIDATE_AFTER)/power/candidates
+
 # Clock gates of revision C closed in their stretches, in revision B's bench
 revc-gate-test: $(REVB)/design.json
 	python3 -m pytest -q -s tests/cases/test_gate_enables.py
@@ -529,6 +542,23 @@ revc-gate-test: $(REVB)/design.json
 # Revision C drops into revision A's place
 revc-dropin: $(BUILD)/final.gds revc
 	python3 scripts/check_dropin.py --base $(BUILD)/final.def --other $(REVC)/final.def --report $(REVC)/reports/dropin.rpt
+
+# Timing of revision C's new clock gates, on build/revc as it stands
+# Each corner is timed in a session of its own, because with both loaded the
+# fast view can take the slow delays. A gate is new when revision B's routed
+# netlist has no gate of its name. REVC_GATE_DIR takes the report to another
+# build folder.
+REVC_GATE_DIR ?= $(REVC)
+.PHONY: revc-gate-report
+revc-gate-report: $(REVC)/final.odb $(REVC)/final.spef $(REVB)/final.v
+	@mkdir -p $(REVC_GATE_DIR)/logs
+	rm -f $(REVC_GATE_DIR)/reports/gates/slow.tsv $(REVC_GATE_DIR)/reports/gates/fast.tsv
+	for corner in slow fast; do \
+		BUILD_DIR=$(abspath $(REVC_GATE_DIR)) GATE_LAYOUT=$(abspath $(REVC)) GATE_REFERENCE=$(abspath $(REVB))/final.v \
+			GATE_CORNER=$$corner $(RUN_PNR) flow/gate_report.tcl 2>&1 | tee $(REVC_GATE_DIR)/logs/gate_$$corner.log \
+			| grep -E '^(gates:|Error)' || exit 1; \
+	done
+	python3 scripts/gate_table.py --reports $(REVC_GATE_DIR)/reports/gates 2>&1 | tee $(REVC_GATE_DIR)/logs/gate_table.log
 endif
 
 # Continuous integration: function, the full flow, early constraints, own checks, equivalence
