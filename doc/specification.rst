@@ -473,3 +473,55 @@ only. A set wins over a clear at the same edge, so a gate edge seen at either
 ``clk`` edge of the clearing write's cycle leaves the flag set. The main
 reset clears it. The register reset alone leaves it, like the other
 ``STATUS`` bits of the main domain. In revision A bit 7 reads 0.
+
+Revision C
+----------
+
+Revision C has revision B's function at 1.35 GHz, clock for clock at every
+pin, and everything this specification says of revision B holds for it. It
+is laid out again on all layers in revision A's outline (:doc:`floorplan`,
+section Revision C). Its RTL (``revc/rtl/``) holds the registers still
+wherever revision B's would keep their value, so that the block draws less
+power at the workload. No register, field or latency changes.
+
+Every new gate is the kit's clock gate (``rcfe_clock_gate``) with its test
+input on ``scan_en``, so every register shifts in shift mode.
+
+===================================== ============================================================== ==========================================================
+gate                                  registers                                                      enable
+===================================== ============================================================== ==========================================================
+filters, ``u_pipe_gate``              selects, broadcast copies, chain and merge registers           run clock
+filters, ``g_tap[*].u_tap_gate``      the tap's word                                                 a load, or an update with a nonzero delta
+filters, ``g_group[*].u_triple_gate`` the group's premultiples                                       a load, or an update that carries into a coefficient
+LMS, ``u_line_gate``                  sign lines and error signs                                     ``swap_busy``, or the LMS on and the run clock
+reader sum, ``u_flag_gate``           samples, gap counter and pair flags                            run clock
+loops, ``u_run_gate``                 timing detector, ``update_en``, phase, frequency, gain, offset run clock or reset
+loops, ``u_stage_gate``               context staging                                                ``ctx_rvalid``
+context, ``u_settings_gate``          slicer level, loop gains and shifts (not ``lms_mu``)           reset or the restore step
+context, ``u_port_gate``              bank addresses, masks and enables, head registers              reset, a start, a save, a head change, an enable still set
+context, ``u_rdata_gate``             bank read data                                                 ``bank_read_ready``
+capture, ``u_word_gate``              capture word and macro address                                 capture start, busy or read start
+capture, ``u_rdata_gate``             read data                                                      ``read_ready``
+servo, ``u_result_gate``              result word                                                    reset or ``word_pending``
+register port, two gates              settings                                                       their write strobes, zone clear, reset
+AXI port, ``u_request_gate``          request address, data and strobes                              an accepted request or reset
+===================================== ============================================================== ==========================================================
+
+The run clock opens while the engine runs, from the first edge of a swap,
+in reset and on every ADC sample change, and stays open for 31 edges after
+the last of these. That drain is longer than any path from the ADC
+registers through the filter, the reader sum and the timing detector, so
+``eq_sample_even`` and ``eq_sample_odd`` follow the ADC pins while the engine
+is stopped exactly as in revision B. Only the ADC port registers stay on the
+free clock.
+
+The LMS sign lines refill from the first edge of a swap, so they are full at
+the first qualified pair after a load, which comes at least 15 edges after
+that first edge. A tap whose coefficient and premultiple are both zero
+takes the products of a zero digit for every sample, which leaves the
+filter's output unchanged but changes the carry-save words in the chain
+registers. The servo detector's inputs and the capture word's samples are
+held at zero while their registers are gated.
+
+The chain registers' contents, the spare cells and the scan order differ
+from revision B's, so scan patterns must come from revision C's own netlist.
