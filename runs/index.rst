@@ -56,6 +56,9 @@ r28             18     final     +12.6    0       +13.9   n/a        0     n/a
 r29   26887a1   18     sign-off  +28.5    0       +9.8    n/a        0     6,245 um2    :doc:`r29-release`, revision A
 r29   26887a1   18     sign-off  +28.5    0       +9.8    n/a        0     6,245 um2    :doc:`r29-release`, revision B
 r29   26887a1   18     sign-off  +22.1    0       +13.7   n/a        0     6,354 um2    :doc:`r29-release`, 1.5 GHz
+r30   5ee1089   18     place     +23.4    0       n/a     n/a        n/a   6,197 um2    :doc:`r30-revision-c`, revision C
+r30             18     final     +18.5    0       +13.8   n/a        0     n/a
+r30             18     sign-off  +24.7    0       +13.2   n/a        0     6,481 um2
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -132,3 +135,9 @@ grade's, drawn by ``make fast-image IMAGE_STAGE=grid`` and reduced the same
 way. ``signoff.csv``
 holds the main figures of the r29 sign-off of all three configurations,
 written by the sign-off command's ``--record``.
+
+Run r30 builds revision C, the power revision of the 1.35 GHz part, and
+reads it with the sign-off command and the project's own reports (*r30:
+revision C, what the power revision recovered*). ``rcfe-revc-layout.png``
+is its final layout, drawn by ``make revc-image IMAGE_STAGE=final`` and
+reduced the same way.

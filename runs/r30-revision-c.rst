@@ -1,0 +1,336 @@
+r30: revision C, what the power revision recovered
+==================================================
+
+Revision C is revision B's function at 1.35 GHz with the power changes of
+record r28 and of a study of the filters' switching written into the RTL
+(``revc/rtl/``), laid out again on all layers in revision A's outline. Its
+standard cells draw 19.28 mW over the workload's stream in sign-off, against
+22.09 mW for revision B, and 3.57 mW over the whole run against 8.98 mW.
+The layout signs off but for the release record, and three points stay
+open: the tree's shape on other placements, the mutant bar that binds
+at a release, and the proof of the whole block against revision B.
+
+Every figure below comes from the layout of commit 5ee1089 (``make revc``
+at 8 threads, RTL of 31a5163), read by ``signoff run
+signoff/rcfe_revc.toml`` into ``build/signoff/revc-full`` and by the
+project's own reports, unless a row names another build. Revision B's
+figures are those of record r28 and run r29.
+
+The filters' switching at the stream
+------------------------------------
+
+Before the RTL was written, the filters' combinational switching at the
+stream was split into its parts on revision A's layout
+(``scripts/filter_switching.py``, which gives each cell the part of the
+registers at the ends of its cone) and the RTL toggles of the workload were
+counted by whether their values are taken (``scripts/filter_toggles.py``).
+The filters hold 9.28 mW of the block's 10.50 mW.
+
+=============================================== ======== ======== ======= =====
+part                                            filter 0 filter 1 both    share
+=============================================== ======== ======== ======= =====
+select registers, copies and fan-out            0.747    0.602    1.348   12.8%
+product multiplexers                            1.792    1.662    3.454   32.9%
+carry-save trees                                0.919    0.912    1.832   17.5%
+chain registers, outputs                        0.353    0.306    0.659   6.3%
+merge adders and their registers                0.105    0.085    0.190   1.8%
+tap adders and step decode                      0.454    0.443    0.896   8.5%
+LMS gradient, errors and deltas                 0.276    0.184    0.460   4.4%
+ADC registers, recode, scan and other           0.215    0.221    0.436   4.2%
+=============================================== ======== ======== ======= =====
+
+The tap adders and the step decode already switch only when their results
+are taken (0.1% of their toggles are not), because the tap and delta gates
+hold their inputs. 21.5% of the LMS gradient's toggles and 35.5% of the
+error registers' are never taken, since they run on while the delta gate is
+closed. The products are the one large part that switches to no purpose.
+Taps 6 to 17 hold coefficients between -2 and 2, zero on 36% and 38% of the
+tap clocks of filters 0 and 1, and a negative digit takes the inverted
+multiple, so a zero coefficient flips every product bit of its tap at each
+sign change of the sample.
+
+Three changes were found. Revision C builds the first. The second, one
+broadcast copy of the selects in place of five, would save 0.3 to 0.5 mW of
+clock-pin power, but the copies start the paths into the chain registers,
+which are now the block's worst (+18.5 ps in the flow), so it was left out.
+The third, clearing the error registers while the qualify term is low,
+would save about 0.05 mW and is covered by candidate 13's gate.
+
+What revision C builds
+----------------------
+
+============================================ ============================================================
+change                                       RTL
+============================================ ============================================================
+r28 candidates 1 to 13                       gates on the capture word, address and read data, the loop
+                                             staging, the context settings and bank port, the servo
+                                             result, the register port settings and the AXI requests;
+                                             per-tap word gates and per-group triple gates; the LMS
+                                             lines behind ``swap_busy | lms_enable & run_clock_enable``;
+                                             capture samples and servo detector inputs held
+run clock                                    the filters' pipeline (one gate a filter), the reader sum,
+                                             the loop state and the timing detector open for a run, a
+                                             swap, a reset or an ADC sample change, and drain 31 edges
+zero-coefficient taps                        a tap whose coefficient and triple are zero drops its
+                                             inverted multiples and negation bits
+============================================ ============================================================
+
+The specification (``doc/specification.rst``, section Revision C) lists every gate with its
+enable. Rows 14 to 16 of r28 were not built: they end the worst
+``axi_clk`` setup paths, start the worst 1.35 GHz setup path and end the
+worst output paths, and no timing analysis shows them safe. The spare flops
+keep their clocks on the tree (section Spare flops below).
+
+The run clock could not be a plain gate on ``running``, as r28 proposed.
+The ADC pins reach ``eq_sample_even`` and ``eq_sample_odd`` six clocks later
+whether the engine runs or not, so a gate that closes while the engine is
+stopped would change those pins for any ADC input that moves then. The
+workload holds the ADC inputs still while stopped, so its bench would not
+have shown it. The gate therefore also opens on any ADC change, and the
+31-edge drain outlasts the longest settling path behind it.
+
+Recovered power
+---------------
+
+Standard-cell power in mW. Sign-off's figure is its power less the macros'.
+The own script is ``make revc-power`` (``make power`` on revision C's
+layout with revision B's bench), copied to ``build/h12/revc``.
+
+============================= ====== ====== ====== ====== ====== =========================
+configuration                 whole  stream data   wedges swaps  sign-off, stream
+============================= ====== ====== ====== ====== ====== =========================
+revision B (r28, r29)         9.167  22.506 24.595 18.005 15.347 22.087
+revision C                    3.659  19.605 21.985 13.932 14.900 19.279
+change                        -60.1% -12.9% -10.6% -22.6% -2.9%  -12.7%
+============================= ====== ====== ====== ====== ====== =========================
+
+Sign-off reads 85.967 mW with the macros' 66.688 mW, under the goal of
+86.6 mW, so the standard cells are 0.62 mW under their 19.9 mW share. The
+own script reads 1.69% above sign-off at the stream, within its 2%. The
+whole run's target is 5.4 mW (40% under revision B). A run of the power
+check with the window taken out, on the same database
+(``build/signoff/revc-whole``), reads 70.398 mW with 66.832 mW of macros,
+so 3.57 mW of standard cells over the whole run, against 8.98 mW for
+revision B (r28), 60% less.
+
+By class at the stream (revision B from r28, the own script):
+
+======================== ======= =======
+class                    B       C
+======================== ======= =======
+clock network            3.691   3.784
+register clock pins      6.735   5.244
+register internal        1.526   1.403
+combinational switching  10.492  9.078
+leakage                  0.060   0.096
+======================== ======= =======
+
+By unit at the stream:
+
+======================== ======= =======
+unit                     B       C
+======================== ======= =======
+filter 0                 8.192   7.233
+filter 1                 7.770   6.539
+timing loop              0.584   0.535
+gain and offset loops    0.594   0.552
+servo detector           0.220   0.165
+context engine           0.580   0.410
+capture                  0.163   0.043
+register port            0.264   0.111
+clock tree               3.430   3.308
+other                    0.709   0.710
+======================== ======= =======
+
+By candidate, from ``make revc-candidates`` (``scripts/candidate_power.py``),
+which matches registers and gates by name between the two revisions'
+breakdowns and adds up to the standard cells' difference in every window:
+
+======== ===================================================== ====== ====== ====== ====== ====== ====================
+row      candidate                                             stream data   wedges swaps  whole  r28 estimate, stream
+======== ===================================================== ====== ====== ====== ====== ====== ====================
+1        capture word, macro address and read data             0.118  0.118  0.118  0.118  0.118  0.115
+2        capture samples held while disarmed (u_capture logic) 0.005  0.004  0.006  0.006  0.000  about 0.02
+3        loop context staging                                  0.166  0.170  0.172  0.167  0.169  0.16
+4        context settings without lms_mu                       0.055  0.057  0.057  0.055  0.055  0.056
+5        context bank port, with the shared port gate          0.116  0.117  0.117  0.113  0.101  0.11
+6        read_enable, write_enable and head_last               0.058  0.059  0.058  0.054  0.051  0.055
+7        servo result                                          0.036  0.037  0.036  0.037  0.037  0.035
+8        servo detector inputs held (u_servo logic)            0.011  0.015  -0.001 0.014  0.001  about 0.02
+9        register port settings                                0.074  0.074  0.074  0.074  0.074  0.072
+10       AXI request registers                                 0.078  0.078  0.078  0.078  0.067  0.075
+11       tap triples                                           0.367  0.530  -0.023 0.023  -0.002 0.35
+12       tap words and tap gates                               0.257  0.372  -0.014 0.018  0.002  0.19 to 0.29
+13       LMS sign lines (with u_lms_0 and u_lms_1 logic)       0.125  0.007  0.481  -0.012 0.106  0.15
+run      run clock gate                                        0.140  0.026  0.423  -0.113 3.621  none at the stream
+zero     zero-coefficient taps (u_fir_0 and u_fir_1 logic)     1.205  0.605  2.985  0.364  0.047  none
+tree     clock tree ahead of the gates, with the other gates   1.155  1.149  1.169  1.162  1.163
+branches clock tree behind the gates                           -1.025 -0.774 -1.616 -1.655 -0.086
+rest     everything else                                       -0.026 -0.018 -0.037 -0.044 -0.006
+total    standard cells                                        2.917  2.627  4.086  0.460  5.520
+======== ===================================================== ====== ====== ====== ====== ====== ====================
+
+The register gates of rows 1, 3 to 7, 9 and 10 save 0.70 mW at the stream
+against r28's 0.68 mW, nearly all of it clock-pin power. The tap triples and
+words save 0.62 mW at the stream and 0.90 mW in the data sectors, and cost
+0.04 mW in the wedges, where 46 closed gates stand for 10. The run clock
+saves 3.62 mW over the whole run and 0.14 mW at the stream. The logic rows
+(2, 8, 13 and zero) are whole units' combinational power, because logic
+cells have generated names and match between the revisions by unit only,
+so the zero row's 1.205 mW holds every change of the filters' logic,
+resynthesis included, and not the zero-coefficient change alone. The study
+estimated 1.5 mW for that change. The two tree rows depend on where each
+layout placed its buffers relative to the gates, and only their sum, 0.13
+mW, compares. Revision B's rows come from its breakdown in the working
+build, whose netlist is byte for byte that of r29.
+
+The layout
+----------
+
+The grid is built at the floorplan with what release 1.4's grid stage adds,
+the M5 pair by the east core edge and the fine M6 pitch through the cell
+band (``flow/revc.tcl`` sets ``grid_reinforced``), and the post-route grid
+stage is skipped, so no signal net is routed twice. ``make revc-dropin``
+finds 0 differences in the outline, pins, pin order and M8 and M9 straps
+against revision A.
+
+The tree was built three ways before this layout. In each the branch of a
+gate can't share leaf clusters with other sinks, so the tree grows with the
+number of gated groups that overlap in one place.
+
+=========================================== ======= ======== ====== ====== ======= ====================
+RTL and spare clocks                        buffers wire um  skew   skew   arrival sign-off standard
+                                                             SS ps  FF ps  max ps  cells, stream
+=========================================== ======= ======== ====== ====== ======= ====================
+pipeline gate and five chain gates a        450     12,443   21.3   16.5   265.8   19.73 mW
+filter, spares on the tree (e745431)
+one run gate a filter, spares behind a      392     12,384   46.1   30.6   277.3   18.55 mW
+gate of their own (trial)
+one run gate a filter, spares on the tree   393     11,922   20.5   17.6   263.8   19.28 mW
+(31a5163, this layout)
+revision A                                  351     8,846    30.3   29.5   248.5   22.09 mW (B)
+=========================================== ======= ======== ====== ====== ======= ====================
+
+One gate a filter in place of six cut 58 buffers and took the pipeline's
+registers back into shared clusters. The spare flops' gated branch spans
+the die, and with it the tree was late and wide. Sign-off reads the final
+tree at 21.2 ps of skew and 250.7 ps of latency. The gates' enables and the
+registers behind them, from ``make revc-gate-report`` (each corner in a
+session of its own):
+
+=================================== ===== ==== ============ =========== ======== =========== ============
+gates                               gates regs ENA setup SS ENA hold FF hold FF  setup in SS setup out SS
+=================================== ===== ==== ============ =========== ======== =========== ============
+AXI request                         1     64   995.3        136.3       17.5     431.3       87.0
+capture read data, word             2     73   109.5        168.1       17.8     84.8        115.8
+context port, read data, settings   3     139  60.5         85.6        14.5     52.9        28.7
+filters' triple gates               10    432  43.6         98.2        14.7     28.6        18.5
+filters' tap gates                  36    756  96.8         67.4        15.2     25.2        20.1
+filters' run gates                  2     2166 93.3         191.8       14.7     18.5        24.9
+loops' run gates                    5     165  136.2        108.1       15.2     24.4        24.4
+loops' stage gates                  5     112  399.7        83.6        16.6     414.0       458.3
+LMS line gates                      2     66   101.8        135.2       20.2     33.5        52.5
+reader sum                          1     59   237.5        111.1       15.0     36.7        31.5
+register port settings              2     62   406.6        81.1        17.8     435.2       49.6
+servo result                        1     24   295.8        116.1       20.9     33.2        187.5
+=================================== ===== ==== ============ =========== ======== =========== ============
+
+Slacks are in ps, the worst of each group. No new gate's enable or moved
+register has a negative slack. The worst setup path of the flow's final
+timing runs from a tap's triple through the zero test of the products into
+a chain register (+18.5 ps), where revision A's ran into the tap words. The
+worst hold behind a new gate is a scan path into an SI pin (+14.5 ps).
+
+================================ ================= =====================
+figure                           revision C        revision A (r29)
+================================ ================= =====================
+setup at SS, hold at FF          +24.7, +13.2 ps   +28.5, +9.8 ps
+drop at the stream, VDD and VSS  1.19%, 1.16%      1.00%, 1.15%
+cells synthesized, placed, final 37,514, 46,575,   36,223, 44,757,
+                                 46,961            44,819
+starting utilization             64.3%             62.3%
+SLVT, LVT, RVT of final cells    12.2, 28.0, 59.8% 8.1, 26.6, 65.3%
+router violations                0                 0
+================================ ================= =====================
+
+The SLVT share is 0.2 points over the project's 12% aim (limit 32%).
+
+The tree's shape on other placements
+------------------------------------
+
+``make revc-clock-shape`` fails. On seeds 3, 7 and 11 the trees keep the
+buffer count within 10% (369, 402 and 382 against 393) and the mean
+arrival within 3%, but seeds 7 and 11 have six levels where the build has
+seven. The seventh level is the branch of the AXI request gate, which
+stands behind the clock divider's gate and drives 64 registers spread 45 um
+along the address and data pins, so it needs a leaf buffer on some
+placements and not on others. Two trials did not mend it. Taking the
+addresses off that gate kept six levels on every seed, but the build's own
+tree came out at 38.6 ps of skew and 271.0 ps of arrival, and seed 7 had
+12.7% more buffers. Leaving the gate out altogether gave 40.2 ps at the tree stage and a
+seed whose mean arrival was 13.5% later. The skew also ranges from 21.5 to
+42.5 ps on the seeds. With about twice revision A's gates, the tree's
+depth, count and skew depend on the placement more than r19's plan allows.
+
+Spare flops
+-----------
+
+The spare flops keep their clocks on the tree, as in release 1.4, at
+0.30 mW in every window. A trial (``spare_clocks gated`` in
+``flow/revc.tcl``) put them behind one clock gate with its enable tied low
+and its test input on ``scan_en``, so that they stop in functional mode and
+still shift. It saved the 0.30 mW and passed the own scan, spares and shift
+checks, but the timer sees that gate closed in both modes (its enable
+tied, its test pin held low by the shift constraints), which left the 72
+chain paths behind it untimed and failed sign-off's ``constrained`` check,
+and its branch took 42 buffers and 1,562 um of wire across the die. A metal
+change that uses a spare flop would also have to move its clock to a
+nearby leaf net, about 1 to 3 ps later on that leaf, which the respin flow
+does not do yet. The tied-off setting takes the flops off their chains.
+
+Function
+--------
+
+- Revision B's sixteen runs pass on revision C (``make revc-sim-all``) and
+  in sign-off (15 bench items, the latencies 7, 10 and 4 clocks).
+- A lockstep bench that runs revision B beside revision C found no output
+  pin different on any clock of the sixteen runs. It is a working check and
+  is not committed.
+- ``make revc-gate-test`` (``tests/cases/test_gate_enables.py``) holds every
+  new gate closed in its stretch and open where its registers change,
+  checks the tap and triple gates against a model of their enables, and
+  checks the gated LMS lines against ungated copies at every delta capture.
+  The first capture after a load comes 15 edges after the swap's first
+  edge in the gate pulses run, the least the lines allow. Held-open,
+  stuck-closed, stuck-carry and late-line copies of the RTL fail it.
+- The netlists are proved equal to revision C's RTL (``make revc-equiv``
+  and sign-off's ``equiv`` and ``rtl`` checks). Against revision B's RTL,
+  with the gates taken as enables, the capture unit, context engine, servo
+  detector, register port and AXI port are proved one by one, the AXI port
+  with its request outputs compared while a transfer is pending
+  (``make equiv-revc-units``). The whole block got no answer in 1,800 s,
+  and the filters, LMS, loops, reader sum and top are not proved.
+- Sign-off's mutant check caught 26 of 30 (the bar is 26) and 20 of 20 in
+  control logic, but by the design's own bench alone, which binds at a
+  release, 25 of 30. The survivors are a tap's foreseen carry stuck at 1
+  (a triple gate that opens on every update), an ADC bit stuck at 1 in the
+  sample compare (a run clock that never closes), the zero test inverted
+  (the products of zero taps switch as in revision B) and a carry bit
+  stuck at 0 in a pair's compressor. The first two change no pin, and the
+  gate test catches them. The third changes no pin either and no own test
+  catches it. The fourth is in the carry-save compressor, which revision C takes
+  unchanged from revision A. Whether the zero-coefficient change left that
+  bit unreachable in the bench was not examined.
+
+What was not checked or stays open
+----------------------------------
+
+- ``make revc-clock-shape`` fails, as above.
+- At a release the mutant bar fails (25 of 30 by the design's own bench).
+- The whole block is not proved against revision B.
+- The SLVT share is 12.2%, over the 12% aim. The clock tree has 393
+  buffers and 11,922 um of wire, over revision A's 351 and 8,955 um.
+- The per-candidate logic figures are unit totals, as above.
+- The release record of revision C (``runs/signoff.csv``) is not written,
+  so sign-off's ``record`` check fails until a ``--record`` run, and no
+  ``--release`` run was made.
