@@ -358,3 +358,48 @@ the M5 straps keep their 10.8 um pitch. Before the grid stage it read 1.58%
 on VDD and 1.59% on VSS over the stream, and the fine M6 pitch of the band
 brought it within the block's 1.5% share (run r28). The M5 pair at the east
 edge does nothing there, but both grades take the same grid.
+
+Revision C
+----------
+
+Revision C is laid out again on all layers in revision A's outline, with
+revision A's macro places, pins, pin order and M8 and M9 straps, so that it
+takes the 1.35 GHz part's place in the SoC (``make revc-dropin`` compares
+them). Its settings are in ``flow/revc.tcl``, which the layout stages read
+before their own scripts. The strap sets that the grid stage adds to the
+released layouts, the M5 pair by the east core edge and the fine M6 pitch
+through the cell band, are built at the floorplan instead, so the router
+works around them once and the grid stage is skipped. The straps are whole,
+without the gaps that the grid stage cuts around clock wires.
+
+The clock tree follows the plan of section Clock with about twice as many
+gates, since revision C gates the filters' pipeline, the tap words one tap
+a gate and most registers that hold their value for long stretches. A
+gate's branch can't share leaf clusters with other sinks, so the tree needs
+more buffers and wire than revision A's, and one gate a filter serves the
+whole pipeline to keep that growth down.
+
+=================================== ================ ================
+item                                revision A       revision C
+=================================== ================ ================
+synthesized cells                   36,223           37,514
+placed cells, utilization           44,757, 62.3%    46,575, 64.3%
+final cells (no fill, decap, tap)   44,819           46,961
+SLVT, LVT, RVT of the final cells   8.1, 26.6, 65.3% 12.2, 28.0, 59.8%
+clock gates                         60               120
+clock buffers, routed tree wire     351, 8,846 um    393, 11,922 um
+levels, pin to register             4 to 6           6 to 7
+skew at SS and FF (own report)      30.3, 29.5 ps    20.5, 17.6 ps
+static drop at the stream, VDD, VSS 1.00%, 1.15%     1.19%, 1.16%
+=================================== ================ ================
+
+The seventh level is the branch of the AXI request gate, which stands
+behind the clock divider's gate. On other placements that branch has six
+levels, so the tree fails the shape test of section Clock (run r30).
+
+The spare flops keep their clocks on the tree. ``flow/revc.tcl`` can put
+them behind one clock gate with its enable tied low (``spare_clocks
+gated``), which saves 0.30 mW at the stream, but the timer then sees the
+chain paths behind that gate unclocked in both modes, and a metal change
+that uses a spare flop must move its clock to a leaf of the functional
+tree.

@@ -532,3 +532,25 @@ The macros have a typical view only. Every figure that rests on their timing
 (the paths through the context and capture macros at the slow and fast
 corners) or their power (the drop analysis and the block's power) is an
 estimate in both revisions.
+
+Revision C
+----------
+
+Revision C has revision B's function at 1.35 GHz with the same pins, pin
+order, outline, port budgets and M8 and M9 straps, so it takes the same
+place in your floorplan, and firmware sees revision B (:doc:`specification`,
+section Revision C). It is a new layout on all layers, so its masks differ
+from revision A's on every layer. Take its hand-off views from ``make
+revc-views`` (``build/revc/views``), and take scan patterns and the chain
+order from its own netlist: the chain registers of the filters hold other
+carry-save words than revision B's whenever a tap's coefficient is zero, and
+the spare cells and chains are placed anew.
+
+Over the workload's stream its standard cells draw 19.28 mW against
+revision B's 22.09 mW (sign-off, typical corner), and the block 85.97 mW
+with the macros' assumed power against 88.77 mW. While the engine is
+stopped and the ADC inputs hold still, the filters' pipeline and the loops
+are not clocked, so over the whole workload run the standard cells draw
+3.66 mW against 9.17 mW (the project's power script). Its static drop over
+the stream is 1.19% on VDD and 1.16% on VSS, within the block's 1.5% share.
+Revision C is in work for release 1.5 and not released.
