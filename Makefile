@@ -561,7 +561,7 @@ revc-gate-report: $(REVC)/final.odb $(REVC)/final.spef $(REVB)/final.v
 	python3 scripts/gate_table.py --reports $(REVC_GATE_DIR)/reports/gates 2>&1 | tee $(REVC_GATE_DIR)/logs/gate_table.log
 endif
 
-# Continuous integration: function, the full flow, early constraints, own checks, equivalence
+# Continuous integration: function, the full flows, early constraints, own checks, equivalence
 ci:
 	$(MAKE) model-test
 	$(MAKE) sim-all
@@ -569,6 +569,7 @@ ci:
 	$(MAKE) final
 	signoff run signoff/rcfe.toml --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/ci-early -j 4
 	$(MAKE) checks scan-sim reset-check
+	$(MAKE) revb-src
 	python3 -m pytest -q tests/cases
 	$(MAKE) equiv
 	signoff run signoff/rcfe.toml --only placement,macros,grid,routing,slack,constrained,exceptions --out $(SIGNOFF_OUT)/ci-layout -j 4
@@ -576,6 +577,8 @@ ci:
 	$(MAKE) revb xor revb-checks
 	$(MAKE) fast dropin fast-checks
 	signoff run signoff/rcfe_fast.toml --only placement,macros,grid,routing,slack,constrained,exceptions --out $(SIGNOFF_OUT)/ci-fast-layout -j 4
+	$(MAKE) revc-sim-all revc revc-dropin revc-checks
+	signoff run signoff/rcfe_revc.toml --only placement,macros,grid,routing,slack,constrained,exceptions --out $(SIGNOFF_OUT)/ci-revc-layout -j 4
 
 clean:
 	rm -rf $(BUILD) $(REVB) $(FAST) $(REVC)
