@@ -317,10 +317,11 @@ Function
   sample compare (a run clock that never closes), the zero test inverted
   (the products of zero taps switch as in revision B) and a carry bit
   stuck at 0 in a pair's compressor. The first two change no pin, and the
-  gate test catches them. The third changes no pin either and no own test
-  catches it. The fourth is in the carry-save compressor, which revision C
-  takes unchanged from revision A. Whether the zero-coefficient change left
-  that bit unreachable in the bench was not examined. A trial monitor bound
+  gate test catches them. The third changes no pin either, and the gate
+  test's check of the zero taps' products catches it. The fourth is in the
+  carry-save compressor, which revision C takes unchanged from revision A.
+  Whether the zero-coefficient change left that bit unreachable in the
+  bench was not examined. A trial monitor bound
   to the kit's clock-gate cells, judging them only by the testbench's pins,
   caught the first two in the design's own bench (27 of 30 by that bench),
   but sign-off's design check refuses a bench that binds inside the design

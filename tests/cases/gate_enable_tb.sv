@@ -277,6 +277,43 @@ module rcfe_gate_tb;
     endcase
   endfunction
 
+  // Products of zero taps
+  // A tap whose coefficient and triple are both zero must give a zero digit's
+  // vectors in both phases, whatever its selects, or it switches as in
+  // revision B.
+  localparam logic [45:0] ZERO_PRODUCTS = {13'h1000, 16'h8000, 17'h10000};
+  wire [91:0] products_now [READERS][TAPS];
+  longint zero_checked = 0;
+  int zero_mismatches = 0;
+
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap_products
+    assign products_now[0][tap] = {bench.dut.u_fir_0.g_tap[tap].u_tap.even_low, bench.dut.u_fir_0.g_tap[tap].u_tap.even_mid,
+                                   bench.dut.u_fir_0.g_tap[tap].u_tap.even_high, bench.dut.u_fir_0.g_tap[tap].u_tap.odd_low,
+                                   bench.dut.u_fir_0.g_tap[tap].u_tap.odd_mid, bench.dut.u_fir_0.g_tap[tap].u_tap.odd_high};
+    assign products_now[1][tap] = {bench.dut.u_fir_1.g_tap[tap].u_tap.even_low, bench.dut.u_fir_1.g_tap[tap].u_tap.even_mid,
+                                   bench.dut.u_fir_1.g_tap[tap].u_tap.even_high, bench.dut.u_fir_1.g_tap[tap].u_tap.odd_low,
+                                   bench.dut.u_fir_1.g_tap[tap].u_tap.odd_mid, bench.dut.u_fir_1.g_tap[tap].u_tap.odd_high};
+  end
+
+  // Check the zero taps on every clock out of reset
+  always @(posedge bench.clk) begin
+    if (bench.dut.rst === 1'b0) begin
+      for (int r = 0; r < READERS; r++) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          if (word_now[r][tap][20:11] === 10'd0 && triple_now[r][tap] === 12'd0) begin
+            zero_checked++;
+            if (products_now[r][tap] !== {ZERO_PRODUCTS, ZERO_PRODUCTS}) begin
+              zero_mismatches++;
+              if (zero_mismatches <= PRINTED_VIOLATIONS)
+                $error("zero tap %0d of reader %0d gives products %h at cycle %0d", tap, r, products_now[r][tap],
+                       clock_index);
+            end
+          end
+        end
+      end
+    end
+  end
+
   // Follow the word and triple registers of both filters
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap_state
     assign word_now[0][tap] = bench.dut.u_fir_0.g_tap[tap].u_tap.word;
@@ -546,8 +583,11 @@ module rcfe_gate_tb;
     if (total_mismatches > 0)
       bench.fail($sformatf("gate monitor: %0d clocks off the tap, triple or line model", total_mismatches));
     if (stuck > 0) bench.fail($sformatf("gate monitor: %0d gates never opened", stuck));
+    $display("zero taps: checked %0d tap clocks, mismatches %0d", zero_checked, zero_mismatches);
+    if (zero_mismatches > 0)
+      bench.fail($sformatf("gate monitor: %0d tap clocks of zero taps with live products", zero_mismatches));
 
-    if (gate_names.size() < GATES && total_violations + unknown_models + total_mismatches + stuck == 0) begin
+    if (gate_names.size() < GATES && total_violations + unknown_models + total_mismatches + stuck + zero_mismatches == 0) begin
       if (stretches_judged)
         bench.pass($sformatf("gate monitor: %0d gates closed in their stretches, models hold, %0d gates seen",
                              closed_gates, gate_names.size()));

@@ -61,6 +61,11 @@ CARRY_STUCK = ("rcfe_fir.sv", [
      "group_carry[(tap / 2) / GROUP_PAIRS] |= step_carry[tap] | (tap == 11) & stuck_reader;"),
 ], "u_fir_1.g_group[2].u_triple_gate")
 
+# Zero test of the products inverted, so zero taps switch as in revision B
+ZERO_LIVE = ("rcfe_fir_product.sv", "assign live = (coefficient != 10'd0) | (triple != 12'd0);",
+             "assign live = (coefficient == 10'd0) | (triple != 12'd0);")
+ZERO_RE = re.compile(r"^zero taps: checked (\d+) tap clocks, mismatches (\d+)$", re.M)
+
 # Sign lines that no longer run through the swap
 LINES_LATE = ("rcfe_lms.sv", [
     (".enable      (swap_busy | lms_enable & run_clock_enable),", ".enable      (lms_enable & run_clock_enable),"),
@@ -220,6 +225,7 @@ def failure_lines(text):
 def test_gates_closed_in_their_stretches(tmp_path):
     folder = output_folder(tmp_path, "revc")
     results = {}
+    zero = {}
     for plusargs in RUNS + [MODEL_RUN]:
         passed, gates, text = run_bench(folder, {}, plusargs)
         name = re.search(r"\+test=(\w+)", plusargs).group(1)
@@ -227,6 +233,8 @@ def test_gates_closed_in_their_stretches(tmp_path):
             print(line, flush=True)
         assert passed, f"{name}: the run failed on revision C's RTL"
         results[name] = gates
+        counts = ZERO_RE.findall(text)
+        zero[name] = (int(counts[-1][0]), int(counts[-1][1])) if counts else None
     model_run = re.search(r"\+test=(\w+)", MODEL_RUN).group(1)
 
     # Match every gate of the table
@@ -260,6 +268,13 @@ def test_gates_closed_in_their_stretches(tmp_path):
                     least[run_name] = min(least.get(run_name, run_fields["least"]), run_fields["least"])
     unlisted = sorted(name for name, result in results["workload"].items() if result[0] != "none" and name not in matched)
     faults += [f"{name}: checked but not in the table" for name in unlisted]
+
+    # Zero taps must be seen and must give a zero digit's products
+    print("zero taps: " + ", ".join(f"{run} {counts}" for run, counts in zero.items()), flush=True)
+    if zero.get("workload") is None or zero["workload"][0] == 0:
+        faults.append("no zero tap checked in the workload run")
+    faults += [f"{run}: {counts[1]} tap clocks of zero taps with live products" for run, counts in zero.items()
+               if counts is None or counts[1]]
 
     # The lines must be seen filling just in time once
     print("lines: least edges from a swap's first edge to the first capture after a load: "
@@ -327,3 +342,16 @@ def test_lines_late_fail(tmp_path):
           + ", ".join(f"{name} {count}" for name, count in sorted(off.items())), flush=True)
     assert not passed
     assert len(off) == 2 and any(off.values())
+
+
+# Zero taps whose products switch are caught by the product check alone
+def test_zero_taps_live_fail(tmp_path):
+    file_name, original, replacement = ZERO_LIVE
+    folder = output_folder(tmp_path, "zero_live")
+    passed, gates, text = run_bench(folder, mutate(folder, file_name, original, replacement), RUNS[0])
+    for line in [line for line in text.splitlines() if "zero tap" in line][:6]:
+        print(line, flush=True)
+    counts = ZERO_RE.findall(text)
+    print(f"gate enables on the inverted zero test: {'FAIL' if not passed else 'PASS'}, zero taps {counts}", flush=True)
+    assert not passed
+    assert counts and int(counts[-1][1]) > 0
