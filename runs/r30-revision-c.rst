@@ -264,11 +264,14 @@ arrival within 3%, but seeds 7 and 11 have six levels where the build has
 seven. The seventh level is the branch of the AXI request gate, which
 stands behind the clock divider's gate and drives 64 registers spread 45 um
 along the address and data pins, so it needs a leaf buffer on some
-placements and not on others. Two trials did not mend it. Taking the
+placements and not on others. Three trials did not mend it. Taking the
 addresses off that gate kept six levels on every seed, but the build's own
 tree came out at 38.6 ps of skew and 271.0 ps of arrival, and seed 7 had
 12.7% more buffers. Leaving the gate out altogether gave 40.2 ps at the tree stage and a
-seed whose mean arrival was 13.5% later. The skew also ranges from 21.5 to
+seed whose mean arrival was 13.5% later. A third trial gave every tap's premultiples
+a gate of their own, so that each triple gate drives twelve registers
+without a leaf, and took the addresses off the AXI gate: the build had six
+levels, but seed 3 built seven, and the build's skew read 47.3 ps. The skew also ranges from 21.5 to
 42.5 ps on the seeds. With about twice revision A's gates, the tree's
 depth, count and skew depend on the placement more than r19's plan allows.
 
@@ -334,6 +337,8 @@ What was not checked or stays open
 
 - ``make revc-clock-shape`` fails, as above.
 - At a release the mutant bar fails (25 of 30 by the design's own bench).
+  A run of the mutant check with the configuration's patience raised from 3
+  to 12 left the same four survivors.
 - The whole block is not proved against revision B.
 - The SLVT share is 12.2%, over the 12% aim. The clock tree has 393
   buffers and 11,922 um of wire, over revision A's 351 and 8,955 um.
