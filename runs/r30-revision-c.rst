@@ -332,6 +332,19 @@ Function
   sign-off's netlists, where every cell is flattened into logic, it found
   no gate to judge. It was not kept.
 
+Builds
+------
+
+``make revc`` at 8 threads builds the same layout from the same sources on
+every run: a rebuild after trials gave the same final database (MD5
+9d392f21). A clean clone of commit 4cee905 ran ``.ci/run`` with an empty
+``HOME`` in 85 minutes and passed (220 pytest cases, revision C's build,
+drop-in comparison, own checks and the layout part of its sign-off, setup
++24.7 ps and hold +13.2 ps). Its revision C DEF is byte for byte this
+layout's, and its DEF files of revisions A and B and the 1.5 GHz grade are
+byte for byte those of r29. Their GDS files differ from r29's in the date
+records only.
+
 What was not checked or stays open
 ----------------------------------
 
