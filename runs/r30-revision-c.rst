@@ -275,6 +275,36 @@ levels, but seed 3 built seven, and the build's skew read 47.3 ps. The skew also
 42.5 ps on the seeds. With about twice revision A's gates, the tree's
 depth, count and skew depend on the placement more than r19's plan allows.
 
+A later look at the trees found what moves the depth. On the build's
+placement the tree builder leaves the AXI request gate at ICGx2 and puts a
+BUFx12 behind it, ahead of seven leaves of about eight registers; on seeds 3
+and 7 it sizes the same gate up to ICGx8DC, which drives nine or ten leaves
+directly, one level less. Seed 3's deepest registers are behind the
+capture unit's and a filter stage's gates, left at ICGx2 with a BUFx12
+behind them in the same way. The branch's depth thus follows the gate size
+that the builder picks on each placement. Three more trials, each through
+the whole flow and ``make revc-clock-shape``, none kept:
+
+========================================== ========= ================= ==================== ================
+trial                                      levels    buffers, build    skew, mean arrival   shape test
+                                           (build)   (seeds 3, 7, 11)  of the build
+========================================== ========= ================= ==================== ================
+leaf clusters of 60 sinks in place of 64   7         393 (369, 402,    19.8 ps, 257.7 ps    fails, 6 levels
+                                                     382)                                   on seeds 7, 11
+gates of more than 16 sinks (75) set to    6         376 (398, 391,    48.2 ps, 256.4 ps    fails, 7 levels
+ICGx8DC before the tree                              389)                                   on seeds 3, 7
+gates of more than 24 sinks (36) set to    7         381 (400, 392,    47.6 ps, 276.3 ps    passes
+ICGx8DC and kept at that size                        408)
+========================================== ========= ================= ==================== ================
+
+The cluster size changed nothing: the AXI branch is not limited by its
+count. Set before the tree, the gate sizes were changed again by the
+builder. Held at their size, the gates gave the same depth on every seed,
+but the build's tree broke the 30 ps skew aim and the 270 ps arrival
+limit, so the shape test passed at the cost of two limits, and the trial
+was not taken. The figures are the own clock report's at the tree stage
+(SS, no derates).
+
 Spare flops
 -----------
 
@@ -344,6 +374,13 @@ drop-in comparison, own checks and the layout part of its sign-off, setup
 layout's, and its DEF files of revisions A and B and the 1.5 GHz grade are
 byte for byte those of r29. Their GDS files differ from r29's in the date
 records only.
+
+A second clean clone, of commit 8f95081, ran ``.ci/run`` with an empty
+``HOME`` and passed with 221 pytest cases; the log of that run was kept
+on the build machine only, which has since been replaced. On the new
+machine, after ``make deps``, ``make final``, ``make revb``, ``make fast``
+and ``make revc`` rebuilt the four layouts from commit 8f95081, and revision
+C's final database again has MD5 9d392f21.
 
 What was not checked or stays open
 ----------------------------------
