@@ -198,8 +198,11 @@ LIMIT_DATA_SETTINGS = rcfe.Settings(
     gain_enable=True, gain_shift=15, gain_target=20, offset_enable=True, offset_shift=15,
 )
 # large taps of both signs, whose products cancel in part on full-scale samples
+# Reader 0's taps 10 and 11 set the carries that pair 4 passes on, so that on
+# full-scale samples the carry-save chain of pair 3 adds three carries in one
+# column, which the smaller taps alone never gave.
 CHAIN_TAPS = (
-    [0, -6, 128, -8, 2, 0, 160, -160, 40, -40, 0, 0, 0, 0, 0, 0, 0, 0],
+    [0, -6, 128, -8, 2, 0, 160, -160, 40, -40, 30, -30, 0, 0, 0, 0, 0, 0],
     [0, -4, 64, -6, 1, 0, 0, 0, -100, 100, 0, 0, 0, 0, 0, 0, 0, 0],
 )
 LIMIT_SERVO_SETTINGS = rcfe.Settings(
