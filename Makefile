@@ -33,7 +33,7 @@ RTL_ROOT = $(filter-out ./,$(dir $(patsubst %/,%,$(dir $(FILE_LIST)))))
 RTL_SOURCES = $(FILE_LIST) $(addprefix $(RTL_ROOT),$(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILE_LIST) 2>/dev/null | grep -v '^[-+]'))
 CONSTRAINTS := constraints/rcfe_func.sdc constraints/rcfe_shift.sdc
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(GRADE_FILE) constraints/rcfe_func.sdc $(wildcard tools/hooks/*.tcl) \
-	$(if $(LAYOUT_SETTINGS),flow/stage.tcl flow/spare_clocks.tcl $(LAYOUT_SETTINGS))
+	$(if $(LAYOUT_SETTINGS),flow/stage.tcl flow/spare_clocks.tcl flow/clock_gate_sizes.tcl $(LAYOUT_SETTINGS))
 SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl flow/settings.tcl $(GRADE_FILE) constraints/rcfe_func.sdc
 FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
 PLACE_INPUTS = $(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON)

@@ -15,6 +15,27 @@ if {![info exists spare_clocks]} {
     set spare_clocks tree
 }
 set spare_clock_gate_master ICGx1_ASAP7_75t_R
+set stage_end(place) {}
 if {$spare_clocks in {tied gated}} {
-    set stage_end(place) spare_clocks.tcl
+    lappend stage_end(place) spare_clocks.tcl
+}
+
+# Clock gates held at one size
+# The tree builder sizes each clock gate by its load on each placement: it
+# either sizes a gate up to drive the next level of the tree directly, or
+# leaves it small with a buffer behind it, one level more. For three gates
+# that choice moved the tree's depth between placements: the AXI request
+# gate, which stands behind the clock divider's gate (two gates in series),
+# and the two filters' run gates, which clock about 1,080 registers each.
+# Held at the sizes that the builder chose on the build's placement, they
+# have a buffer behind them on every placement, and the builder then hangs
+# the divider's gate at the same depth. Applied at the end of the place
+# stage (flow/clock_gate_sizes.tcl).
+set clock_gate_sizes {
+    {u_axi\/u_request_gate\/u_icg} ICGx2_ASAP7_75t_SL
+    {u_fir_0\/u_pipe_gate\/u_icg} ICGx2_ASAP7_75t_SL
+    {u_fir_1\/u_pipe_gate\/u_icg} ICGx4_ASAP7_75t_SL
+}
+if {[llength $clock_gate_sizes]} {
+    lappend stage_end(place) clock_gate_sizes.tcl
 }
