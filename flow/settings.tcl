@@ -106,10 +106,7 @@ set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_leaf_buffers {BUFx8_ASAP7_75t_R}
 set clock_cluster_size 64
 set clock_cluster_diameter 30
-# A configuration's settings file, read first, may give options of its own.
-if {![info exists clock_tree_options]} {
-    set clock_tree_options {}
-}
+set clock_tree_options {}
 set hold_margin 10
 
 # Wire values of the layers above M7
