@@ -377,25 +377,36 @@ gates, since revision C gates the filters' pipeline, the tap words one tap
 a gate and most registers that hold their value for long stretches. A
 gate's branch can't share leaf clusters with other sinks, so the tree needs
 more buffers and wire than revision A's, and one gate a filter serves the
-whole pipeline to keep that growth down.
+whole pipeline to keep that growth down. The builder sizes each gate by
+its load on each placement, either up to drive the next level directly or
+small with a buffer behind it, so three gates are held at one size from
+the end of the place stage (``flow/clock_gate_sizes.tcl``, listed in
+``flow/revc.tcl``): the AXI request gate, which stands behind the clock
+divider's gate, and the filters' two run gates, which clock about 1,080
+registers each. Each keeps a buffer behind it on every placement, and the
+tree has seven levels on the build and on every placement of the shape
+test (run r30, section The tree's shape on other placements).
 
 =================================== ================ ================
 item                                revision A       revision C
 =================================== ================ ================
 synthesized cells                   36,223           37,514
 placed cells, utilization           44,757, 62.3%    46,575, 64.3%
-final cells (no fill, decap, tap)   44,819           46,961
-SLVT, LVT, RVT of the final cells   8.1, 26.6, 65.3% 12.2, 28.0, 59.8%
+final cells (no fill, decap, tap)   44,819           47,105
+SLVT, LVT, RVT of the final cells   8.1, 26.6, 65.3% 12.2, 31.2, 56.6%
 clock gates                         60               120
-clock buffers, routed tree wire     351, 8,846 um    393, 11,922 um
+clock buffers, routed tree wire     351, 8,846 um    380, 11,809 um
 levels, pin to register             4 to 6           6 to 7
-skew at SS and FF (own report)      30.3, 29.5 ps    20.5, 17.6 ps
-static drop at the stream, VDD, VSS 1.00%, 1.15%     1.19%, 1.16%
+skew at SS and FF (own report)      30.3, 29.5 ps    21.5, 18.4 ps
+static drop at the stream, VDD, VSS 1.00%, 1.15%     1.04%, 1.02%
 =================================== ================ ================
 
-The seventh level is the branch of the AXI request gate, which stands
-behind the clock divider's gate. On other placements that branch has six
-levels, so the tree fails the shape test of section Clock (run r30).
+The figures of revision C are those of the release build (run r31). The
+seventh level is the branch of the AXI request gate, which stands behind
+the clock divider's gate, and, on some placements, the filters' run gates'
+branches. The tree passes the shape test of section Clock on three seeds
+and on three more, but its skew at the tree stage ranges from 18.9 to
+39.4 ps over those placements, against 20.2 ps on the build.
 
 The spare flops keep their clocks on the tree. ``flow/revc.tcl`` can put
 them behind one clock gate with its enable tied low (``spare_clocks

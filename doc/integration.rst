@@ -546,11 +546,14 @@ order from its own netlist: the chain registers of the filters hold other
 carry-save words than revision B's whenever a tap's coefficient is zero, and
 the spare cells and chains are placed anew.
 
-Over the workload's stream its standard cells draw 19.28 mW against
-revision B's 22.09 mW (sign-off, typical corner), and the block 85.97 mW
+Over the workload's stream its standard cells draw 19.26 mW against
+revision B's 22.09 mW (sign-off, typical corner), and the block 85.95 mW
 with the macros' assumed power against 88.77 mW. While the engine is
 stopped and the ADC inputs hold still, the filters' pipeline and the loops
 are not clocked, so over the whole workload run the standard cells draw
-3.66 mW against 9.17 mW (the project's power script). Its static drop over
-the stream is 1.19% on VDD and 1.16% on VSS, within the block's 1.5% share.
-Revision C is in work for release 1.5 and not released.
+3.64 mW against 9.17 mW (the project's power script). Its static drop over
+the stream is 1.04% on VDD and 1.02% on VSS, within the block's 1.5% share.
+Its clock arrives at the registers at 241.4 ps at SS, 178.0 ps at TT and
+142.2 ps at FF (sign-off's mean), later than revision A's 227.0, 167.8 and
+134.9 ps; its SDC views carry its own arrivals in their virtual clocks,
+as revision A's carry theirs. Revision C is released in release 1.5 (run r31).

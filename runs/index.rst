@@ -59,6 +59,12 @@ r29   26887a1   18     sign-off  +22.1    0       +13.7   n/a        0     6,354
 r30   5ee1089   18     place     +23.4    0       n/a     n/a        n/a   6,197 um2    :doc:`r30-revision-c`, revision C
 r30             18     final     +18.5    0       +13.8   n/a        0     n/a
 r30             18     sign-off  +24.7    0       +13.2   n/a        0     6,481 um2
+r31   28435c2   18     sign-off  +28.5    0       +9.8    n/a        0     6,245 um2    :doc:`r31-release`, revision A
+r31   28435c2   18     sign-off  +28.5    0       +9.8    n/a        0     6,245 um2    :doc:`r31-release`, revision B
+r31   28435c2   18     sign-off  +22.1    0       +13.7   n/a        0     6,354 um2    :doc:`r31-release`, 1.5 GHz
+r31   28435c2   18     place     +23.4    0       n/a     0.099      n/a   6,197 um2    :doc:`r31-release`, revision C
+r31             18     final     +15.8    0       +9.0    n/a        0     n/a
+r31             18     sign-off  +28.3    0       +9.6    n/a        0     6,496 um2
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -133,11 +139,21 @@ r28, drawn by ``make image IMAGE_STAGE=grid`` and reduced to 720 pixels
 wide with 64 colours for the README. ``rcfe-fast-layout.png`` is the 1.5 GHz
 grade's, drawn by ``make fast-image IMAGE_STAGE=grid`` and reduced the same
 way. ``signoff.csv``
-holds the main figures of the r29 sign-off of all three configurations,
-written by the sign-off command's ``--record``.
+holds the main figures of the r29 sign-off of revisions A and B and the
+1.5 GHz grade and of the r31 sign-off of revision C, written by the sign-off
+command's ``--record``; r31's run found the first three within 2% and left
+their rows as they were.
 
 Run r30 builds revision C, the power revision of the 1.35 GHz part, and
 reads it with the sign-off command and the project's own reports (*r30:
 revision C, what the power revision recovered*). ``rcfe-revc-layout.png``
 is its final layout, drawn by ``make revc-image IMAGE_STAGE=final`` and
 reduced the same way.
+
+Run r31 rebuilt all four configurations from a clean checkout of commit
+28435c2 and signed them off with the release bars as release 1.5. Its
+layouts of revisions A and B and the 1.5 GHz grade are byte for byte those
+that commit 26887a1 builds, and its revision C is the layout that record
+r30 reads. ``rcfe-revc-layout.png`` is now that layout, drawn from the
+release build by ``make revc-image IMAGE_STAGE=final`` and reduced the same
+way.

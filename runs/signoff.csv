@@ -54,3 +54,21 @@ rcfe-revb,setup_slack_ns,0.028492
 rcfe-revb,synth_cells,35835
 rcfe-revb,timed_endpoints,26807
 rcfe-revb,wire_length_um,369203
+rcfe-revc,bench_adc_to_eq_clocks,7
+rcfe-revc,bench_adc_to_phase_clocks,10
+rcfe-revc,bench_cycles,71817
+rcfe-revc,bench_eq_samples_per_clock,2
+rcfe-revc,bench_gate_to_context_clocks,4
+rcfe-revc,cell_area_um2,6495.83
+rcfe-revc,core_area_um2,17253.4
+rcfe-revc,die_area_um2,18475.8
+rcfe-revc,excepted_endpoints,157
+rcfe-revc,exceptions,12
+rcfe-revc,hold_slack_ns,0.009589
+rcfe-revc,max_delays_ns,0.74
+rcfe-revc,period_ns,0.7405
+rcfe-revc,power_mw,85.9468
+rcfe-revc,setup_slack_ns,0.028324
+rcfe-revc,synth_cells,37514
+rcfe-revc,timed_endpoints,26895
+rcfe-revc,wire_length_um,389231
