@@ -82,6 +82,11 @@ wrote into the second start's build folder, so the second start failed
 at its first sign-off run (``holds files that signoff did not write``).
 The run that counts was made in a new clone.
 
+Once the release was committed, ``.ci/run`` ran again on commit fe14d28,
+which adds only records and documents, in a fresh clone with an empty
+``HOME``, from 19:56 to 20:37 UTC (41 minutes), and passed with 221 pytest
+cases.
+
 Own checks
 ----------
 
