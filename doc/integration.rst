@@ -27,7 +27,8 @@ divider's clock gate, which then passes exactly the next rising edge of
 rises together with it and every path between the two is synchronous and
 timed. No asynchronous crossing exists between the block and the SoC.
 
-Keep ``clk`` and ``clk_axi_phase`` running while either reset is asserted,
+Keep ``clk_axi_phase`` following your AXI clock whenever ``clk`` runs. Keep
+``clk`` and ``clk_axi_phase`` running while either reset is asserted,
 because both resets act synchronously. With ``clk_axi_phase`` held low the
 register domain gets no clock, and with it held high ``axi_clk`` runs at the
 full ``clk`` rate, which is not timed.

@@ -63,14 +63,18 @@ The port handles one transfer at a time. A write is accepted when both
 ``axi_wready`` are then high together for one ``axi_clk`` cycle. A read is
 accepted with ``axi_arready`` high for one cycle. When a write and a read are
 both waiting in an idle cycle, the write goes first. ``axi_bvalid`` and
-``axi_rvalid`` stay high until the master takes the response.
+``axi_rvalid`` stay high until the master takes the response. A register
+write takes effect one ``axi_clk`` cycle after its handshake, and a read
+returns the register as it is in that cycle. The main domain sees a write one
+``clk`` edge after it takes effect.
 
 Register accesses never wait for the main domain, so their answer time does not depend on it. Window accesses wait
 for the main domain: while it is in reset, and while a swap owns the bank
 (context window) or a capture is writing (capture window). Firmware must read ``STATUS.main_reset`` as 0
 before it touches a window (see :doc:`integration`).
 
-``axi_wstrb`` selects bytes in registers and in the context window. Bits of
+The port ignores address bits [1:0]. ``axi_wstrb`` selects bytes in
+registers and in the context window. Bits of
 a register that are not listed read as 0 and ignore writes. An address that
 the map does not name answers SLVERR, reads as 0 and ignores writes. Writes
 to read-only registers are answered OKAY and have no effect.
@@ -92,7 +96,8 @@ address         name               contents
 0x0020          ``SERVO_SAM``      [15:0] ``sam_pattern``, [19:16] ``sam_mismatch``
 0x0024          ``SERVO_WINDOW``   [15:0] ``sam_window`` in samples
 0x0028          ``SERVO_FORMAT``   [3:0] ``gray_samples``, [13:8] ``burst_quads``
-0x002C          ``CAPTURE``        [0] ``arm``: write 1 to arm; reads 1 while armed and not yet started
+0x002C          ``CAPTURE``        [0] ``arm``: write 1 to arm, a write of 0 has no effect; reads 1
+                                   while armed and not yet started
 0x2000-0x3FFF   context window     context *c*, word *w* at 0x2000 + 128·c + 4·w
 0x4000-0x4FFF   capture window     word *a* at 0x4000 + 4·a, read-only (a write answers SLVERR)
 =============== ================== ==========================================
@@ -121,7 +126,8 @@ bit name              meaning
 3   ``swap_busy``     a swap or stop is in progress
 4   ``loaded``        the running state will be saved at the next swap
 5   ``capture_busy``  the capture unit is writing
-6   ``capture_done``  a capture has finished since the last arm
+6   ``capture_done``  set when a capture finishes, cleared by the next arm and when
+                      a capture starts
 7   ``swap_overrun``  revision B: a servo gate edge arrived during a swap;
                       write 1 to clear. Revision A: reads 0
 === ================= ===================================================

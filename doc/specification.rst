@@ -96,10 +96,8 @@ the worst paths).
 The figures that the testbench prints from these are
 ``adc_to_eq_clocks`` = 7 and ``adc_to_phase_clocks`` = 10 (limits 8 and 11).
 
-The tap *k* products of a sample captured at edge *n* enter the chain at edge
-*n* + 3 and reach the merge adder ⌊k/2⌋ edges later. A product therefore uses
-the tap value that was in the tap registers before the edge at which it enters
-the chain.
+For the outputs of the samples captured at edge *n*, the products of taps
+2*j* and 2*j* + 1 use the tap values from before edge *n* + 3 − *j*.
 
 Tap loads and updates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -119,8 +117,8 @@ Valid and loop-valid flags
 
 Each sample pair carries two flags down the pipeline:
 
-- *valid*: the engine was running when the pair was captured, and the pair's
-  chain output mixes no taps. It drives ``eq_valid``.
+- *valid*: ``running`` was set after the edge that captured the pair, and the
+  pair's chain output mixes no taps. It drives ``eq_valid``.
 - *loop-valid*: valid, and in data mode ``fmt_read_gate`` was high at the pin
   in the pair's capture cycle. At a load edge the loop-valid flags of the
   pairs in the chain register and the merge register (stages 4 and 5) are
@@ -170,7 +168,9 @@ For each sample,
 
 and the stage-7 register holds ``P = p[2n] + p[2n+1]`` for the pair in the
 reader-sum register, with ``eq[2n-1]`` and ``a[2n-1]`` from the pair before it
-(whatever its flags). The loop filter has a 24-bit signed frequency word ``F``
+(whatever its flags). Each pair is decided with the slicer level held while
+it is in the reader-sum register, and the detector takes ``a[2n−1]`` as it was
+decided. The loop filter has a 24-bit signed frequency word ``F``
 and a 24-bit unsigned phase word ``Φ`` (modulo 2^24). With ``kp`` and ``ki``
 as they were when the phase detector register took ``P``, each update is
 
@@ -237,9 +237,11 @@ Address mark
    With ``S`` the 16-bit ``sam_pattern`` and ``h`` = ``sam_mismatch``, the
    mark is found at the first sample *m* for which the bits
    ``b[m-15] … b[m]`` (``b[m]`` as bit 0) differ from ``S`` in at most ``h``
-   places. Only samples within the first ``sam_window`` valid samples are
-   searched; if none matches, one timeout word is sent and the detector idles
-   until the next entry into servo mode.
+   places. Bits before the first sample count as 0. Only samples within the
+   first ``sam_window`` valid samples are searched; if none matches, one
+   timeout word is sent and the detector idles until the next entry into servo
+   mode. With ``sam_window`` at 0 the timeout word follows the first servo
+   pair.
 
 Track ID
    The 16 Gray bits follow the mark, most significant first, each over ``g``
@@ -256,15 +258,19 @@ Bursts
    amplitude is ``min(65535, |I| + |Q|)``.
 
 Every result goes out on ``servo_result`` with ``servo_valid`` high for one
-clock, in the order of the table. A word is on the port exactly 3 clocks
-after the reader-sum register took the pair that holds the last sample it
-depends on. When the pairs with the servo
-tag stop (the next load), words not yet complete are dropped.
+clock, in the order of the table. A word shows on the port after edge
+*t* + 3, where *t* is the edge at which the reader-sum register took the pair
+that holds the last sample it depends on. When the pairs with the servo tag
+stop (the next load), words not yet complete are dropped. The detector reads
+``SERVO_SAM``, ``SERVO_WINDOW`` and ``SERVO_FORMAT`` as it works, so the words
+of a wedge during which one of them changes, by a write or the register
+reset, are undefined.
 
 ============== ============= ===========================================
 word           bits [31:28]  bits [27:0]
 ============== ============= ===========================================
-track ID       1             [27:24] head, [15:0] binary track number
+track ID       1             [27:24] ``HEAD`` as it reads when the word goes out,
+                             [15:0] binary track number
 burst A to D   2 to 5        [15:0] amplitude
 timeout        15            0
 ============== ============= ===========================================
@@ -293,9 +299,9 @@ macros       row contents
 
 Taps and loop states (macros 0 to 13) are the running state, which a swap
 saves. Settings (macro 14) are written only by firmware and are loaded with
-the context. A tap at or above ``TAPS``, an ``lms_mu`` above 10 and reserved
-bits load as read and have no effect; a save writes zeros to unused taps and
-reserved bits.
+the context. A tap at or above ``TAPS`` and reserved bits load as read and
+have no effect, and an ``lms_mu`` above 10 stops the LMS updates. A save
+writes zeros to unused taps and reserved bits.
 
 Swaps
 ~~~~~
@@ -319,7 +325,9 @@ So ``gate_to_context_clocks`` is 4 (limit 6), counted from the edge that
 captures the gate at its pin to the edge at which the taps load. At the pins,
 the first ADC sample whose products all use the new taps is the one captured
 at edge *E* − 2, because its tap products enter the chain at *E* + 1. When the
-gate changes again during a swap, the next swap starts right after *E*.
+gate changes again during a swap, the next swap starts right after *E*. A gate
+edge that arrives during a swap is taken by the next swap, so its load comes 5
+to 7 clocks after the gate register took it.
 
 Save and restore rules
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -338,9 +346,10 @@ Save and restore rules
 - Context loaded: set at a load when ``HEAD`` still equals the head latched at
   the start edge; cleared by the main reset, by any change of ``HEAD`` while
   ``CONTROL.run`` is set, by a load at which ``HEAD`` had changed, and when the
-  engine stops. While it is clear, a swap restores without saving. A register
-  reset changes ``HEAD`` and ``run`` together, so the stop that follows still
-  saves.
+  engine stops. While it is clear, a swap restores without saving. A change
+  of ``HEAD`` that the engine sees at *G* + 3 or earlier drops the save. A
+  register reset changes ``HEAD`` and ``run`` together, so the stop that
+  follows still saves.
 - The save writes macros 0 to 13 through their write masks, never macro 14 or
   15. A firmware write to the running context's taps or loop states is
   overwritten at the next save.
@@ -368,10 +377,13 @@ starting with the samples captured in the same cycle as the gate, into the
 four single-port 256x32 macros in address order (word *a* in macro a[9:8], row
 a[7:0]). A word is ``{flags[3:0], x_1 odd, x_1 even, x_0 odd, x_0 even}`` with
 7 bits a sample, and flags ``{0, mode, read gate, servo gate}`` from the port
-registers of the same cycle. ``STATUS.capture_busy`` is set while it writes and
-``STATUS.capture_done`` when it has finished, until the next arm. Firmware
-reads the words through the capture window; a capture-window read during a
-capture waits for its end. Context-window accesses do not wait for a capture.
+registers of the same cycle. ``STATUS.capture_busy`` is set while it writes.
+``capture_done`` is set when a capture finishes and cleared by the next arm
+and when a capture starts. Firmware reads the words through the capture
+window; a capture-window read during a capture waits for its end.
+Context-window accesses do not wait for a capture. ``CAPTURE.arm`` survives
+the main reset, and a gate edge that the port register takes before the last
+edge of the main reset starts no capture.
 
 Clocks and resets
 -----------------
@@ -393,21 +405,24 @@ reset alone                     effect
 =============================== ==================================================
 main (``rst_n``)                datapath, loops, servo detector, context engine and capture
                                 return to reset. ``running`` and ``loaded`` clear and the running
-                                state is lost; ``eq_valid`` and ``servo_valid`` are low. Register
-                                values stay. An AXI access to the context or capture window is held
+                                state is lost; ``eq_valid`` and ``servo_valid`` are low. The
+                                phase, frequency, gain and offset words and the settings clear,
+                                so the ``phy_`` codes read 0 until the next load. Register values
+                                stay. An AXI access to the context or capture window is held
                                 (not accepted or not answered) until the main domain leaves reset;
                                 register accesses are answered as usual. When ``CONTROL.run`` is
                                 still set, the engine restores the mode that the gate asks for
                                 without a save, and ``eq_valid`` rises after the flush.
 register (``axi_aresetn``)      every register returns to its default, so ``run`` clears and the
-                                engine stops (saving first). ``axi_awready``, ``axi_wready`` and
-                                ``axi_arready`` are low and ``axi_bvalid`` and ``axi_rvalid`` are
-                                low while it is asserted. A window access in flight is finished by
-                                the main domain and its answer dropped.
+                                engine stops (saving first). ``axi_awready``, ``axi_wready``,
+                                ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low from the
+                                first ``axi_clk`` edge at which ``axi_aresetn`` is low. A window
+                                access in flight is finished by the main domain and its answer
+                                dropped.
 =============================== ==================================================
 
-The memories are not reset. The first access after either reset ends is
-accepted in the first ``axi_clk`` cycle after it and behaves as any other.
+The memories are not reset. The first access after either reset ends
+behaves as any other, with the same latency.
 
 Scan
 ----
