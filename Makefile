@@ -334,7 +334,7 @@ drop-what-if: $(BUILD)/final.gds
 signoff: final views view-check checks scan-sim reset-check equiv power clock-report clock-shape revb-sim-all revb-model-test revb-views \
 		revb-view-check revb-checks revb-equiv xor revb-power fast fast-views fast-view-check fast-checks fast-equiv fast-power \
 		fast-clock-report fast-clock-shape dropin revc-sim-all revc-gate-test revc revc-views revc-view-check revc-checks revc-equiv \
-		revc-power revc-candidates revc-gate-report revc-clock-report revc-clock-shape revc-dropin
+		revc-power revc-candidates revc-gate-report revc-clock-report revc-clock-shape revc-dropin edge-cases
 	signoff run signoff/rcfe.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_revb.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/rcfe_fast.toml -j 8 $(SIGNOFF_FLAGS)
@@ -538,6 +538,11 @@ revc-candidates:
 # Clock gates of revision C closed in their stretches, in revision B's bench
 revc-gate-test: $(REVB)/design.json
 	python3 -m pytest -q -s tests/cases/test_gate_enables.py
+
+# Reset, capture and zone clear edge cases on revisions A, B and C
+.PHONY: edge-cases
+edge-cases: $(REVB)/design.json
+	python3 -m pytest -q -s tests/cases/test_edge_cases.py
 
 # Revision C drops into revision A's place
 revc-dropin: $(BUILD)/final.gds revc
