@@ -83,12 +83,15 @@ reading of the plan added rows 14 to 17.
      - A window access is held while ``rst_n`` is asserted. If the processor
        that releases ``rst_n`` issued one, it would never complete.
      - serious
-     - No change in behaviour, because no port may accept a transfer while
-       the logic behind it is in reset. ``STATUS.main_reset`` shows the main
-       reset, and firmware must read it as 0 before it touches a window
-       (:doc:`integration`, section Resets).
+     - A window transfer is not accepted while the main domain is in reset,
+       because no port may accept a transfer while the logic behind it is in
+       reset. ``STATUS.main_reset`` shows the main reset, and firmware must
+       read it as 0 before it touches a window (:doc:`integration`, section
+       Resets).
      - Testbench run ``+test=resets`` (main reset alone, with an access to
-       each window during it and in the first cycle after it).
+       each window during it and in the first cycle after it), and the edge
+       case ``window_held_in_reset`` (no ready for a window transfer during
+       the main reset).
    * - 7
      - Revision B's two-clock hold did not match the pipeline. After a
        restore the transposed chain mixes servo and data products for about

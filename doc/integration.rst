@@ -54,9 +54,11 @@ discards the state adapted since the last swap. Before you assert either
 reset on purpose, clear ``CONTROL.run`` and wait until ``STATUS.running``
 reads 0, so that the engine saves the running state first.
 
-An access to the context or capture window is held (not accepted or not
-answered) while the main domain is in reset, and register accesses are
-answered as usual. If the processor that controls ``rst_n`` issued a window
+A transfer to the context or capture window is not accepted while the main
+domain is in reset, and register accesses are answered as usual. An access
+accepted before either reset is still performed. At power-up, hold both
+resets low together for at least four AXI clock cycles, so that the register
+domain has cleared its requests before the main domain leaves reset. If the processor that controls ``rst_n`` issued a window
 access in that time, it would wait for a release that only it can give.
 Firmware must therefore read ``STATUS.main_reset`` as 0 before it touches a
 window, and must not touch a window between asserting ``rst_n`` and reading

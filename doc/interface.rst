@@ -68,10 +68,13 @@ write takes effect one ``axi_clk`` cycle after its handshake, and a read
 returns the register as it is in that cycle. The main domain sees a write one
 ``clk`` edge after it takes effect.
 
-Register accesses never wait for the main domain, so their answer time does not depend on it. Window accesses wait
-for the main domain: while it is in reset, and while a swap owns the bank
-(context window) or a capture is writing (capture window). Firmware must read ``STATUS.main_reset`` as 0
-before it touches a window (see :doc:`integration`).
+Register accesses never wait for the main domain, so their answer time does
+not depend on it. A window transfer is not accepted while the main domain is
+in reset or still finishes an access from before a register reset, and a read
+waiting behind such a write waits with it. An accepted window access waits
+while a swap owns the bank (context window) or a capture is writing (capture
+window). Firmware must read ``STATUS.main_reset`` as 0 before it touches a
+window (see :doc:`integration`).
 
 The port ignores address bits [1:0]. ``axi_wstrb`` selects bytes in
 registers and in the context window. Bits of
@@ -173,6 +176,7 @@ restore-source register written during a swap       the swap uses the value samp
 servo gate changes during a swap                    the next swap starts right after the load; in revision B ``STATUS.swap_overrun`` is set
 capture window read during a capture                the read waits for the capture's end
 ``CAPTURE.arm`` written during a capture            the capture completes; the new arm waits for the next gate edge
-window access while the main domain is in reset     held until the main domain leaves reset
+window access while the main domain is in reset     not accepted until the main domain leaves reset
+window access accepted before a reset               performed; a register reset drops only its answer
 register access while the main domain is in reset   answered as usual
 =================================================== =======================================================================================

@@ -364,9 +364,11 @@ Firmware access to the bank
 Firmware reaches the bank through a 32-bit window. A write uses the macro's
 write mask for one half of a row. The engine performs at most one firmware
 access at a time, only while it is idle and not starting a swap in that
-cycle. A swap starting in the same cycle as a pending firmware access goes
-first, and the access waits until the swap ends. Firmware therefore never
-sees a half-written context, and no swap is delayed by firmware.
+cycle, or while the main domain is in reset. A swap starting in the same
+cycle as a pending firmware access goes first, and the access waits until the
+swap ends. Firmware therefore never sees a half-written context, and no swap
+is delayed by firmware. An accepted access is performed whatever either reset
+does afterwards.
 
 Capture
 -------
@@ -380,10 +382,12 @@ a[7:0]). A word is ``{flags[3:0], x_1 odd, x_1 even, x_0 odd, x_0 even}`` with
 registers of the same cycle. ``STATUS.capture_busy`` is set while it writes.
 ``capture_done`` is set when a capture finishes and cleared by the next arm
 and when a capture starts. Firmware reads the words through the capture
-window; a capture-window read during a capture waits for its end.
+window; a capture-window read during a capture waits for its end, and is
+answered before a capture that starts in the next clock.
 Context-window accesses do not wait for a capture. ``CAPTURE.arm`` survives
-the main reset, and a gate edge that the port register takes before the last
-edge of the main reset starts no capture.
+the main reset unless a capture has started with it, and a gate edge that the
+port register takes before the last edge of the main reset starts no
+capture.
 
 Clocks and resets
 -----------------
@@ -405,12 +409,13 @@ reset alone                     effect
 =============================== ==================================================
 main (``rst_n``)                datapath, loops, servo detector, context engine and capture
                                 return to reset. ``running`` and ``loaded`` clear and the running
-                                state is lost; ``eq_valid`` and ``servo_valid`` are low. The
-                                phase, frequency, gain and offset words and the settings clear,
-                                so the ``phy_`` codes read 0 until the next load. Register values
-                                stay. An AXI access to the context or capture window is held
-                                (not accepted or not answered) until the main domain leaves reset;
-                                register accesses are answered as usual. When ``CONTROL.run`` is
+                                state is lost; ``eq_valid`` and ``servo_valid`` are low. The tap
+                                words and premultiples, the phase, frequency, gain and offset
+                                words and the settings clear to 0, so the ``phy_`` codes read 0
+                                until the next load. Register values stay. A transfer to the
+                                context or capture window is not accepted until the main domain
+                                leaves reset, and one accepted before it is finished during it.
+                                Register accesses are answered as usual. When ``CONTROL.run`` is
                                 still set, the engine restores the mode that the gate asks for
                                 without a save, and ``eq_valid`` rises after the flush.
 register (``axi_aresetn``)      every register returns to its default, so ``run`` clears and the
@@ -506,8 +511,8 @@ input on ``scan_en``, so every register shifts in shift mode.
 gate                                  registers                                                      enable
 ===================================== ============================================================== ==========================================================
 filters, ``u_pipe_gate``              selects, broadcast copies, chain and merge registers           run clock
-filters, ``g_tap[*].u_tap_gate``      the tap's word                                                 a load, or an update with a nonzero delta
-filters, ``g_group[*].u_triple_gate`` the group's premultiples                                       a load, or an update that carries into a coefficient
+filters, ``g_tap[*].u_tap_gate``      the tap's word                                                 reset, a load, or an update with a nonzero delta
+filters, ``g_group[*].u_triple_gate`` the group's premultiples                                       reset, a load, or an update that carries into a coefficient
 LMS, ``u_line_gate``                  sign lines and error signs                                     ``swap_busy``, or the LMS on and the run clock
 reader sum, ``u_flag_gate``           samples, gap counter and pair flags                            run clock
 loops, ``u_run_gate``                 timing detector, ``update_en``, phase, frequency, gain, offset run clock or reset
@@ -519,7 +524,8 @@ capture, ``u_word_gate``              capture word and macro address            
 capture, ``u_rdata_gate``             read data                                                      ``read_ready``
 servo, ``u_result_gate``              result word                                                    reset or ``word_pending``
 register port, two gates              settings                                                       their write strobes, zone clear, reset
-AXI port, ``u_request_gate``          request address, data and strobes                              an accepted request or reset
+register port, ``u_bank_copy_gate``   the bank access's address, data and strobes                    a context-window request
+AXI port, ``u_request_gate``          request address, data and strobes                              an accepted request
 ===================================== ============================================================== ==========================================================
 
 The run clock opens while the engine runs, from the first edge of a swap,

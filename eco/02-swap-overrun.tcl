@@ -10,7 +10,7 @@ eco_change swap_overrun {
     servo_gate    INV  {A {qn u_context/servo_gate$_DFF_P_}}
     gate_last     SDFH {D {gate servo_gate}}
     no_edge       XOR2 {A {gate servo_gate} B {gate gate_last}}
-    overrun_set   NOR2 {A {qn u_context/swap_busy$_DFFE_PP_} B {gate no_edge}}
+    overrun_set   NOR2 {A {qn u_context/swap_busy$_SDFFE_PP0P_} B {gate no_edge}}
     write_strobe  INV  {A {qn u_regs/status_write_strobe$_SDFF_PP0_}}
     write_last    SDFH {D {gate write_strobe}}
     status_write  NOR2 {A {qn u_regs/status_write_strobe$_SDFF_PP0_} B {qn u_axi/request_wstrb[0]$_DFFE_PP_}}
@@ -22,7 +22,7 @@ eco_change swap_overrun {
     swap_overrun  SDFH {D {gate overrun_next}}
     status_flag   NOR2 {A {qn u_regs/status_read_sel$_DFF_P_} B {gate swap_overrun}}
     bank_done     NOR2 {A {qn u_regs/bank_req$_DFFE_PP_} B {qn u_context/bank_ack$_DFFE_PP_}}
-    capture_done  NOR2 {A {qn u_regs/cap_req$_DFFE_PP_} B {qn u_capture/cap_ack$_DFFE_PP_}}
+    capture_done  NOR2 {A {qn u_regs/cap_req$_DFFE_PP_} B {qn u_capture/cap_ack$_SDFFE_PP0P_}}
     no_window     NOR2 {A {gate bank_done} B {gate capture_done}}
     flag_live     AO22 {A1 {gate status_flag} A2 {qn u_axi/axi_rst$_DFF_P_} B1 tie B2 tie}
     flag_open     AO22 {A1 {gate flag_live} A2 {gate no_window} B1 tie B2 tie}

@@ -780,10 +780,11 @@ class ContextEngine:
 class Capture:
     def __init__(self):
         self.memory = [0] * CAPTURE_WORDS
+        self.armed = False
         self.reset()
 
+    # the arm is a register bit, so the main reset leaves it
     def reset(self):
-        self.armed = False
         self.busy = False
         self.done = False
         self.address = 0

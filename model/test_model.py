@@ -430,6 +430,26 @@ def test_capture_word_format():
     assert model.write(rcfe.CAPTURE_WINDOW, 0) == rcfe.SLVERR
 
 
+def test_capture_arm_across_main_reset():
+    model = rcfe.Rcfe(16)
+    assert model.write(rcfe.REG_CAPTURE, 1) == rcfe.OKAY
+
+    # the main reset leaves the arm, and the next gate edge starts a capture
+    model.reset_main()
+    assert model.read(rcfe.REG_CAPTURE)[0] == 1
+    model.step(reader0(0, 0, servo_gate=1))
+    model.step(reader0(0, 0, servo_gate=1))
+    assert model.read(rcfe.REG_CAPTURE)[0] == 0
+    assert model.read(rcfe.REG_STATUS)[0] & 0x60 == 0x20
+
+    # a started capture has used the arm, and the register reset clears a new one
+    model.reset_main()
+    assert model.read(rcfe.REG_CAPTURE)[0] == 0
+    assert model.write(rcfe.REG_CAPTURE, 1) == rcfe.OKAY
+    model.reset_registers()
+    assert model.read(rcfe.REG_CAPTURE)[0] == 0
+
+
 def servo_search(window):
     model = rcfe.Rcfe(16)
     model.write(rcfe.REG_SERVO_SAM, 0xFFFE)

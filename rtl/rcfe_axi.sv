@@ -21,6 +21,7 @@ module rcfe_axi (
   output logic        axi_rvalid,
   input  logic        axi_rready,
   output logic        axi_rst,
+  input  logic        window_hold,
   output logic        request_valid,
   output logic        request_write,
   output logic [15:0] request_address,
@@ -39,6 +40,8 @@ module rcfe_axi (
   logic        awvalid_q;
   logic        wvalid_q;
   logic        arvalid_q;
+  logic        aw_window_q;
+  logic        ar_window_q;
   logic [15:0] awaddr_q;
   logic [15:0] araddr_q;
   logic        write_ready;
@@ -54,11 +57,13 @@ module rcfe_axi (
   // valid outputs are low from the first edge at which the reset is seen.
   assign interface_reset = axi_rst || !axi_aresetn;
 
-  // Register the valid inputs
+  // Register the valid inputs and mark the window addresses
   always_ff @(posedge axi_clk) begin
     awvalid_q <= axi_awvalid;
     wvalid_q <= axi_wvalid;
     arvalid_q <= axi_arvalid;
+    aw_window_q <= axi_awaddr[15:13] == 3'b001 || axi_awaddr[15:12] == 4'h4;
+    ar_window_q <= axi_araddr[15:13] == 3'b001 || axi_araddr[15:12] == 4'h4;
   end
 
   // Hold the accepted transfer
@@ -74,8 +79,10 @@ module rcfe_axi (
   end
 
   // Accept one transfer, write first
-  assign accept_write = idle && awvalid_q && wvalid_q;
-  assign accept_read = idle && !(awvalid_q && wvalid_q) && arvalid_q;
+  // A window transfer waits while the main domain is in reset or still owes
+  // the bank an earlier access, and a read waits behind a held write.
+  assign accept_write = idle && awvalid_q && wvalid_q && !(aw_window_q && window_hold);
+  assign accept_read = idle && !(awvalid_q && wvalid_q) && arvalid_q && !(ar_window_q && window_hold);
 
   always_ff @(posedge axi_clk) begin
     if (interface_reset) begin

@@ -87,7 +87,7 @@ module rcfe_fir #(
     end
   end
 
-  assign tap_enable = restore_strobe | lms_update;
+  assign tap_enable = rst | restore_strobe | lms_update;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
 
@@ -123,6 +123,7 @@ module rcfe_fir #(
 
     // Pair tap 2j with x[2n] and x[2n+1], tap 2j+1 with x[2n-1] and x[2n]
     rcfe_fir_tap u_tap (
+      .rst          (rst),
       .tap_clock    (tap_clock[GROUP]),
       .stage_clock  (stage_clock[GROUP]),
       .load         (restore_strobe),

@@ -1,6 +1,7 @@
 // Equalizer tap
 
 module rcfe_fir_tap (
+  input  logic        rst,
   input  logic        tap_clock,
   input  logic        stage_clock,
   input  logic        load,
@@ -94,9 +95,12 @@ module rcfe_fir_tap (
     end
   end
 
-  // Load or adapt the tap
+  // Clear, load or adapt the tap
   always_ff @(posedge tap_clock) begin
-    if (load) begin
+    if (rst) begin
+      word <= 21'd0;
+      triple <= 12'd0;
+    end else if (load) begin
       word <= staged_word;
       triple <= staged_triple;
     end else begin

@@ -21,6 +21,7 @@ module rcfe_regs #(
   input  logic [5:0]  save_context,
   input  logic        capture_busy,
   input  logic        capture_done,
+  input  logic        capture_started,
   output logic        run,
   output logic [3:0]  head,
   output logic [5:0]  data_source,
@@ -31,8 +32,9 @@ module rcfe_regs #(
   output logic [3:0]  gray_samples,
   output logic [5:0]  burst_quads,
   output logic        capture_arm,
+  output logic        capture_rearm,
   input  logic [1:0]  zone_clear,
-  output logic [1:0]  zone_clear_ack,
+  output logic        bank_pending,
   output logic        bank_req,
   output logic        bank_write,
   output logic [5:0]  bank_context,
@@ -71,7 +73,6 @@ module rcfe_regs #(
   logic [15:0] write_value;
   logic        bank_done;
   logic        capture_read_done;
-  logic        capture_busy_last;
 
   logic id_read_sel;
   logic config_read_sel;
@@ -98,7 +99,6 @@ module rcfe_regs #(
   logic fixed_write_strobe;
   logic error_strobe;
 
-  logic bank_pending;
   logic cap_pending;
 
   // Decode the address
@@ -201,19 +201,19 @@ module rcfe_regs #(
   end
 
   // Clear a used zone bit. A firmware write in the same cycle wins.
+  // The engine holds each clear for two main clocks, so exactly one edge
+  // here sees it.
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       data_source <= 6'd0;
       servo_source <= 6'd0;
-      zone_clear_ack <= 2'b00;
     end else begin
-      if (zone_clear[0] && !zone_clear_ack[0]) begin
+      if (zone_clear[0]) begin
         data_source[5] <= 1'b0;
       end
-      if (zone_clear[1] && !zone_clear_ack[1]) begin
+      if (zone_clear[1]) begin
         servo_source[5] <= 1'b0;
       end
-      zone_clear_ack <= zone_clear;
       if (data_source_write_strobe && request_wstrb[0]) begin
         data_source <= request_wdata[5:0];
       end
@@ -227,23 +227,31 @@ module rcfe_regs #(
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       capture_arm <= 1'b0;
-      capture_busy_last <= 1'b0;
+      capture_rearm <= 1'b0;
     end else begin
-      capture_busy_last <= capture_busy;
+      capture_rearm <= capture_write_strobe && request_wstrb[0] && request_wdata[0];
       if (capture_write_strobe && request_wstrb[0] && request_wdata[0]) begin
         capture_arm <= 1'b1;
-      end else if (capture_busy && !capture_busy_last) begin
+      end else if (capture_started) begin
         capture_arm <= 1'b0;
       end
     end
   end
 
+  // Keep the context access for the bank
+  // These registers have no reset, because the engine performs an accepted
+  // access whatever the register reset does afterwards.
+  always_ff @(posedge axi_clk) begin
+    if (request_valid && context_hit) begin
+      bank_write <= request_write;
+      bank_context <= request_address[12:7];
+      bank_word <= request_address[6:2];
+      bank_wdata <= request_wdata;
+      bank_wstrb <= request_wstrb;
+    end
+  end
+
   // Request a context access
-  assign bank_write = request_write;
-  assign bank_context = request_address[12:7];
-  assign bank_word = request_address[6:2];
-  assign bank_wdata = request_wdata;
-  assign bank_wstrb = request_wstrb;
   assign bank_done = bank_req && bank_ack;
 
   always_ff @(posedge axi_clk) begin

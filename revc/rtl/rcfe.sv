@@ -103,7 +103,6 @@ module rcfe #(
   logic          loaded;
   logic [5:0]    save_context;
   logic [1:0]    zone_clear;
-  logic [1:0]    zone_clear_ack;
 
   // Context settings
   logic          lms_enable;
@@ -129,6 +128,7 @@ module rcfe #(
   logic [3:0]    gray_samples;
   logic [5:0]    burst_quads;
   logic          capture_arm;
+  logic          capture_rearm;
 
   // Register requests
   logic          request_valid;
@@ -141,6 +141,7 @@ module rcfe #(
   logic [31:0]   read_data;
 
   // Context window
+  logic          bank_pending;
   logic          bank_req;
   logic          bank_write;
   logic [5:0]    bank_context;
@@ -148,11 +149,14 @@ module rcfe #(
   logic [31:0]   bank_wdata;
   logic [3:0]    bank_wstrb;
   logic          bank_ack;
+  logic          bank_owned;
+  logic          window_hold;
   logic [31:0]   bank_rdata;
 
   // Capture window
   logic          capture_busy;
   logic          capture_done;
+  logic          capture_started;
   logic          cap_req;
   logic [9:0]    cap_address;
   logic          cap_ack;
@@ -445,7 +449,7 @@ module rcfe #(
     .head           (head),
     .data_source    (data_source),
     .servo_source   (servo_source),
-    .zone_clear_ack (zone_clear_ack),
+    .bank_pending   (bank_pending),
     .bank_req       (bank_req),
     .bank_write     (bank_write),
     .bank_context   (bank_context),
@@ -468,6 +472,7 @@ module rcfe #(
     .save_context   (save_context),
     .zone_clear     (zone_clear),
     .bank_ack       (bank_ack),
+    .bank_owned     (bank_owned),
     .bank_rdata     (bank_rdata),
     .lms_enable     (lms_enable),
     .lms_mu         (lms_mu),
@@ -494,13 +499,18 @@ module rcfe #(
     .read_gate       (read_gate),
     .mode_servo      (mode_servo),
     .arm             (capture_arm),
+    .rearm           (capture_rearm),
     .cap_req         (cap_req),
     .cap_address     (cap_address),
     .busy            (capture_busy),
     .done            (capture_done),
+    .started         (capture_started),
     .cap_ack         (cap_ack),
     .cap_rdata       (cap_rdata)
   );
+
+  // Hold window transfers while the main domain cannot take them
+  assign window_hold = rst || bank_owned;
 
   rcfe_axi u_axi (
     .axi_clk         (axi_clk),
@@ -524,6 +534,7 @@ module rcfe #(
     .axi_rvalid      (axi_rvalid),
     .axi_rready      (axi_rready),
     .axi_rst         (axi_rst),
+    .window_hold     (window_hold),
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_address (request_address),
@@ -558,6 +569,7 @@ module rcfe #(
     .save_context    (save_context),
     .capture_busy    (capture_busy),
     .capture_done    (capture_done),
+    .capture_started (capture_started),
     .run             (run),
     .head            (head),
     .data_source     (data_source),
@@ -568,8 +580,9 @@ module rcfe #(
     .gray_samples    (gray_samples),
     .burst_quads     (burst_quads),
     .capture_arm     (capture_arm),
+    .capture_rearm   (capture_rearm),
     .zone_clear      (zone_clear),
-    .zone_clear_ack  (zone_clear_ack),
+    .bank_pending    (bank_pending),
     .bank_req        (bank_req),
     .bank_write      (bank_write),
     .bank_context    (bank_context),

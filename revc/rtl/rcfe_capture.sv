@@ -12,16 +12,20 @@ module rcfe_capture (
   input  logic        read_gate,
   input  logic        mode_servo,
   input  logic        arm,
+  input  logic        rearm,
   input  logic        cap_req,
   input  logic [9:0]  cap_address,
   output logic        busy,
   output logic        done,
+  output logic        started,
   output logic        cap_ack,
   output logic [31:0] cap_rdata
 );
 
   logic        gate_last;
-  logic        arm_last;
+  logic        rearm_last;
+  logic        start_event;
+  logic        start_event_last;
   logic        capture_start;
   logic        read_start;
   logic        ram_read;
@@ -43,27 +47,41 @@ module rcfe_capture (
   assign capture_start = arm && !busy && servo_gate && !gate_last;
 
   // Hold reads during a capture
-  assign read_start = cap_req && !cap_ack && !ram_read && !read_ready && !busy && !capture_start;
+  // A read waiting at the last word takes the free clock after it, so a
+  // capture that starts in that clock cannot hold it through its own words.
+  assign read_start = cap_req && !cap_ack && !ram_read && !read_ready
+                      && (busy ? ram_address == 10'd1023 : !capture_start);
 
   // Sequence the capture
+  // An arm write lasts a whole AXI cycle, so it clears done at its first edge
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       done <= 1'b0;
-      arm_last <= 1'b0;
+      rearm_last <= 1'b0;
     end else begin
-      arm_last <= arm;
+      rearm_last <= rearm;
       if (capture_start) begin
         busy <= 1'b1;
         done <= 1'b0;
       end else if (busy && ram_address == 10'd1023) begin
         busy <= 1'b0;
         done <= 1'b1;
-      end else if (arm && !arm_last) begin
+      end else if (rearm && !rearm_last) begin
         done <= 1'b0;
       end
     end
   end
+
+  // Report each start for two clocks
+  // The register port samples it at every other edge, and the second clock
+  // has no reset, so that a main reset right after the start cannot hide it.
+  always_ff @(posedge clk) begin
+    start_event <= capture_start && !rst;
+    start_event_last <= start_event;
+  end
+
+  assign started = start_event || start_event_last;
 
   // Gate the word and address clock
   assign word_enable = capture_start || busy || read_start;
@@ -93,10 +111,10 @@ module rcfe_capture (
   always_ff @(posedge word_clock) begin
     if (capture_start) begin
       ram_address <= 10'd0;
-    end else if (busy) begin
-      ram_address <= ram_address + 10'd1;
     end else if (read_start) begin
       ram_address <= cap_address;
+    end else if (busy) begin
+      ram_address <= ram_address + 10'd1;
     end
   end
 

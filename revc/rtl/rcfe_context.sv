@@ -12,7 +12,7 @@ module rcfe_context #(
   input  logic [3:0]    head,
   input  logic [5:0]    data_source,
   input  logic [5:0]    servo_source,
-  input  logic [1:0]    zone_clear_ack,
+  input  logic          bank_pending,
   input  logic          bank_req,
   input  logic          bank_write,
   input  logic [5:0]    bank_context,
@@ -34,6 +34,7 @@ module rcfe_context #(
   output logic [5:0]    save_context,
   output logic [1:0]    zone_clear,
   output logic          bank_ack,
+  output logic          bank_owned,
   output logic [31:0]   bank_rdata,
   output logic          lms_enable,
   output logic [3:0]    lms_mu,
@@ -100,6 +101,10 @@ module rcfe_context #(
   logic [63:0] write_mask;
   logic [39:0] settings_row;
 
+  logic [1:0]  zone_load;
+  logic [1:0]  zone_load_last;
+  logic        bank_held;
+  logic        bank_request;
   logic        bank_busy;
   logic        bank_reading;
   logic        bank_read_ready;
@@ -222,20 +227,17 @@ module rcfe_context #(
     end
   end
 
-  // Request the zone clear
+  // Request the zone clear for two clocks
+  // The register port samples it at every other edge. The second clock has
+  // no reset, so that a main reset right after the load cannot hide it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      zone_clear <= 2'b00;
-    end else begin
-      for (int mode = 0; mode < 2; mode++) begin
-        if (swap_busy && swap_step == 2'd2 && swap_zone && target_mode == mode[0]) begin
-          zone_clear[mode] <= 1'b1;
-        end else if (zone_clear_ack[mode]) begin
-          zone_clear[mode] <= 1'b0;
-        end
-      end
+    for (int mode = 0; mode < 2; mode++) begin
+      zone_load[mode] <= !rst && swap_busy && swap_step == 2'd2 && swap_zone && target_mode == mode[0];
     end
+    zone_load_last <= zone_load;
   end
+
+  assign zone_clear = zone_load | zone_load_last;
 
   // Load the settings. The macro output still holds the restore row at the
   // load, because no read can start while a swap owns the bank.
@@ -287,8 +289,21 @@ module rcfe_context #(
     end
   end
 
-  // Admit firmware between swaps
-  assign bank_start = bank_req && !bank_ack && !bank_busy && !bank_read_ready && !swap_busy && !swap_start;
+  // Hold an accepted access until it starts
+  // The register port drops its request at a register reset, and the main
+  // reset has no hold here, so that power-up leaves it clear. An access
+  // still held at a main reset starts at the reset's first edge.
+  always_ff @(posedge clk) begin
+    bank_held <= !bank_start && (bank_pending && !bank_ack && !bank_busy && !bank_read_ready
+                                 || !rst && bank_held);
+  end
+
+  assign bank_request = bank_req || bank_held && !bank_pending;
+  assign bank_owned = bank_held || bank_busy || bank_read_ready || bank_ack;
+
+  // Admit firmware between swaps, and at any time in reset
+  assign bank_start = bank_request && !bank_ack && !bank_busy && !bank_read_ready
+                      && (rst || !swap_busy && !swap_start);
 
   // Gate the bank port clock
   // The port enables are cleared the clock after they are set, so the gate
@@ -306,55 +321,51 @@ module rcfe_context #(
 
   // Drive the read port
   always_ff @(posedge port_clock) begin
-    if (rst) begin
-      read_enable <= 16'd0;
-    end else if (swap_start && !stop_request) begin
-      read_enable <= 16'h7fff;
-    end else if (bank_start && !bank_write) begin
+    if (bank_start && !bank_write) begin
       read_enable <= 16'd1 << bank_word[4:1];
+    end else if (!rst && swap_start && !stop_request) begin
+      read_enable <= 16'h7fff;
     end else begin
       read_enable <= 16'd0;
     end
   end
 
   always_ff @(posedge port_clock) begin
-    if (swap_start && !stop_request) begin
-      read_address <= restore_context;
-    end else if (bank_start && !bank_write) begin
+    if (bank_start && !bank_write) begin
       read_address <= bank_context;
+    end else if (swap_start && !stop_request) begin
+      read_address <= restore_context;
     end
   end
 
   // Drive the write port
   always_ff @(posedge port_clock) begin
-    if (rst) begin
-      write_enable <= 16'd0;
-    end else if (save_now) begin
-      write_enable <= 16'h3fff;
-    end else if (bank_start && bank_write) begin
+    if (bank_start && bank_write) begin
       write_enable <= 16'd1 << bank_word[4:1];
+    end else if (!rst && save_now) begin
+      write_enable <= 16'h3fff;
     end else begin
       write_enable <= 16'd0;
     end
   end
 
   always_ff @(posedge port_clock) begin
-    if (save_now) begin
-      write_address <= {1'b0, save_address};
-      byte_mask <= 8'hff;
-    end else if (bank_start && bank_write) begin
+    if (bank_start && bank_write) begin
       write_address <= bank_context;
       byte_mask <= bank_word[0] ? {bank_wstrb, 4'h0} : {4'h0, bank_wstrb};
+    end else if (save_now) begin
+      write_address <= {1'b0, save_address};
+      byte_mask <= 8'hff;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (bank_start && bank_write) begin
+      saving <= 1'b0;
+    end else if (rst) begin
       saving <= 1'b0;
     end else if (save_now) begin
       saving <= 1'b1;
-    end else if (bank_start && bank_write) begin
-      saving <= 1'b0;
     end
   end
 
@@ -362,28 +373,17 @@ module rcfe_context #(
     assign write_mask[8 * byte_index +: 8] = {8{byte_mask[byte_index]}};
   end
 
-  // Answer the firmware access
+  // Answer the firmware access, in reset too
   always_ff @(posedge clk) begin
-    if (rst) begin
-      bank_busy <= 1'b0;
-      bank_reading <= 1'b0;
-      bank_read_ready <= 1'b0;
+    bank_busy <= bank_start;
+    if (bank_start) begin
+      bank_reading <= !bank_write;
+    end
+    bank_read_ready <= bank_busy && bank_reading;
+    if ((bank_busy && !bank_reading) || bank_read_ready) begin
+      bank_ack <= 1'b1;
+    end else if (!bank_request) begin
       bank_ack <= 1'b0;
-    end else begin
-      if (bank_start) begin
-        bank_busy <= 1'b1;
-        bank_reading <= !bank_write;
-      end else if (bank_busy) begin
-        bank_busy <= 1'b0;
-      end
-
-      bank_read_ready <= bank_busy && bank_reading;
-
-      if ((bank_busy && !bank_reading) || bank_read_ready) begin
-        bank_ack <= 1'b1;
-      end else if (!bank_req) begin
-        bank_ack <= 1'b0;
-      end
     end
   end
 

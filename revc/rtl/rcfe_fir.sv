@@ -133,7 +133,7 @@ module rcfe_fir #(
     // Gate the premultiple and staging clocks
     rcfe_clock_gate u_triple_gate (
       .clk         (clk),
-      .enable      (restore_strobe | lms_update & group_carry[group]),
+      .enable      (rst | restore_strobe | lms_update & group_carry[group]),
       .test_enable (scan_en),
       .gated_clk   (triple_clock[group])
     );
@@ -154,13 +154,14 @@ module rcfe_fir #(
     // Gate the word on a nonzero step
     rcfe_clock_gate u_tap_gate (
       .clk         (clk),
-      .enable      (restore_strobe | lms_update & (|lms_delta[3*tap +: 3])),
+      .enable      (rst | restore_strobe | lms_update & (|lms_delta[3*tap +: 3])),
       .test_enable (scan_en),
       .gated_clk   (tap_clock[tap])
     );
 
     // Pair tap 2j with x[2n] and x[2n+1], tap 2j+1 with x[2n-1] and x[2n]
     rcfe_fir_tap u_tap (
+      .rst          (rst),
       .tap_clock    (tap_clock[tap]),
       .triple_clock (triple_clock[GROUP]),
       .stage_clock  (stage_clock[GROUP]),

@@ -1,6 +1,7 @@
 // Equalizer tap
 
 module rcfe_fir_tap (
+  input  logic        rst,
   input  logic        tap_clock,
   input  logic        triple_clock,
   input  logic        stage_clock,
@@ -109,9 +110,11 @@ module rcfe_fir_tap (
   assign carry_down = ~|(word[10:0] & carry_mask);
   assign step_carry = (~delta[2] & (delta[1] | delta[0]) & carry_up) | (delta[2] & carry_down);
 
-  // Load or adapt the tap
+  // Clear, load or adapt the tap
   always_ff @(posedge tap_clock) begin
-    if (load) begin
+    if (rst) begin
+      word <= 21'd0;
+    end else if (load) begin
       word <= staged_word;
     end else begin
       word <= adapted_word;
@@ -119,7 +122,9 @@ module rcfe_fir_tap (
   end
 
   always_ff @(posedge triple_clock) begin
-    if (load) begin
+    if (rst) begin
+      triple <= 12'd0;
+    end else if (load) begin
       triple <= staged_triple;
     end else begin
       triple <= adapted_triple;

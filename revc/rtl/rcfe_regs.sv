@@ -24,6 +24,7 @@ module rcfe_regs #(
   input  logic [5:0]  save_context,
   input  logic        capture_busy,
   input  logic        capture_done,
+  input  logic        capture_started,
   output logic        run,
   output logic [3:0]  head,
   output logic [5:0]  data_source,
@@ -34,8 +35,9 @@ module rcfe_regs #(
   output logic [3:0]  gray_samples,
   output logic [5:0]  burst_quads,
   output logic        capture_arm,
+  output logic        capture_rearm,
   input  logic [1:0]  zone_clear,
-  output logic [1:0]  zone_clear_ack,
+  output logic        bank_pending,
   output logic        bank_req,
   output logic        bank_write,
   output logic [5:0]  bank_context,
@@ -74,7 +76,7 @@ module rcfe_regs #(
   logic [15:0] write_value;
   logic        bank_done;
   logic        capture_read_done;
-  logic        capture_busy_last;
+  logic        bank_copy_clock;
   logic        servo_settings_enable;
   logic        servo_settings_clock;
   logic        source_settings_enable;
@@ -105,7 +107,6 @@ module rcfe_regs #(
   logic fixed_write_strobe;
   logic error_strobe;
 
-  logic bank_pending;
   logic cap_pending;
 
   logic servo_gate_last;
@@ -227,8 +228,7 @@ module rcfe_regs #(
   // A zone clear writes a source register without a strobe, so it opens the
   // gate too.
   assign source_settings_enable = axi_rst || head_write_strobe || data_source_write_strobe
-                                  || servo_source_write_strobe || (zone_clear[0] && !zone_clear_ack[0])
-                                  || (zone_clear[1] && !zone_clear_ack[1]);
+                                  || servo_source_write_strobe || zone_clear[0] || zone_clear[1];
 
   rcfe_clock_gate u_source_settings_gate (
     .clk         (axi_clk),
@@ -247,15 +247,17 @@ module rcfe_regs #(
   end
 
   // Clear a used zone bit. A firmware write in the same cycle wins.
+  // The engine holds each clear for two main clocks, so exactly one edge
+  // here sees it.
   always_ff @(posedge source_settings_clock) begin
     if (axi_rst) begin
       data_source <= 6'd0;
       servo_source <= 6'd0;
     end else begin
-      if (zone_clear[0] && !zone_clear_ack[0]) begin
+      if (zone_clear[0]) begin
         data_source[5] <= 1'b0;
       end
-      if (zone_clear[1] && !zone_clear_ack[1]) begin
+      if (zone_clear[1]) begin
         servo_source[5] <= 1'b0;
       end
       if (data_source_write_strobe && request_wstrb[0]) begin
@@ -267,36 +269,40 @@ module rcfe_regs #(
     end
   end
 
-  // Acknowledge the zone clear
-  always_ff @(posedge axi_clk) begin
-    if (axi_rst) begin
-      zone_clear_ack <= 2'b00;
-    end else begin
-      zone_clear_ack <= zone_clear;
-    end
-  end
-
   // Arm until the capture starts
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       capture_arm <= 1'b0;
-      capture_busy_last <= 1'b0;
+      capture_rearm <= 1'b0;
     end else begin
-      capture_busy_last <= capture_busy;
+      capture_rearm <= capture_write_strobe && request_wstrb[0] && request_wdata[0];
       if (capture_write_strobe && request_wstrb[0] && request_wdata[0]) begin
         capture_arm <= 1'b1;
-      end else if (capture_busy && !capture_busy_last) begin
+      end else if (capture_started) begin
         capture_arm <= 1'b0;
       end
     end
   end
 
+  // Keep the context access for the bank
+  // These registers have no reset, because the engine performs an accepted
+  // access whatever the register reset does afterwards.
+  rcfe_clock_gate u_bank_copy_gate (
+    .clk         (axi_clk),
+    .enable      (request_valid && context_hit),
+    .test_enable (scan_en),
+    .gated_clk   (bank_copy_clock)
+  );
+
+  always_ff @(posedge bank_copy_clock) begin
+    bank_write <= request_write;
+    bank_context <= request_address[12:7];
+    bank_word <= request_address[6:2];
+    bank_wdata <= request_wdata;
+    bank_wstrb <= request_wstrb;
+  end
+
   // Request a context access
-  assign bank_write = request_write;
-  assign bank_context = request_address[12:7];
-  assign bank_word = request_address[6:2];
-  assign bank_wdata = request_wdata;
-  assign bank_wstrb = request_wstrb;
   assign bank_done = bank_req && bank_ack;
 
   always_ff @(posedge axi_clk) begin

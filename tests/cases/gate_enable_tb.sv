@@ -220,7 +220,7 @@ module rcfe_gate_tb;
     if (name == "u_context.u_settings_gate") return "swap";
     if (name == "u_context.u_port_gate") return "port";
     if (name == "u_context.u_rdata_gate") return "axi";
-    if (name == "u_regs.u_servo_settings_gate") return "axi";
+    if (name == "u_regs.u_servo_settings_gate" || name == "u_regs.u_bank_copy_gate") return "axi";
     if (name == "u_regs.u_source_settings_gate") return "source";
     if (name == "u_reader_sum.u_flag_gate") return "idle";
     if (name == "u_servo.u_result_gate" || name == "u_servo.u_gate") return "data";

@@ -39,12 +39,12 @@ LINES_RE = re.compile(r"^, model lines, captures (\d+), first after a load (\d+)
 HELD_OPEN = {
     "timing_run_gate": ("rcfe_timing_loop.sv", ".enable      (run_clock_enable | rst),",
                         ".enable      (1'b1),", "u_timing_loop.u_run_gate"),
-    "tap_gate_5": ("rcfe_fir.sv", ".enable      (restore_strobe | lms_update & (|lms_delta[3*tap +: 3])),",
-                   ".enable      ((tap == 5) | restore_strobe | lms_update & (|lms_delta[3*tap +: 3])),",
+    "tap_gate_5": ("rcfe_fir.sv", ".enable      (rst | restore_strobe | lms_update & (|lms_delta[3*tap +: 3])),",
+                   ".enable      ((tap == 5) | rst | restore_strobe | lms_update & (|lms_delta[3*tap +: 3])),",
                    "u_fir_0.g_tap[5].u_tap_gate"),
     "settings_gate": ("rcfe_context.sv", ".enable      (rst || settings_load),",
                       ".enable      (1'b1),", "u_context.u_settings_gate"),
-    "request_gate": ("rcfe_axi.sv", ".enable      (accept_write || accept_read || axi_rst),",
+    "request_gate": ("rcfe_axi.sv", ".enable      (accept_write || accept_read),",
                      ".enable      (1'b1),", "u_axi.u_request_gate"),
 }
 
