@@ -59,6 +59,57 @@ proc clear_of_macros {x y margin} {
     return $x
 }
 
+# Largest distance from a cell site to the nearest spare group
+# Sites are sampled every 2 um outside the macros and their halos. The
+# distance is the larger of the two axis gaps to a group's box, as the layout
+# check measures it.
+proc spare_reach {points group_width group_height} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set halo [expr {int($macro_halo * $dbu)}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set step [expr {2 * $dbu}]
+    set worst 0
+    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+        for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+            set covered 0
+            foreach box $macros {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {$covered} {
+                continue
+            }
+            set best -1
+            foreach point $points {
+                lassign $point column row px py
+                set gap_x [expr {max($px - $x, $x - $px - $group_width, 0)}]
+                set gap_y [expr {max($py - $y, $y - $py - $group_height, 0)}]
+                set gap [expr {max($gap_x, $gap_y)}]
+                if {$best < 0 || $gap < $best} {
+                    set best $gap
+                }
+            }
+            if {$best > $worst} {
+                set worst $best
+            }
+        }
+    }
+    return [expr {double($worst) / $dbu}]
+}
+
 # Hold the spare flops against resizing
 # The tree builder refuses a dont-touch flop, so the hold is lifted for the
 # clock tree and set again for every repair after it.
@@ -82,16 +133,23 @@ proc insert_spare_groups {share pitch_limit} {
 
     # Size of one group
     set group_area 0.0
+    set group_width 0
+    set group_height 0
     foreach name $spare_masters {
         set master [$db findMaster $name]
         if {$master eq "NULL"} {
             error "spares: no master $name"
         }
         set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr group_width [$master getWidth]
+        set group_height [expr {max($group_height, [$master getHeight])}]
     }
 
     # Grid no coarser than the limit, fine enough for the share once the
     # points over macros are dropped
+    # A grid that meets the share can still leave cells beside a macro more
+    # than half the limit from a group, where its points were moved aside,
+    # so the reach of every site is checked as well.
     set core [$block getCoreArea]
     set width [expr {double([$core dx]) / $dbu}]
     set height [expr {double([$core dy]) / $dbu}]
@@ -113,7 +171,12 @@ proc insert_spare_groups {share pitch_limit} {
             }
         }
         if {[llength $points] >= $wanted} {
-            break
+            set reach [spare_reach $points $group_width $group_height]
+            if {$reach <= $pitch_limit / 2.0} {
+                break
+            }
+            puts [format "spares: %d groups on a %.1f um grid reach %.1f um, over %.1f um" \
+                [llength $points] $pitch $reach [expr {$pitch_limit / 2.0}]]
         }
         set pitch [expr {$pitch * 0.95}]
     }
@@ -167,6 +230,7 @@ proc insert_spare_groups {share pitch_limit} {
         incr groups
     }
     set spare_area [expr {$groups * $group_area}]
-    puts [format "spares: %d groups on a %.1f um grid, %.0f um2" $groups $pitch $spare_area]
+    puts [format "spares: %d groups on a %.1f um grid, %.0f um2, every site within %.1f um" \
+        $groups $pitch $spare_area $reach]
     return $groups
 }
