@@ -99,7 +99,11 @@ set spare_masters {
 # Clock tree
 set clock_gate_pattern ICG*
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The x16 trunk buffer lets one level above the leaves reach every cluster of
+# the dense filter rows. Without it, revision A's build placement needed a
+# level more over the whole tree (7 against 6 on six other placements) and
+# its clock arrived 30 ps later.
+set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # One leaf cell: offered BUFx4 and BUFx8, the builder drove clusters of about
 # 14 sinks with BUFx4 on one placement and of about 30 with BUFx8 on another,
 # and the buffer count moved by a third between placer seeds.
