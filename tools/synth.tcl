@@ -85,7 +85,13 @@ close $handle
 read_sdc -read_dir /opt/signoff $constraints
 
 # Build
-synthesize -effort high -stages $build_dir/synth_stages
+# SYNTH_TRIES keeps the best of that many draws, where a configuration stands
+# near the outline's utilization limit.
+set build_options [list -effort high -stages $build_dir/synth_stages]
+if {[info exists ::env(SYNTH_TRIES)] && [string is integer -strict $::env(SYNTH_TRIES)] && $::env(SYNTH_TRIES) > 1} {
+    lappend build_options -tries $::env(SYNTH_TRIES)
+}
+synthesize {*}$build_options
 report_results > $report_dir/synth_results.rpt
 report_cell_usage > $report_dir/synth_cells.rpt
 report_estimate -path_count 4 > $report_dir/synth_estimate.rpt
