@@ -26,7 +26,9 @@ GRADE_FILE = constraints/grade_$(GRADE).sdc
 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export RTL_FILES := $(FILE_LIST)
-export PLATFORM_DIR THREADS TAPS GRADE
+# Draws that synthesis keeps the best of (1 when empty)
+SYNTH_TRIES ?=
+export PLATFORM_DIR THREADS TAPS GRADE SYNTH_TRIES
 
 # Inputs by stage
 RTL_ROOT = $(filter-out ./,$(dir $(patsubst %/,%,$(dir $(FILE_LIST)))))
@@ -77,7 +79,7 @@ define content_stamp
 endef
 
 $(STAMPS)/synth.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),TAPS=$(TAPS))
+	$(call content_stamp,$(SYNTH_INPUTS),TAPS=$(TAPS) SYNTH_TRIES=$(SYNTH_TRIES))
 $(STAMPS)/floorplan.sha256: $(BUILD)/synth.v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),DIE=$(DIE))
 $(STAMPS)/place.sha256: $(BUILD)/floorplan.odb FORCE
@@ -484,7 +486,7 @@ endif
 REVC ?= build/revc
 REVC_FILE_LIST := revc/rtl/files.f
 REVC_MAKE = $(MAKE) --no-print-directory BUILD=$(REVC) FILE_LIST=$(REVC_FILE_LIST) LAYOUT_SETTINGS=flow/revc.tcl \
-	GRID_STAGE=skip PERTURB=$(REVC)_perturb
+	GRID_STAGE=skip PERTURB=$(REVC)_perturb SYNTH_TRIES=4
 ifeq ($(filter $(BUILD),$(REVB) $(FAST) $(REVC)),)
 .PHONY: revc-design revc revc-views revc-view-check revc-checks revc-equiv revc-power revc-paths revc-clock-report \
 	revc-clock-shape revc-image revc-sim-all revc-gate-test revc-dropin

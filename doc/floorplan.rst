@@ -116,8 +116,10 @@ The clock enters at the west centre, at mid-height, and the registers fill
 the whole core, so the tree is planned from that pin towards the middle of
 the block. The root buffer stands beside the ``clk`` pin, at (2.3, 48.3) um,
 and drives a trunk on M5 to M7 into the core. The trunk and the branch buffers are LVT
-``BUFx8`` and ``BUFx12``, which take about a fifth off each upper stage
-compared with RVT. The leaf buffers, which are most of the tree, stay RVT,
+``BUFx8``, ``BUFx12`` and ``BUFx16f``, which take about a fifth off each
+upper stage compared with RVT. ``BUFx16f`` lets one level above the leaves
+reach every cluster of the dense filter rows, which ``BUFx12`` alone did not
+on every placement. The leaf buffers, which are most of the tree, stay RVT,
 because a leaf's delay hardly changes the insertion delay but its internal
 power is paid on every edge. They are all ``BUFx8``: offered ``BUFx4``,
 ``BUFx8`` and ``BUFx12``, the builder drove about 14 sinks a leaf with
@@ -131,7 +133,7 @@ rule of double spacing, and the leaf nets keep the default rule.
 item                            plan
 =============================== ===============================================
 root                            LVT ``BUFx12`` beside the ``clk`` pin
-trunk and branches              LVT ``BUFx8`` and ``BUFx12`` on M5 and M6
+trunk and branches              LVT ``BUFx8``, ``BUFx12`` and ``BUFx16f`` on M5 and M6
 leaves                          RVT ``BUFx8``
 sink clusters                   up to 64 sinks, at most 30 um across
 slew aim at the registers       55 ps at the slow corner (60 ps bar at typical)
@@ -301,7 +303,9 @@ Identical spare groups stand on a grid of about 15 um, finer than the 25 um
 limit. Each group holds one NAND2, NOR2, AOI21, OAI21, AO22, XOR2, inverter
 and buffer, two scan flops and its own tie cell, so that every spare input is
 tied by a routed wire that a metal-only change can cut. A grid point that
-lands on a macro moves sideways into the nearest channel. The spare flops
+lands on a macro moves sideways into the nearest channel. The grid is refined
+until the 2% share is met and every cell site lies within 12.5 um, half the
+limit, of a group. The spare flops
 take ``clk`` from the free-running tree and join the nearest scan chain. The
 91 groups take 2.4% of the placed standard-cell area. ``make views`` writes
 the spare-cell map (``spare_map.tsv``: group, instance, master and position)

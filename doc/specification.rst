@@ -544,5 +544,10 @@ filter's output unchanged but changes the carry-save words in the chain
 registers. The servo detector's inputs and the capture word's samples are
 held at zero while their registers are gated.
 
+At the main reset revision C clears each tap's coefficient (bits [20:11]
+of its word) and premultiple by loading a zero staged word, which keeps the
+reset off the adder path into the word. The fraction bits keep their value
+until the next load replaces them, before any update or save reads them.
+
 The chain registers' contents, the spare cells and the scan order differ
 from revision B's, so scan patterns must come from revision C's own netlist.

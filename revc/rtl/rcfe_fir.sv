@@ -140,7 +140,7 @@ module rcfe_fir #(
 
     rcfe_clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (ctx_rvalid),
+      .enable      (ctx_rvalid | rst),
       .test_enable (scan_en),
       .gated_clk   (stage_clock[group])
     );
@@ -165,7 +165,7 @@ module rcfe_fir #(
       .tap_clock    (tap_clock[tap]),
       .triple_clock (triple_clock[GROUP]),
       .stage_clock  (stage_clock[GROUP]),
-      .load         (restore_strobe),
+      .load         (restore_strobe | rst),
       .context_word (ctx_rdata[FIELD +: 21]),
       .delta        (lms_delta[3*tap +: 3]),
       .step_one     (step_one),

@@ -43,9 +43,12 @@ module rcfe_fir_tap (
   logic        carry_up;
   logic        carry_down;
 
-  // Stage the context word
+  // Stage the context word, with a zero coefficient in reset
+  // The main reset clears the coefficient and premultiple by loading this
+  // zero, which keeps the reset off the adder path into the word. The
+  // fraction bits are loaded again before any update or save reads them.
   always_ff @(posedge stage_clock) begin
-    staged_word <= context_word;
+    staged_word <= {rst ? 10'd0 : context_word[20:11], context_word[10:0]};
   end
 
   // Form the premultiple of the staged word
@@ -110,11 +113,9 @@ module rcfe_fir_tap (
   assign carry_down = ~|(word[10:0] & carry_mask);
   assign step_carry = (~delta[2] & (delta[1] | delta[0]) & carry_up) | (delta[2] & carry_down);
 
-  // Clear, load or adapt the tap
+  // Load or adapt the tap
   always_ff @(posedge tap_clock) begin
-    if (rst) begin
-      word <= 21'd0;
-    end else if (load) begin
+    if (load) begin
       word <= staged_word;
     end else begin
       word <= adapted_word;
@@ -122,9 +123,7 @@ module rcfe_fir_tap (
   end
 
   always_ff @(posedge triple_clock) begin
-    if (rst) begin
-      triple <= 12'd0;
-    end else if (load) begin
+    if (load) begin
       triple <= staged_triple;
     end else begin
       triple <= adapted_triple;
