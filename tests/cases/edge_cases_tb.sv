@@ -847,6 +847,66 @@ module rcfe_edge_tb;
                                                    status[7:0]));
   endtask
 
+  // Capture with an arm that the main domain first sees a number of edges before its last
+  // The write is first seen at the clk edge between two AXI edges and the capture
+  // ends 1025 edges after G, so each lead fixes the gate edge's AXI alignment.
+  task automatic capture_with_late_arm(input string what, input int unsigned lead, input int unsigned write_latency);
+    logic [31:0] status;
+    int unsigned gate_rise;
+    int unsigned last_edge;
+    int unsigned handshake;
+
+    // Place G so that the handshake falls on an AXI edge
+    gate_rise = cycle + 8;
+    if (!axi_edge(gate_rise + 1022 - lead)) gate_rise++;
+    last_edge = gate_rise + 1025;
+    handshake = last_edge - lead - 3;
+    schedule_gate(gate_rise, 1'b1);
+    schedule_gate(gate_rise + 200, 1'b0);
+    note($sformatf("%s: gate register rises at edge %0d (%s AXI edge), capture ends at edge %0d", what, gate_rise,
+                   axi_edge(gate_rise) ? "an" : "not an", last_edge));
+
+    // Write the arm so that its handshake is at the planned edge
+    wait_until(handshake - write_latency);
+    issue_write(CAPTURE, 1);
+    wait_write();
+    check(write_handshake == handshake,
+          $sformatf("%s: arm handshake at edge %0d (planned %0d), seen by the main domain at edge %0d = G + %0d",
+                    what, write_handshake, handshake, write_handshake + 3, write_handshake + 3 - gate_rise));
+
+    // Read the flags after the capture
+    wait_until(last_edge + 20);
+    read_reg(STATUS, status);
+    check(status[6:5] == 2'b10, $sformatf("%s: after the capture, STATUS reads 0x%02h, capture_done expected set",
+                                          what, status[7:0]));
+    expect_reg(CAPTURE, 1, $sformatf("%s: the arm written during the capture waits", what));
+    expect_reg(CAPTURE_BASE + 16'd4092, capture_word(gate_rise + 1023), $sformatf("%s: word 1023", what));
+
+    // Clear the flag with a later arm
+    write_reg(CAPTURE, 1);
+    read_reg(STATUS, status);
+    check(status[6:5] == 2'b00, $sformatf("%s: after a later arm, STATUS reads 0x%02h, capture_done expected clear",
+                                          what, status[7:0]));
+  endtask
+
+  // Arm written during a capture and seen at its last edge, then at the edge before
+  task automatic rearm_at_capture_end();
+    int unsigned write_latency;
+
+    start_up();
+    adc_mode = ADC_COUNT;
+
+    // Time an arm write from a drive point to its handshake
+    align_drive();
+    issue_write(CAPTURE, 1);
+    wait_write();
+    write_latency = write_handshake - write_issued;
+    note($sformatf("arm write issued at cycle %0d, handshake at edge %0d", write_issued, write_handshake));
+
+    capture_with_late_arm("capture 1, arm seen at the last edge", 0, write_latency);
+    capture_with_late_arm("capture 2, arm seen one edge before the last", 1, write_latency);
+  endtask
+
   // Zone bit cleared with a main reset one edge after the load
   task automatic zone_clear_main_reset();
     int unsigned gate_fall;
@@ -921,6 +981,7 @@ module rcfe_edge_tb;
       "capture_read_next_capture": capture_read_next_capture();
       "capture_arm_back_to_back": capture_arm_back_to_back();
       "capture_arm_main_reset": capture_arm_main_reset();
+      "rearm_at_capture_end": rearm_at_capture_end();
       "zone_clear_main_reset": zone_clear_main_reset();
       default: check(0, $sformatf("no case named '%s'", case_name));
     endcase

@@ -38,8 +38,13 @@ CASES = [
     "capture_read_next_capture",
     "capture_arm_back_to_back",
     "capture_arm_main_reset",
+    "rearm_at_capture_end",
     "zone_clear_main_reset",
 ]
+
+# Clear of capture_done taken at the second edge of the arm write instead of the first
+REARM_MUTANT = ("rcfe_capture.sv", "end else if (rearm && !rearm_last) begin",
+                "end else if (rearm && rearm_last) begin")
 
 file_lists = {}
 
@@ -80,16 +85,26 @@ def rtl_files(rtl_list):
     return entries
 
 
+def output_folder(name):
+    root = rtl_root()
+    folder = OUT / ("main" if root == ROOT else root.name) / name
+    folder.mkdir(parents=True, exist_ok=True)
+    return folder
+
+
+def bench_files():
+    missing = [str(path) for path in MODELS + [BENCH] if not path.is_file()]
+    if missing:
+        pytest.fail(f"missing bench files: {', '.join(missing)}")
+    return [str(path) for path in MODELS + [BENCH]]
+
+
 def file_list(configuration):
     if configuration in file_lists:
         return file_lists[configuration]
     root = rtl_root()
-    folder = OUT / ("main" if root == ROOT else root.name) / configuration
-    folder.mkdir(parents=True, exist_ok=True)
-    missing = [str(path) for path in MODELS + [BENCH] if not path.is_file()]
-    if missing:
-        pytest.fail(f"missing bench files: {', '.join(missing)}")
-    entries = rtl_files(root / CONFIGURATIONS[configuration]) + [str(path) for path in MODELS + [BENCH]]
+    folder = output_folder(configuration)
+    entries = rtl_files(root / CONFIGURATIONS[configuration]) + bench_files()
     path = folder / "files.f"
     path.write_text("\n".join(entries) + "\n")
     print(f"edge cases: revision {configuration} from {root / CONFIGURATIONS[configuration]}", flush=True)
@@ -109,31 +124,68 @@ def failure_reason(returncode, lines):
     return f"exit {returncode}, {lines[-1]}"
 
 
-@pytest.mark.parametrize("configuration", sorted(CONFIGURATIONS))
-@pytest.mark.parametrize("case", CASES)
-def test_edge_case(case, configuration):
-    files = file_list(configuration)
+# Run one case and print its checks
+def run_case(files, case, label, log):
     command = simulator_command(files, case)
-    log = files.parent / f"{case}.log"
-    print(f"\nedge case {case} on revision {configuration}: running", flush=True)
-
+    print(f"\nedge case {case} on {label}: running", flush=True)
     started = time.time()
     try:
         completed = subprocess.run(command, cwd=files.parent, capture_output=True, text=True,
                                    timeout=SIM_TIMEOUT_S)
     except subprocess.TimeoutExpired:
-        print(f"edge case {case} on revision {configuration}: FAIL, time-out", flush=True)
-        pytest.fail(f"{case}: the simulator ran past {SIM_TIMEOUT_S} s")
+        print(f"edge case {case} on {label}: FAIL, time-out", flush=True)
+        pytest.fail(f"{case} on {label}: the simulator ran past {SIM_TIMEOUT_S} s")
     except OSError as error:
-        pytest.fail(f"{case}: cannot start the simulator: {error}")
+        pytest.fail(f"{case} on {label}: cannot start the simulator: {error}")
     log.write_text(completed.stdout + completed.stderr)
 
     lines = [line.rstrip() for line in completed.stdout.splitlines() if line.strip()]
     for line in lines:
         if line.startswith(("ok ", "FAIL", "info")):
             print(f"  {line}", flush=True)
-    passed = completed.returncode == 0 and bool(lines) and lines[-1] == "CASE PASS"
-    verdict = "PASS" if passed else f"FAIL, {failure_reason(completed.returncode, lines)}"
-    print(f"edge case {case} on revision {configuration}: {verdict} ({time.time() - started:.1f} s, log {log})",
-          flush=True)
-    assert passed, f"{case} on revision {configuration}: {verdict}"
+    return completed.returncode, lines, time.time() - started
+
+
+@pytest.mark.parametrize("configuration", sorted(CONFIGURATIONS))
+@pytest.mark.parametrize("case", CASES)
+def test_edge_case(case, configuration):
+    files = file_list(configuration)
+    log = files.parent / f"{case}.log"
+    label = f"revision {configuration}"
+    returncode, lines, seconds = run_case(files, case, label, log)
+    passed = returncode == 0 and bool(lines) and lines[-1] == "CASE PASS"
+    verdict = "PASS" if passed else f"FAIL, {failure_reason(returncode, lines)}"
+    print(f"edge case {case} on {label}: {verdict} ({seconds:.1f} s, log {log})", flush=True)
+    assert passed, f"{case} on {label}: {verdict}"
+
+
+# The late clear of capture_done must fail the case that sees an arm at the capture's last edge
+def test_rearm_mutant_fails(tmp_path):
+    name, original, replacement = REARM_MUTANT
+    rtl_list = rtl_root() / CONFIGURATIONS["A"]
+    entries = rtl_files(rtl_list)
+    sources = [entry for entry in entries if Path(entry).name == name]
+    if len(sources) != 1:
+        pytest.fail(f"{rtl_list} names {name} {len(sources)} times, expected once")
+    text = Path(sources[0]).read_text()
+    if text.count(original) != 1:
+        pytest.fail(f"{sources[0]}: '{original}' found {text.count(original)} times, expected once")
+
+    # Mutate a copy and point the file list at it
+    mutant = tmp_path / name
+    mutant.write_text(text.replace(original, replacement))
+    print(f"\nmutant: {name}: {original} -> {replacement}", flush=True)
+    files = tmp_path / "files.f"
+    files.write_text("\n".join([str(mutant) if entry == sources[0] else entry for entry in entries]
+                               + bench_files()) + "\n")
+
+    case = "rearm_at_capture_end"
+    label = "revision A with the late clear of capture_done"
+    log = output_folder("A_mutant") / f"{case}.log"
+    returncode, lines, seconds = run_case(files, case, label, log)
+    failed = [line for line in lines if line.startswith("FAIL")]
+    caught = bool(lines) and lines[-1] == "CASE FAIL" and any("capture_done" in line for line in failed)
+    verdict = f"case failed as it should, {failed[0]}" if caught else \
+        f"not caught, {failure_reason(returncode, lines)}"
+    print(f"edge case {case} on {label}: {verdict} ({seconds:.1f} s, log {log})", flush=True)
+    assert caught, f"{case} on {label}: {verdict}"
