@@ -138,7 +138,7 @@ leaves                          RVT ``BUFx8``
 sink clusters                   up to 64 sinks, at most 30 um across
 slew aim at the registers       55 ps at the slow corner (60 ps bar at typical)
 clock gates                     moved to the middle of their sinks
-levels                          4 to 6 from the pin to a register
+levels                          5 to 6 from the pin to a register
 =============================== ===============================================
 
 The 60 clock gates are sinks of this one tree: the tap and stage gates of the
@@ -293,8 +293,9 @@ It cuts the new straps around the clock wires, so that no clock route
 changes, routes the signal nets that touch them again (755 in the 1.35 GHz
 layout, 866 in the 1.5 GHz one), and leaves the cells, the placement, M1
 and the M8 and M9 straps as they are, so that it is a metal-only change of
-the layout before it. The drop over the stream is then 1.00% on VDD and
-1.15% on VSS (run r29), and 0.92% and 1.00% over the whole run (run r28).
+the layout before it. On the layout of release 1.6 the drop over the stream
+is 1.02% on VDD and 1.03% on VSS, and 0.91% and 1.00% over the whole run
+(run r33).
 
 Spare cells
 -----------
@@ -347,21 +348,21 @@ adds cells where the paths need them.
 =================================== ================ ================
 item                                1.35 GHz         1.5 GHz
 =================================== ================ ================
-synthesized cells                   36,223           36,701
-placed cells, utilization           44,757, 62.3%    45,664, 63.0%
-final cells (no fill, decap, tap)   44,819           45,843
-SLVT, LVT, RVT of the final cells   8.1, 26.6, 65.3% 13.6, 30.5, 56.0%
-clock buffers, routed tree wire     351, 8,846 um    361, 9,375 um
-spare cells                         2.4%, 91 groups  2.4%, 91 groups
-static drop at the stream, VDD, VSS 1.00%, 1.15%     1.33%, 1.27%
+synthesized cells                   34,762           35,750
+placed cells, utilization           43,340, 61.1%    44,784, 62.2%
+final cells (no fill, decap, tap)   43,432           44,639
+SLVT, LVT, RVT of the final cells   11.2, 24.4, 64%  15.6, 29.8, 55%
+clock buffers, routed tree wire     366, 8,945 um    356, 8,861 um
+spare cells                         2.5%, 91 groups  2.4%, 91 groups
+static drop at the stream, VDD, VSS 1.02%, 1.03%     1.57%, 1.37%
 =================================== ================ ================
 
-The worst drop of the 1.5 GHz grade lies at the west end of the cell band
-(x = 8.7 um, y = 40.8 um), beside the clock tree's first leaf buffers, where
-the M5 straps keep their 10.8 um pitch. Before the grid stage it read 1.58%
-on VDD and 1.59% on VSS over the stream, and the fine M6 pitch of the band
-brought it within the block's 1.5% share (run r28). The M5 pair at the east
-edge does nothing there, but both grades take the same grid.
+The figures are those of the release build of run r33. The worst drop of
+the 1.5 GHz grade lies at the east edge of the core (x = 187.4 um,
+y = 38.1 um), beside an output port's buffer, and is over the block's 1.5%
+share on VDD. Release 1.5's layout of the grade had its worst drop at the
+west end of the cell band (1.33% on VDD); the grid plan is the same for both
+grades and was not changed for this layout.
 
 Revision C
 ----------
@@ -394,23 +395,26 @@ test (run r30, section The tree's shape on other placements).
 =================================== ================ ================
 item                                revision A       revision C
 =================================== ================ ================
-synthesized cells                   36,223           37,514
-placed cells, utilization           44,757, 62.3%    46,575, 64.3%
-final cells (no fill, decap, tap)   44,819           47,105
-SLVT, LVT, RVT of the final cells   8.1, 26.6, 65.3% 12.2, 31.2, 56.6%
-clock gates                         60               120
-clock buffers, routed tree wire     351, 8,846 um    380, 11,809 um
-levels, pin to register             4 to 6           6 to 7
-skew at SS and FF (own report)      30.3, 29.5 ps    21.5, 18.4 ps
-static drop at the stream, VDD, VSS 1.00%, 1.15%     1.04%, 1.02%
+synthesized cells                   34,762           37,834
+placed cells, utilization           43,340, 61.1%    46,663, 64.3%
+final cells (no fill, decap, tap)   43,432           47,193
+SLVT, LVT, RVT of the final cells   11.2, 24.4, 64%  13.4, 29.5, 57%
+clock gates                         60               121
+clock buffers, routed tree wire     366, 8,945 um    442, 12,541 um
+levels, pin to register             5 to 6           6 to 7
+skew at SS and FF (own report)      29.8, 25.0 ps    30.5, 18.8 ps
+static drop at the stream, VDD, VSS 1.02%, 1.03%     0.93%, 1.01%
 =================================== ================ ================
 
-The figures of revision C are those of the release build (run r31). The
-seventh level is the branch of the AXI request gate, which stands behind
-the clock divider's gate, and, on some placements, the filters' run gates'
-branches. The tree passes the shape test of section Clock on three seeds
-and on three more, but its skew at the tree stage ranges from 18.9 to
-39.4 ps over those placements, against 20.2 ps on the build.
+The figures are those of the release build (run r33). Revision C's
+synthesis keeps the best of four draws (``SYNTH_TRIES=4`` in its make),
+which brought its starting utilization back to release 1.5's after the
+mends of release 1.6 (record r32). The seventh level is the branch of the
+AXI request gate, which stands behind the clock divider's gate, and, on
+some placements, the filters' run gates' branches. The tree passes the
+shape test of section Clock on three seeds, but its skew at the tree stage
+ranges from 17.9 to 30.0 ps over those placements, against 23.1 ps on the
+build.
 
 The spare flops keep their clocks on the tree. ``flow/revc.tcl`` can put
 them behind one clock gate with its enable tied low (``spare_clocks
