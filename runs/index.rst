@@ -65,6 +65,16 @@ r31   28435c2   18     sign-off  +22.1    0       +13.7   n/a        0     6,354
 r31   28435c2   18     place     +23.4    0       n/a     0.099      n/a   6,197 um2    :doc:`r31-release`, revision C
 r31             18     final     +15.8    0       +9.0    n/a        0     n/a
 r31             18     sign-off  +28.3    0       +9.6    n/a        0     6,496 um2
+r33   7f12ce8   18     place     +17.3    0       n/a     n/a        n/a   5,893 um2    :doc:`r33-release`, revision A
+r33             18     final     +18.3    0       +13.5   n/a        0     n/a
+r33             18     sign-off  +28.7    0       +13.2   n/a        0     6,160 um2
+r33   7f12ce8   18     sign-off  +28.7    0       +13.2   n/a        0     6,160 um2    :doc:`r33-release`, revision B
+r33   7f12ce8   18     place     -48.9    -2,478  n/a     n/a        n/a   5,995 um2    :doc:`r33-release`, 1.5 GHz
+r33             18     final     +11.6    0       +8.5    n/a        0     n/a
+r33             18     sign-off  +20.0    0       +8.5    n/a        0     6,260 um2
+r33   7f12ce8   18     place     +17.5    0       n/a     n/a        n/a   6,203 um2    :doc:`r33-release`, revision C
+r33             18     final     +16.1    0       +11.7   n/a        0     n/a
+r33             18     sign-off  +23.5    0       +13.1   n/a        0     6,529 um2
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -157,3 +167,19 @@ that commit 26887a1 builds, and its revision C is the layout that record
 r30 reads. ``rcfe-revc-layout.png`` is now that layout, drawn from the
 release build by ``make revc-image IMAGE_STAGE=final`` and reduced the same
 way.
+
+Record r32 finds the causes of seven defects at the resets, the capture unit
+and the zone clear, mends them in the RTL of every configuration, and gives
+the two layout changes that the new netlists needed, the spare grid's reach
+and the x16 trunk buffer, and revision C's staged clear with its best-of-four
+synthesis (*r32: mends at the resets, the capture unit and the zone clear*).
+
+Run r33 built all four configurations anew from a clean checkout of commit
+7f12ce8 and signed them off with the release bars as release 1.6. Its
+final layouts are byte for byte those of r32's working build and of its
+continuous-integration run. ``rcfe-layout.png``, ``rcfe-fast-layout.png``
+and ``rcfe-revc-layout.png`` are now its layouts, drawn by ``make image
+IMAGE_STAGE=grid``, ``make fast-image IMAGE_STAGE=grid`` and ``make
+revc-image IMAGE_STAGE=final`` and reduced the same way. ``signoff.csv``
+holds the figures of its sign-off of all four configurations.
+

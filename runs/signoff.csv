@@ -4,71 +4,71 @@ rcfe,bench_adc_to_phase_clocks,10
 rcfe,bench_cycles,71817
 rcfe,bench_eq_samples_per_clock,2
 rcfe,bench_gate_to_context_clocks,4
-rcfe,cell_area_um2,6244.89
+rcfe,cell_area_um2,6160.33
 rcfe,core_area_um2,17253.4
 rcfe,die_area_um2,18475.8
 rcfe,excepted_endpoints,157
 rcfe,exceptions,12
-rcfe,hold_slack_ns,0.009759
+rcfe,hold_slack_ns,0.013232
 rcfe,max_delays_ns,0.74
 rcfe,period_ns,0.7405
-rcfe,power_mw,88.7731
-rcfe,setup_slack_ns,0.028511
-rcfe,synth_cells,36223
-rcfe,timed_endpoints,26799
-rcfe,wire_length_um,368512
+rcfe,power_mw,89.0071
+rcfe,setup_slack_ns,0.028721
+rcfe,synth_cells,34762
+rcfe,timed_endpoints,27009
+rcfe,wire_length_um,360970
 rcfe-fast,bench_adc_to_eq_clocks,7
 rcfe-fast,bench_adc_to_phase_clocks,10
 rcfe-fast,bench_cycles,71817
 rcfe-fast,bench_eq_samples_per_clock,2
 rcfe-fast,bench_gate_to_context_clocks,4
-rcfe-fast,cell_area_um2,6353.67
+rcfe-fast,cell_area_um2,6260.23
 rcfe-fast,core_area_um2,17253.4
 rcfe-fast,die_area_um2,18475.8
 rcfe-fast,excepted_endpoints,157
 rcfe-fast,exceptions,12
-rcfe-fast,hold_slack_ns,0.013667
+rcfe-fast,hold_slack_ns,0.008543
 rcfe-fast,max_delays_ns,0.666
 rcfe-fast,period_ns,0.6665
-rcfe-fast,power_mw,92.2662
-rcfe-fast,setup_slack_ns,0.022086
-rcfe-fast,synth_cells,36701
-rcfe-fast,timed_endpoints,26815
-rcfe-fast,wire_length_um,377095
+rcfe-fast,power_mw,92.2233
+rcfe-fast,setup_slack_ns,0.020031
+rcfe-fast,synth_cells,35750
+rcfe-fast,timed_endpoints,27025
+rcfe-fast,wire_length_um,358703
 rcfe-revb,bench_adc_to_eq_clocks,7
 rcfe-revb,bench_adc_to_phase_clocks,10
 rcfe-revb,bench_cycles,71817
 rcfe-revb,bench_eq_samples_per_clock,2
 rcfe-revb,bench_gate_to_context_clocks,4
-rcfe-revb,cell_area_um2,6244.89
+rcfe-revb,cell_area_um2,6160.33
 rcfe-revb,core_area_um2,17253.4
 rcfe-revb,die_area_um2,18475.8
 rcfe-revb,excepted_endpoints,157
 rcfe-revb,exceptions,12
-rcfe-revb,hold_slack_ns,0.009773
+rcfe-revb,hold_slack_ns,0.013232
 rcfe-revb,max_delays_ns,0.74
 rcfe-revb,period_ns,0.7405
-rcfe-revb,power_mw,88.7747
+rcfe-revb,power_mw,89.0084
 rcfe-revb,respin_nets_rerouted,59
-rcfe-revb,setup_slack_ns,0.028492
-rcfe-revb,synth_cells,35835
-rcfe-revb,timed_endpoints,26807
-rcfe-revb,wire_length_um,369203
+rcfe-revb,setup_slack_ns,0.028714
+rcfe-revb,synth_cells,35470
+rcfe-revb,timed_endpoints,27017
+rcfe-revb,wire_length_um,361557
 rcfe-revc,bench_adc_to_eq_clocks,7
 rcfe-revc,bench_adc_to_phase_clocks,10
 rcfe-revc,bench_cycles,71817
 rcfe-revc,bench_eq_samples_per_clock,2
 rcfe-revc,bench_gate_to_context_clocks,4
-rcfe-revc,cell_area_um2,6495.83
+rcfe-revc,cell_area_um2,6528.84
 rcfe-revc,core_area_um2,17253.4
 rcfe-revc,die_area_um2,18475.8
 rcfe-revc,excepted_endpoints,157
 rcfe-revc,exceptions,12
-rcfe-revc,hold_slack_ns,0.009589
+rcfe-revc,hold_slack_ns,0.013138
 rcfe-revc,max_delays_ns,0.74
 rcfe-revc,period_ns,0.7405
-rcfe-revc,power_mw,85.9468
-rcfe-revc,setup_slack_ns,0.028324
-rcfe-revc,synth_cells,37514
-rcfe-revc,timed_endpoints,26895
-rcfe-revc,wire_length_um,389231
+rcfe-revc,power_mw,86.3284
+rcfe-revc,setup_slack_ns,0.023493
+rcfe-revc,synth_cells,37834
+rcfe-revc,timed_endpoints,27107
+rcfe-revc,wire_length_um,399216
