@@ -55,11 +55,13 @@ reset on purpose, clear ``CONTROL.run`` and wait until ``STATUS.running``
 reads 0, so that the engine saves the running state first.
 
 A transfer to the context or capture window is not accepted while the main
-domain is in reset, and register accesses are answered as usual. An access
-accepted before either reset is still performed. At power-up, hold both
-resets low together for at least four AXI clock cycles, so that the register
-domain has cleared its requests before the main domain leaves reset. If the processor that controls ``rst_n`` issued a window
-access in that time, it would wait for a release that only it can give.
+domain is in reset. Register accesses are answered as usual, except a read
+that waits behind a held window write. An access accepted before either
+reset is still performed. At power-up, hold both resets low together for at
+least four AXI clock cycles, so that the register domain has cleared its
+requests before the main domain leaves reset. If the processor that controls
+``rst_n`` issued a window access while the main domain is in reset, it would
+wait for a release that only it can give.
 Firmware must therefore read ``STATUS.main_reset`` as 0 before it touches a
 window, and must not touch a window between asserting ``rst_n`` and reading
 ``main_reset`` as 0 again. If anything else can assert ``rst_n`` (a

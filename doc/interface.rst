@@ -178,5 +178,5 @@ capture window read during a capture                the read waits for the captu
 ``CAPTURE.arm`` written during a capture            the capture completes; the new arm waits for the next gate edge
 window access while the main domain is in reset     not accepted until the main domain leaves reset
 window access accepted before a reset               performed; a register reset drops only its answer
-register access while the main domain is in reset   answered as usual
+register access while the main domain is in reset   answered as usual, except a read that waits behind a held window write
 =================================================== =======================================================================================

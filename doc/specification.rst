@@ -414,10 +414,13 @@ main (``rst_n``)                datapath, loops, servo detector, context engine 
                                 words and the settings clear to 0, so the ``phy_`` codes read 0
                                 until the next load. Register values stay. A transfer to the
                                 context or capture window is not accepted until the main domain
-                                leaves reset, and one accepted before it is finished during it.
-                                Register accesses are answered as usual. When ``CONTROL.run`` is
-                                still set, the engine restores the mode that the gate asks for
-                                without a save, and ``eq_valid`` rises after the flush.
+                                leaves reset. A context-window access accepted before it is
+                                performed during it, and a capture-window read accepted before it
+                                is answered after it. Register accesses are answered as usual,
+                                except a read that waits behind a held window write. When
+                                ``CONTROL.run`` is still set, the engine restores the mode that
+                                the gate asks for without a save, and ``eq_valid`` rises after
+                                the flush.
 register (``axi_aresetn``)      every register returns to its default, so ``run`` clears and the
                                 engine stops (saving first). ``axi_awready``, ``axi_wready``,
                                 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low from the
