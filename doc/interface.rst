@@ -61,8 +61,10 @@ AXI4-Lite transfers
 The port handles one transfer at a time. A write is accepted when both
 ``axi_awvalid`` and ``axi_wvalid`` are high: ``axi_awready`` and
 ``axi_wready`` are then high together for one ``axi_clk`` cycle. A read is
-accepted with ``axi_arready`` high for one cycle. When a write and a read are
-both waiting in an idle cycle, the write goes first. ``axi_bvalid`` and
+accepted with ``axi_arready`` high for one cycle. A ready cycle that ends
+without the handshake, because the master has dropped its valids or
+``axi_aresetn`` is low, is not a transfer and changes nothing. When a write
+and a read are both waiting in an idle cycle, the write goes first. ``axi_bvalid`` and
 ``axi_rvalid`` stay high until the master takes the response. A register
 write takes effect one ``axi_clk`` cycle after its handshake, and a read
 returns the register as it is in that cycle. The main domain sees a write one

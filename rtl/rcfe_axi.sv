@@ -45,6 +45,8 @@ module rcfe_axi (
   logic [15:0] awaddr_q;
   logic [15:0] araddr_q;
   logic        write_ready;
+  logic        write_handshake;
+  logic        read_handshake;
   logic        write_error;
   logic        read_error;
 
@@ -96,7 +98,7 @@ module rcfe_axi (
       if (accept_write || accept_read) begin
         request_write <= accept_write;
         pending <= 1'b1;
-      end else if (response_valid) begin
+      end else if (response_valid || (write_ready || axi_arready) && !request_valid) begin
         pending <= 1'b0;
       end
     end
@@ -105,7 +107,13 @@ module rcfe_axi (
   // Pair the write channels
   assign axi_awready = write_ready;
   assign axi_wready = write_ready;
-  assign request_valid = write_ready || axi_arready;
+
+  // Present a transfer only at its handshake
+  // A master that enters reset drops its valids in the ready cycle, and the
+  // registered reset is a cycle late, so the pins qualify the request.
+  assign write_handshake = write_ready && axi_awvalid && axi_wvalid && axi_aresetn;
+  assign read_handshake = axi_arready && axi_arvalid && axi_aresetn;
+  assign request_valid = write_handshake || read_handshake;
   assign request_address = request_write ? awaddr_q : araddr_q;
 
   // Return the write response. The ready inputs act on the valid registers

@@ -24,6 +24,7 @@ module rcfe_edge_tb;
   localparam int MAIN_RESET = 0;
   localparam int RUNNING = 1;
   localparam int CAPTURE_BUSY = 5;
+  localparam int SWAP_OVERRUN = 7;
 
   localparam logic [20:0] PLUS_FULL_SCALE = 21'h0F_FFFF;
   localparam logic [20:0] MINUS_FULL_SCALE = 21'h10_0000;
@@ -750,6 +751,101 @@ module rcfe_edge_tb;
     check(data === 32'h5A5A_0002, $sformatf("write behind a swap: the word reads 0x%08h", data));
   endtask
 
+  // Write cut by a register reset in its ready cycle
+  // The readies rise after the accepting AXI edge X. At the drive point that
+  // follows X the master enters reset and drops its valids, so the edge after X
+  // sees the readies high with no handshake. axi_aresetn is sampled low at
+  // that edge and at length - 1 more.
+  task automatic cut_write(input string what, input logic [15:0] address, input logic [31:0] data,
+                           input int length);
+    int unsigned accept;
+    int unsigned limit;
+
+    // Wait for the ready cycle
+    align_drive();
+    issue_write(address, data);
+    limit = cycle + 40;
+    tick();
+    while (axi_edge(cycle) || axi_awready !== 1'b1 || axi_wready !== 1'b1) begin
+      if (cycle > limit) begin
+        check(0, $sformatf("%s: the readies did not rise within 40 cycles of the write", what));
+        return;
+      end
+      tick();
+    end
+    accept = cycle - 1;
+
+    // Enter reset with the readies high
+    port_reset(1);
+    tick();
+    check(axi_awready === 1'b1 && axi_wready === 1'b1 && axi_awvalid === 1'b0 && axi_wvalid === 1'b0
+          && axi_aresetn === 1'b0,
+          $sformatf("%s: readies raised at AXI edge %0d, and at edge %0d they are %b%b, the valids %b%b and axi_aresetn %b",
+                    what, accept, accept + 2, axi_awready, axi_wready, axi_awvalid, axi_wvalid, axi_aresetn));
+
+    // Release after the rest of the reset
+    repeat (2 * length - 1) tick();
+    port_reset(0);
+    note($sformatf("%s: axi_aresetn sampled low from AXI edge %0d, released before edge %0d", what, accept + 2,
+                   accept + 2 * length + 2));
+    repeat (40) tick();
+  endtask
+
+  // Context write cut by a register reset of 1 to 4 AXI cycles
+  task automatic cut_context_write();
+    logic [31:0] data;
+    logic [15:0] address;
+    string what;
+
+    start_up();
+    for (int length = 1; length <= 4; length++) begin
+      what = $sformatf("axi_aresetn low for %0d AXI cycle%s", length, length == 1 ? "" : "s");
+      address = window_address(9, 2 * length);
+      write_reg(address, 32'h1111_1111);
+      cut_write(what, address, 32'hC3C3_0000 + length, length);
+      read_reg(address, data);
+      check(data === 32'h1111_1111,
+            $sformatf("%s: context 9 word %0d reads 0x%08h, expected 0x11111111 (the cut write carried 0x%08h)",
+                      what, 2 * length, data, 32'hC3C3_0000 + length));
+    end
+  endtask
+
+  // Write of one to swap_overrun cut by a register reset of 1 to 4 AXI cycles
+  task automatic cut_status_write();
+    logic [31:0] status;
+    string what;
+
+    start_up();
+    clear_image();
+    set_settings(40, 1'b0, 0, 0);
+    write_image(0);
+    write_image(1);
+    fmt_servo_gate = 1'b0;
+    for (int length = 1; length <= 4; length++) begin
+      what = $sformatf("axi_aresetn low for %0d AXI cycle%s", length, length == 1 ? "" : "s");
+
+      // Set the flag with a gate pulse of two clocks, which ends inside its swap
+      write_reg(CONTROL, 1);
+      wait_status(RUNNING, 1'b1);
+      fmt_servo_gate = 1'b1;
+      repeat (2) tick();
+      fmt_servo_gate = 1'b0;
+      repeat (40) tick();
+      read_reg(STATUS, status);
+      check(status[SWAP_OVERRUN] === 1'b1,
+            $sformatf("%s: before the cut STATUS reads 0x%02h, swap_overrun expected set", what, status[7:0]));
+
+      // Cut a write of one to clear
+      cut_write(what, STATUS, 32'h80, length);
+      read_reg(STATUS, status);
+      check(status[SWAP_OVERRUN] === 1'b1 && status[MAIN_RESET] === 1'b0,
+            $sformatf("%s: STATUS reads 0x%02h, swap_overrun expected still set (0x80)", what, status[7:0]));
+
+      // Let the stop that the register reset began finish
+      wait_status(RUNNING, 1'b0);
+    end
+  endtask
+
   // Capture read answered at the end of its capture, with the next one straight after
   task automatic capture_read_next_capture();
     int unsigned gate_rise;
@@ -978,6 +1074,8 @@ module rcfe_edge_tb;
       "window_held_in_reset": window_held_in_reset();
       "write_before_port_reset": write_before_port_reset();
       "write_through_both_resets": write_through_both_resets();
+      "cut_context_write": cut_context_write();
+      "cut_status_write": cut_status_write();
       "capture_read_next_capture": capture_read_next_capture();
       "capture_arm_back_to_back": capture_arm_back_to_back();
       "capture_arm_main_reset": capture_arm_main_reset();

@@ -35,12 +35,22 @@ CASES = [
     "window_held_in_reset",
     "write_before_port_reset",
     "write_through_both_resets",
+    "cut_context_write",
+    "cut_status_write",
     "capture_read_next_capture",
     "capture_arm_back_to_back",
     "capture_arm_main_reset",
     "rearm_at_capture_end",
     "zone_clear_main_reset",
 ]
+
+# STATUS.swap_overrun is a revision B change, and revision A reads bit 7 as 0
+REVISIONS_OF_CASE = {
+    "cut_status_write": ("B", "C"),
+}
+
+RUNS = [(case, configuration) for case in CASES for configuration in sorted(CONFIGURATIONS)
+        if configuration in REVISIONS_OF_CASE.get(case, CONFIGURATIONS)]
 
 # Clear of capture_done taken at the second edge of the arm write instead of the first
 REARM_MUTANT = ("rcfe_capture.sv", "end else if (rearm && !rearm_last) begin",
@@ -146,8 +156,7 @@ def run_case(files, case, label, log):
     return completed.returncode, lines, time.time() - started
 
 
-@pytest.mark.parametrize("configuration", sorted(CONFIGURATIONS))
-@pytest.mark.parametrize("case", CASES)
+@pytest.mark.parametrize("case,configuration", RUNS, ids=[f"{case}-{configuration}" for case, configuration in RUNS])
 def test_edge_case(case, configuration):
     files = file_list(configuration)
     log = files.parent / f"{case}.log"
