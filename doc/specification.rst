@@ -396,7 +396,11 @@ Clocks and resets
 the block by a clock gate whose enable is the port register of
 ``clk_axi_phase``; it is a generated clock of ``clk`` and every path between
 the two domains is synchronous and timed. The AXI4-Lite port and the register
-file run on ``axi_clk``. In shift mode ``scan_en`` opens every clock gate.
+file run on ``axi_clk``. The port's request address, data and strobes load
+only at the edge that accepts a transfer (gate ``u_axi.u_request_gate``), and
+the register file's copy of a context-window access only at its handshake
+(``u_regs.u_bank_copy_gate``). In shift mode ``scan_en`` opens every clock
+gate.
 
 ``rst_n`` (asynchronous, active low) resets the main domain through a two-flop
 synchronizer, as a synchronous reset two to three edges after it falls; the
@@ -527,8 +531,6 @@ capture, ``u_word_gate``              capture word and macro address            
 capture, ``u_rdata_gate``             read data                                                      ``read_ready``
 servo, ``u_result_gate``              result word                                                    reset or ``word_pending``
 register port, two gates              settings                                                       their write strobes, zone clear, reset
-register port, ``u_bank_copy_gate``   the bank access's address, data and strobes                    a context-window request
-AXI port, ``u_request_gate``          request address, data and strobes                              an accepted request
 ===================================== ============================================================== ==========================================================
 
 The run clock opens while the engine runs, from the first edge of a swap,

@@ -475,6 +475,7 @@ module rcfe #(
   rcfe_axi u_axi (
     .axi_clk         (axi_clk),
     .axi_aresetn     (axi_aresetn),
+    .scan_en         (scan_en),
     .axi_awaddr      (axi_awaddr),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
@@ -509,6 +510,7 @@ module rcfe #(
   ) u_regs (
     .axi_clk         (axi_clk),
     .axi_rst         (axi_rst),
+    .scan_en         (scan_en),
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_address (request_address),

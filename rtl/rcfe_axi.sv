@@ -3,6 +3,7 @@
 module rcfe_axi (
   input  logic        axi_clk,
   input  logic        axi_aresetn,
+  input  logic        scan_en,
   input  logic [15:0] axi_awaddr,
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -49,6 +50,7 @@ module rcfe_axi (
   logic        read_handshake;
   logic        write_error;
   logic        read_error;
+  logic        request_clock;
 
   // Register the reset
   always_ff @(posedge axi_clk) begin
@@ -68,23 +70,29 @@ module rcfe_axi (
     ar_window_q <= axi_araddr[15:13] == 3'b001 || axi_araddr[15:12] == 4'h4;
   end
 
-  // Hold the accepted transfer
-  assign idle = !pending && !axi_bvalid && !axi_rvalid;
-
-  always_ff @(posedge axi_clk) begin
-    if (idle) begin
-      awaddr_q <= axi_awaddr;
-      araddr_q <= axi_araddr;
-      request_wdata <= axi_wdata;
-      request_wstrb <= axi_wstrb;
-    end
-  end
-
   // Accept one transfer, write first
+  assign idle = !pending && !axi_bvalid && !axi_rvalid;
   // A window transfer waits while the main domain is in reset or still owes
   // the bank an earlier access, and a read waits behind a held write.
   assign accept_write = idle && awvalid_q && wvalid_q && !(aw_window_q && window_hold);
   assign accept_read = idle && !(awvalid_q && wvalid_q) && arvalid_q && !(ar_window_q && window_hold);
+
+  // Hold the accepted transfer
+  // The registers load at the edge that accepts a transfer and are only read
+  // while it is pending.
+  rcfe_clock_gate u_request_gate (
+    .clk         (axi_clk),
+    .enable      (accept_write || accept_read),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    awaddr_q <= axi_awaddr;
+    araddr_q <= axi_araddr;
+    request_wdata <= axi_wdata;
+    request_wstrb <= axi_wstrb;
+  end
 
   always_ff @(posedge axi_clk) begin
     if (interface_reset) begin

@@ -5,6 +5,7 @@ module rcfe_regs #(
 ) (
   input  logic        axi_clk,
   input  logic        axi_rst,
+  input  logic        scan_en,
   input  logic        request_valid,
   input  logic        request_write,
   input  logic [15:0] request_address,
@@ -66,6 +67,7 @@ module rcfe_regs #(
   localparam logic [31:0] ID_VALUE = 32'h5243_4645;
 
   logic        register_hit;
+  logic        bank_copy_clock;
   logic        context_hit;
   logic        capture_hit;
   logic [3:0]  offset;
@@ -241,14 +243,19 @@ module rcfe_regs #(
   // Keep the context access for the bank
   // These registers have no reset, because the engine performs an accepted
   // access whatever the register reset does afterwards.
-  always_ff @(posedge axi_clk) begin
-    if (request_valid && context_hit) begin
-      bank_write <= request_write;
-      bank_context <= request_address[12:7];
-      bank_word <= request_address[6:2];
-      bank_wdata <= request_wdata;
-      bank_wstrb <= request_wstrb;
-    end
+  rcfe_clock_gate u_bank_copy_gate (
+    .clk         (axi_clk),
+    .enable      (request_valid && context_hit),
+    .test_enable (scan_en),
+    .gated_clk   (bank_copy_clock)
+  );
+
+  always_ff @(posedge bank_copy_clock) begin
+    bank_write <= request_write;
+    bank_context <= request_address[12:7];
+    bank_word <= request_address[6:2];
+    bank_wdata <= request_wdata;
+    bank_wstrb <= request_wstrb;
   end
 
   // Request a context access
