@@ -32,6 +32,17 @@ proc read_flow_constraints {} {
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
+
+    # Keep the room for the metal-only change
+    # The repairs from the tree on make it, and placement does not see it.
+    # The pin's uncertainty replaces the clock's 22 ps from the constraints.
+    global eco_room
+    if {[info exists eco_room] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach {cells room} $eco_room {
+            set_clock_uncertainty -setup [expr {22.0 + $room}] \
+                [get_pins -of_objects [get_cells $cells] -filter "is_clock==1"]
+        }
+    }
 }
 
 # Open a saved stage

@@ -34,6 +34,18 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setLocation [expr {round($x_sum / $sinks) - $width / 2}] [expr {round($y_sum / $sinks)}]
     }
 }
+
+# Hold the gates of clock_gate_sizes at their sizes
+foreach {name master} $clock_gate_sizes {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "cts: no clock gate $name"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    $inst setDoNotTouch 1
+}
 detailed_placement
 check_placement
 
@@ -56,6 +68,7 @@ read_flow_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew.rpt
+source $flow_dir/clock_leaves.tcl
 
 # Repair setup, then hold at both corners
 hold_spare_flops 1

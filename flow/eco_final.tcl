@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 # Read the routed change
 read_views slow
 read_def $build_dir/eco_routed.def
+unset -nocomplain eco_room
 read_flow_constraints
 set_thread_count $threads
 

@@ -66,6 +66,15 @@ if {[info exists grid_reinforced] && $grid_reinforced} {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $edge_offset -number_of_straps 1
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
         -offset [expr {$fine_offset + 3 * $strap_pitch}] -number_of_straps 2
+
+    # The east edge lies 7.6 um beyond the last M7 strap, so the cells there
+    # drew through the M6 straps alone. An M7 strap 2.2 um from the edge feeds
+    # them from M8, and a third M5 strap 1.2 um from the edge takes the rail
+    # ends. Together they take about a fifth off the drop at the east edge.
+    set edge_m7 [expr {round(($core_width - 2.2) / 0.054) * 0.054}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset $edge_m7 -number_of_straps 1
+    set edge_m5 [expr {round(($core_width - 1.2) / 0.054) * 0.054}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $edge_m5 -number_of_straps 1
 }
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 6.0

@@ -196,7 +196,7 @@ foreach library [[ord::get_db] getLibs] {
 # Global-route wires read setup about 10 ps worse than the extracted layout,
 # so these floors leave the final layout above +10 ps of setup and +5 ps of
 # hold.
-set setup_floor 20.0
+set setup_floor [expr {[info exists recover_setup_floor] ? $recover_setup_floor : 20.0}]
 set hold_floor 8.0
 
 # A change may not slow a cell's output edge past 100 ps at the slow corner,

@@ -20,6 +20,13 @@ if {$spare_clocks in {tied gated}} {
     lappend stage_end(place) spare_clocks.tcl
 }
 
+# Recovery floor
+# Repair leaves revision C with more SLVT cells than its 12% aim. The
+# threshold-voltage recovery takes cells back down to 16 ps of setup slack
+# on the first global route instead of 20 ps, which leaves about 15 ps on
+# the final layout.
+set recover_setup_floor 16.0
+
 # Clock gates held at one size
 # The tree builder sizes each clock gate by its load on each placement: it
 # either sizes a gate up to drive the next level of the tree directly, or

@@ -90,6 +90,15 @@ set flop_scan_map {
     DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set spare_pitch 25.0
+
+# Room for the metal-only change
+# Revision B's change puts a spare gate and its wires in front of
+# read_data[7], which took 89 ps of its setup slack on release 1.6's layout
+# and 166 ps on the next. Revision A's repairs from the clock tree on keep
+# 180 ps more slack at that register than sign-off asks (flow/common.tcl).
+if {$grade eq "rcfe" && ![info exists ::env(LAYOUT_SETTINGS)]} {
+    set eco_room {{u_regs/read_data[7]*} 180.0}
+}
 set spare_masters {
     NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
     AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
@@ -109,6 +118,23 @@ set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # and the buffer count moved by a third between placer seeds.
 set clock_leaf_buffers {BUFx8_ASAP7_75t_R}
 set clock_cluster_size 64
+
+# Clock gates held at one size
+# The AXI request gate and the bank copy gate stand behind the clock
+# divider's gate, two gates in series. The builder either sizes such a gate
+# up to drive the leaves or leaves it small with a buffer behind it, which
+# took revision A's tree from 6 to 7 levels on three placements of four.
+# Held small, they have the buffer on every placement. At the 1.5 GHz grade
+# the builder hangs the divider's gate a level lower on some placements, and
+# the buffer then adds a level there, so that grade holds them large enough
+# to drive their leaves. A configuration's settings may give a list of its
+# own (revision C).
+if {![info exists clock_gate_sizes]} {
+    set clock_gate_master [expr {$grade eq "rcfe_fast" ? "ICGx8DC_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
+    set clock_gate_sizes [list \
+        {u_axi\/u_request_gate\/u_icg} $clock_gate_master \
+        {u_regs\/u_bank_copy_gate\/u_icg} $clock_gate_master]
+}
 set clock_cluster_diameter 30
 set clock_tree_options {}
 set hold_margin 10
