@@ -128,6 +128,7 @@ module rcfe #(
   logic          capture_rearm;
 
   // Register requests
+  logic          request_ready;
   logic          request_valid;
   logic          request_write;
   logic [15:0]   request_address;
@@ -495,6 +496,7 @@ module rcfe #(
     .axi_rready      (axi_rready),
     .axi_rst         (axi_rst),
     .window_hold     (window_hold),
+    .request_ready   (request_ready),
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_address (request_address),
@@ -511,6 +513,7 @@ module rcfe #(
     .axi_clk         (axi_clk),
     .axi_rst         (axi_rst),
     .scan_en         (scan_en),
+    .request_ready   (request_ready),
     .request_valid   (request_valid),
     .request_write   (request_write),
     .request_address (request_address),

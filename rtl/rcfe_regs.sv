@@ -6,6 +6,7 @@ module rcfe_regs #(
   input  logic        axi_clk,
   input  logic        axi_rst,
   input  logic        scan_en,
+  input  logic        request_ready,
   input  logic        request_valid,
   input  logic        request_write,
   input  logic [15:0] request_address,
@@ -242,10 +243,12 @@ module rcfe_regs #(
 
   // Keep the context access for the bank
   // These registers have no reset, because the engine performs an accepted
-  // access whatever the register reset does afterwards.
+  // access whatever the register reset does afterwards. They load in every
+  // ready cycle of a context transfer, so that the gate's enable does not
+  // hang on the pins, and only a completed handshake sets bank_pending.
   rcfe_clock_gate u_bank_copy_gate (
     .clk         (axi_clk),
-    .enable      (request_valid && context_hit),
+    .enable      (request_ready && context_hit),
     .test_enable (scan_en),
     .gated_clk   (bank_copy_clock)
   );

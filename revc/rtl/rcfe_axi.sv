@@ -23,6 +23,7 @@ module rcfe_axi (
   input  logic        axi_rready,
   output logic        axi_rst,
   input  logic        window_hold,
+  output logic        request_ready,
   output logic        request_valid,
   output logic        request_write,
   output logic [15:0] request_address,
@@ -122,6 +123,7 @@ module rcfe_axi (
   assign write_handshake = write_ready && axi_awvalid && axi_wvalid && axi_aresetn;
   assign read_handshake = axi_arready && axi_arvalid && axi_aresetn;
   assign request_valid = write_handshake || read_handshake;
+  assign request_ready = write_ready || axi_arready;
   assign request_address = request_write ? awaddr_q : araddr_q;
 
   // Return the write response. The ready inputs act on the valid registers
