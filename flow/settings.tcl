@@ -122,18 +122,17 @@ set clock_cluster_size 64
 # Clock gates held at one size
 # The AXI request gate and the bank copy gate stand behind the clock
 # divider's gate, two gates in series. The builder either sizes such a gate
-# up to drive the leaves or leaves it small with a buffer behind it, which
-# took revision A's tree from 6 to 7 levels on three placements of four.
-# Held small, they have the buffer on every placement. At the 1.5 GHz grade
-# the builder hangs the divider's gate a level lower on some placements, and
-# the buffer then adds a level there, so that grade holds them large enough
-# to drive their leaves. A configuration's settings may give a list of its
-# own (revision C).
+# up to drive the leaves or leaves it small with a buffer behind it, one
+# level more, and the builder also hangs the divider's gate at one level or
+# the next, so the tree took 6 levels on some placements and 7 on others.
+# Held large enough to drive their leaves, the two gates gave 6 levels on
+# four placements of each speed grade. A configuration's settings may give
+# a list of its own (revision C).
 if {![info exists clock_gate_sizes]} {
-    set clock_gate_master [expr {$grade eq "rcfe_fast" ? "ICGx8DC_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
-    set clock_gate_sizes [list \
-        {u_axi\/u_request_gate\/u_icg} $clock_gate_master \
-        {u_regs\/u_bank_copy_gate\/u_icg} $clock_gate_master]
+    set clock_gate_sizes {
+        {u_axi\/u_request_gate\/u_icg} ICGx8DC_ASAP7_75t_SL
+        {u_regs\/u_bank_copy_gate\/u_icg} ICGx8DC_ASAP7_75t_SL
+    }
 }
 set clock_cluster_diameter 30
 set clock_tree_options {}
