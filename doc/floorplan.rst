@@ -138,13 +138,15 @@ leaves                          RVT ``BUFx8``
 sink clusters                   up to 64 sinks, at most 30 um across
 slew aim at the registers       55 ps at the slow corner (60 ps bar at typical)
 clock gates                     moved to the middle of their sinks
-levels                          5 to 6 from the pin to a register
+late gated leaves               LVT ``BUFx8``
+levels                          5 to 7 from the pin to a register
 =============================== ===============================================
 
-The 60 clock gates are sinks of this one tree: the tap and stage gates of the
+The 62 clock gates are sinks of this one tree: the tap and stage gates of the
 five tap groups of each reader, one gate for each reader's LMS, one for the
 servo detector, a read and a write gate on each context macro, one gate on
-each capture macro and the divider's gate. The placer puts a gate beside its
+each capture macro, the divider's gate, and behind it the AXI port's request
+gate and the register port's bank copy gate. The placer puts a gate beside its
 enable logic, which left some up to 75 um from the registers that they clock,
 so each gate is moved to the middle of its sinks before the tree is built,
 and the branch behind it needs no levels of its own. The macros' clock pins
@@ -159,6 +161,18 @@ buffers in 7 or 8 levels in trials, with a shape that changed with each
 placement. Its own tree leaves about 30 ps between the earliest registers
 and the latest sinks, which are the macros behind their own gates and the
 registers that share branches with them (``runs/r16-power-tree.rst``).
+
+A gated branch takes the gate and then a leaf buffer, one stage more than
+an ungated register, and the builder hangs only some gates a level higher,
+so the latest registers sit behind gates. After the tree is built,
+``flow/clock_leaves.tcl`` puts on LVT every leaf behind a gate whose
+registers arrive after the latest ungated register. The gates are shut for
+most of the workload, so this costs little power. The request and bank copy
+gates stand behind the divider's gate, and the builder either sizes such a
+gate up to drive its leaves or leaves it small with a buffer behind it, one
+level more, from placement to placement. They are held at one size before
+the tree is built (``clock_gate_sizes`` in ``flow/settings.tcl``), so that
+the tree has the same levels on every placement (record r34).
 
 The placer prices the registers' clock pins, so that registers that share a
 clock line up and the leaf nets are short. ``make clock-report`` reports
@@ -287,15 +301,18 @@ stream of samples, the block's operating point, the standard cells draw
 1.80% on VSS, over the block's share, at the rail ends east of the last
 coarse M5 strap, which ran 10.3 um to the core's edge unfed. The grid stage
 (``flow/grid.tcl``) therefore builds the grid again on the routed layout with
-two more strap sets: an M5 pair two thirds of the way from the last coarse
-strap to the core's east edge, and the fine M6 pitch through the cell band.
+more strap sets: an M5 pair two thirds of the way from the last coarse strap
+to the core's east edge, the fine M6 pitch through the cell band, and at the
+east edge, which lies 7.6 um beyond the last M7 strap, an M7 pair 2.2 um
+and an M5 pair 1.2 um from the edge. Without the last two, the 1.5 GHz
+grade's drop at the stream was 1.36% on VDD and 1.68% on VSS at the east
+edge, and with them 1.05% and 1.16% on the same placement (record r34).
 It cuts the new straps around the clock wires, so that no clock route
 changes, routes the signal nets that touch them again (755 in the 1.35 GHz
 layout, 866 in the 1.5 GHz one), and leaves the cells, the placement, M1
 and the M8 and M9 straps as they are, so that it is a metal-only change of
-the layout before it. On the layout of release 1.6 the drop over the stream
-is 1.02% on VDD and 1.03% on VSS, and 0.91% and 1.00% over the whole run
-(run r33).
+the layout before it. The drop figures of each configuration are in the
+table of section Speed grades.
 
 Spare cells
 -----------
