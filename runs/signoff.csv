@@ -40,20 +40,20 @@ rcfe-revb,bench_adc_to_phase_clocks,10
 rcfe-revb,bench_cycles,71817
 rcfe-revb,bench_eq_samples_per_clock,2
 rcfe-revb,bench_gate_to_context_clocks,4
-rcfe-revb,cell_area_um2,6160.33
+rcfe-revb,cell_area_um2,6185.68
 rcfe-revb,core_area_um2,17253.4
 rcfe-revb,die_area_um2,18475.8
 rcfe-revb,excepted_endpoints,157
 rcfe-revb,exceptions,12
-rcfe-revb,hold_slack_ns,0.013232
+rcfe-revb,hold_slack_ns,0.010738
 rcfe-revb,max_delays_ns,0.74
 rcfe-revb,period_ns,0.7405
-rcfe-revb,power_mw,89.0084
-rcfe-revb,respin_nets_rerouted,59
-rcfe-revb,setup_slack_ns,0.028714
-rcfe-revb,synth_cells,35470
-rcfe-revb,timed_endpoints,27017
-rcfe-revb,wire_length_um,361557
+rcfe-revb,power_mw,88.6072
+rcfe-revb,respin_nets_rerouted,62
+rcfe-revb,setup_slack_ns,0.022651
+rcfe-revb,synth_cells,34709
+rcfe-revb,timed_endpoints,26934
+rcfe-revb,wire_length_um,359376
 rcfe-revc,bench_adc_to_eq_clocks,7
 rcfe-revc,bench_adc_to_phase_clocks,10
 rcfe-revc,bench_cycles,71817
