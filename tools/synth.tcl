@@ -86,8 +86,14 @@ read_sdc -read_dir /opt/signoff $constraints
 
 # Build
 # SYNTH_TRIES keeps the best of that many draws, where a configuration stands
-# near the outline's utilization limit.
-set build_options [list -effort high -stages $build_dir/synth_stages]
+# near the outline's utilization limit. SYNTH_SEARCH=long takes the longest
+# search, which also builds at the lower efforts and keeps the best.
+set effort high
+if {[info exists ::env(SYNTH_SEARCH)] && $::env(SYNTH_SEARCH) eq "long"} {
+    set effort max
+}
+puts "synth: effort $effort"
+set build_options [list -effort $effort -stages $build_dir/synth_stages]
 if {[info exists ::env(SYNTH_TRIES)] && [string is integer -strict $::env(SYNTH_TRIES)] && $::env(SYNTH_TRIES) > 1} {
     lappend build_options -tries $::env(SYNTH_TRIES)
 }
