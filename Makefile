@@ -26,9 +26,11 @@ GRADE_FILE = constraints/grade_$(GRADE).sdc
 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export RTL_FILES := $(FILE_LIST)
-# Draws that synthesis keeps the best of (1 when empty)
+# Draws that synthesis keeps the best of (1 when empty), and the search:
+# empty for the usual one, long for the longest (tools/synth.tcl)
 SYNTH_TRIES ?=
-export PLATFORM_DIR THREADS TAPS GRADE SYNTH_TRIES
+SYNTH_SEARCH ?=
+export PLATFORM_DIR THREADS TAPS GRADE SYNTH_TRIES SYNTH_SEARCH
 
 # Inputs by stage
 RTL_ROOT = $(filter-out ./,$(dir $(patsubst %/,%,$(dir $(FILE_LIST)))))
@@ -79,7 +81,7 @@ define content_stamp
 endef
 
 $(STAMPS)/synth.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),TAPS=$(TAPS) SYNTH_TRIES=$(SYNTH_TRIES))
+	$(call content_stamp,$(SYNTH_INPUTS),TAPS=$(TAPS) SYNTH_TRIES=$(SYNTH_TRIES) SYNTH_SEARCH=$(SYNTH_SEARCH))
 $(STAMPS)/floorplan.sha256: $(BUILD)/synth.v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),DIE=$(DIE))
 $(STAMPS)/place.sha256: $(BUILD)/floorplan.odb FORCE
@@ -482,11 +484,13 @@ endif
 # laid out again on all layers in revision A's outline. Its sources are
 # committed, so synthesis reads revc/rtl/files.f itself. The grid of the
 # grid stage is built at the floorplan (flow/revc.tcl), so the grid stage is
-# skipped and no signal net is routed twice.
+# skipped and no signal net is routed twice. Its synthesis takes the longest
+# search and keeps the best of four draws, because its placement stands near
+# the layout check's 65% utilization.
 REVC ?= build/revc
 REVC_FILE_LIST := revc/rtl/files.f
 REVC_MAKE = $(MAKE) --no-print-directory BUILD=$(REVC) FILE_LIST=$(REVC_FILE_LIST) LAYOUT_SETTINGS=flow/revc.tcl \
-	GRID_STAGE=skip PERTURB=$(REVC)_perturb SYNTH_TRIES=4
+	GRID_STAGE=skip PERTURB=$(REVC)_perturb SYNTH_TRIES=4 SYNTH_SEARCH=long
 ifeq ($(filter $(BUILD),$(REVB) $(FAST) $(REVC)),)
 .PHONY: revc-design revc revc-views revc-view-check revc-checks revc-equiv revc-power revc-paths revc-clock-report \
 	revc-clock-shape revc-image revc-sim-all revc-gate-test revc-dropin

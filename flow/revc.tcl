@@ -22,27 +22,18 @@ if {$spare_clocks in {tied gated}} {
 
 # Recovery floor
 # Repair leaves revision C with more SLVT cells than its 12% aim. The
-# threshold-voltage recovery takes cells back down to 16 ps of setup slack
-# on the first global route instead of 20 ps, which leaves about 15 ps on
-# the final layout.
-set recover_setup_floor 16.0
+# threshold-voltage recovery takes cells back down to 8 ps of setup slack on
+# the first global route instead of 20 ps. The final slack is then set by
+# the repairs after routing, not by the floor: about 10 ps in the flow's
+# report, as with a floor of 16 ps.
+set recover_setup_floor 8.0
 
-# Clock gates held at one size
-# The tree builder sizes each clock gate by its load on each placement: it
-# either sizes a gate up to drive the next level of the tree directly, or
-# leaves it small with a buffer behind it, one level more. For three gates
-# that choice moved the tree's depth between placements: the AXI request
-# gate, which stands behind the clock divider's gate (two gates in series),
-# and the two filters' run gates, which clock about 1,080 registers each.
-# Held at the sizes that the builder chose on the build's placement, they
-# have a buffer behind them on every placement, and the builder then hangs
-# the divider's gate at the same depth. Applied at the end of the place
-# stage (flow/clock_gate_sizes.tcl).
-set clock_gate_sizes {
-    {u_axi\/u_request_gate\/u_icg} ICGx2_ASAP7_75t_SL
-    {u_fir_0\/u_pipe_gate\/u_icg} ICGx2_ASAP7_75t_SL
-    {u_fir_1\/u_pipe_gate\/u_icg} ICGx4_ASAP7_75t_SL
-}
+# Clock gates at the builder's sizes
+# No gate of revision C is held at one size: with the sizes that an earlier
+# netlist's placement gave (the AXI request gate and the two filters' run
+# gates), the tree took 8 levels on one of the shape test's placements and 7
+# on the build's, and without them 7 on all four.
+set clock_gate_sizes {}
 if {[llength $clock_gate_sizes]} {
     lappend stage_end(place) clock_gate_sizes.tcl
 }
