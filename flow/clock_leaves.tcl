@@ -23,10 +23,12 @@ foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_
             set leaf [$other getInst]
         }
     }
-    # A register that a clock gate drives directly is gated too, but has no
-    # leaf buffer to change.
+    # A register that a clock gate drives directly has no leaf buffer to
+    # change; clock_leaves_gate_driven says whether it counts as gated
+    # (flow/settings.tcl).
     set gated 0
-    if {$leaf ne "" && [string match $clock_gate_pattern [[$leaf getMaster] getName]]} {
+    if {$clock_leaves_gate_driven eq "gated" && $leaf ne ""
+            && [string match $clock_gate_pattern [[$leaf getMaster] getName]]} {
         continue
     }
     if {$leaf ne "" && [string match clkbuf_* [$leaf getName]]} {

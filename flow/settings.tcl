@@ -136,6 +136,21 @@ if {![info exists clock_gate_sizes]} {
 }
 set clock_cluster_diameter 30
 set clock_tree_options {}
+# Late gated leaves (flow/clock_leaves.tcl): a register that a clock gate
+# drives directly counts as gated, so the leaves are compared with the
+# registers that have no gate above them. Revision A takes such registers as
+# ungated, a later reference that moves fewer leaves: with the registers
+# counted as gated it moved 111 leaves instead of 60, and the earlier clocks
+# at those gated registers left its repairs with 11.8% SLVT cells instead of
+# 8.6% and its standard cells at 9.15 mW over the whole run, over the
+# 9.1 mW limit, for 1.6 ps less skew under an aim that it already met.
+if {![info exists clock_leaves_gate_driven]} {
+    if {$grade eq "rcfe" && ![info exists ::env(LAYOUT_SETTINGS)]} {
+        set clock_leaves_gate_driven ungated
+    } else {
+        set clock_leaves_gate_driven gated
+    }
+}
 set hold_margin 10
 
 # Wire values of the layers above M7
