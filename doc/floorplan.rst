@@ -166,8 +166,12 @@ A gated branch takes the gate and then a leaf buffer, one stage more than
 an ungated register, and the builder hangs only some gates a level higher,
 so the latest registers sit behind gates. After the tree is built,
 ``flow/clock_leaves.tcl`` puts on LVT every leaf behind a gate whose
-registers arrive after the latest ungated register. The gates are shut for
-most of the workload, so this costs little power. The request and bank copy
+registers arrive after the latest ungated register. In the 1.5 GHz grade
+and revision C a register that a gate drives directly counts as gated; in
+revision A it counts as ungated, which sets a later reference and moves
+fewer leaves, because the larger set left revision A's repairs with more
+SLVT cells and its whole-run power over its limit (record r35). The gates
+are shut for most of the workload, so this costs little power. The request and bank copy
 gates stand behind the divider's gate, and the builder either sizes such a
 gate up to drive its leaves or leaves it small with a buffer behind it, one
 level more, from placement to placement. They are held at one size before
@@ -365,21 +369,20 @@ adds cells where the paths need them.
 =================================== ================ ================
 item                                1.35 GHz         1.5 GHz
 =================================== ================ ================
-synthesized cells                   34,762           35,750
-placed cells, utilization           43,340, 61.1%    44,784, 62.2%
-final cells (no fill, decap, tap)   43,432           44,639
-SLVT, LVT, RVT of the final cells   11.2, 24.4, 64%  15.6, 29.8, 55%
-clock buffers, routed tree wire     366, 8,945 um    356, 8,861 um
+synthesized cells                   34,847           35,444
+placed cells, utilization           43,576, 61.2%    44,361, 62.3%
+final cells (no fill, decap, tap)   43,951           44,918
+SLVT, LVT, RVT of the final cells   8.6, 27.0, 64.5% 13.8, 30.5, 55.7%
+clock buffers, routed tree wire     362, 9,189 um    355, 9,029 um
 spare cells                         2.5%, 91 groups  2.4%, 91 groups
-static drop at the stream, VDD, VSS 1.02%, 1.03%     1.57%, 1.37%
+static drop at the stream, VDD, VSS 1.14%, 1.11%     1.04%, 1.01%
 =================================== ================ ================
 
-The figures are those of the release build of run r33. The worst drop of
-the 1.5 GHz grade lies at the east edge of the core (x = 187.4 um,
-y = 38.1 um), beside an output port's buffer, and is over the block's 1.5%
-share on VDD. Release 1.5's layout of the grade had its worst drop at the
-west end of the cell band (1.33% on VDD); the grid plan is the same for both
-grades and was not changed for this layout.
+The figures are those of the release build of run r35. Both grades have
+the M7 and M5 strap pair at the east edge of the core (section Power grid),
+which took the 1.5 GHz grade's worst drop at the stream, beside an output
+port's buffer at that edge, from 1.57% on VDD in release 1.6 back under the
+block's 1.5% share (record r34).
 
 Revision C
 ----------
@@ -401,37 +404,37 @@ gate's branch can't share leaf clusters with other sinks, so the tree needs
 more buffers and wire than revision A's, and one gate a filter serves the
 whole pipeline to keep that growth down. The builder sizes each gate by
 its load on each placement, either up to drive the next level directly or
-small with a buffer behind it, so three gates are held at one size from
-the end of the place stage (``flow/clock_gate_sizes.tcl``, listed in
-``flow/revc.tcl``): the AXI request gate, which stands behind the clock
-divider's gate, and the filters' two run gates, which clock about 1,080
-registers each. Each keeps a buffer behind it on every placement, and the
-tree has seven levels on the build and on every placement of the shape
-test (run r30, section The tree's shape on other placements).
+small with a buffer behind it. No gate of revision C is held at one size:
+the three sizes that release 1.5's placement gave (the AXI request gate
+and the filters' two run gates) gave the present netlist eight levels on
+one placement of the shape test and seven on the others, and without them
+the tree has seven levels on the build and on every placement of the shape
+test (record r35).
 
 =================================== ================ ================
 item                                revision A       revision C
 =================================== ================ ================
-synthesized cells                   34,762           37,834
-placed cells, utilization           43,340, 61.1%    46,663, 64.3%
-final cells (no fill, decap, tap)   43,432           47,193
-SLVT, LVT, RVT of the final cells   11.2, 24.4, 64%  13.4, 29.5, 57%
-clock gates                         60               121
-clock buffers, routed tree wire     366, 8,945 um    442, 12,541 um
-levels, pin to register             5 to 6           6 to 7
-skew at SS and FF (own report)      29.8, 25.0 ps    30.5, 18.8 ps
-static drop at the stream, VDD, VSS 1.02%, 1.03%     0.93%, 1.01%
+synthesized cells                   34,847           37,803
+placed cells, utilization           43,576, 61.2%    46,934, 64.8%
+final cells (no fill, decap, tap)   43,951           47,524
+SLVT, LVT, RVT of the final cells   8.6, 27.0, 64.5% 11.7, 30.6, 57.6%
+clock gates                         62               121
+clock buffers, routed tree wire     362, 9,189 um    420, 12,374 um
+levels, pin to register             4 to 6           5 to 7
+skew at SS and FF (own report)      28.5, 24.9 ps    24.8, 17.7 ps
+static drop at the stream, VDD, VSS 1.14%, 1.11%     1.03%, 1.02%
 =================================== ================ ================
 
-The figures are those of the release build (run r33). Revision C's
-synthesis keeps the best of four draws (``SYNTH_TRIES=4`` in its make),
-which brought its starting utilization back to release 1.5's after the
-mends of release 1.6 (record r32). The seventh level is the branch of the
-AXI request gate, which stands behind the clock divider's gate, and, on
-some placements, the filters' run gates' branches. The tree passes the
-shape test of section Clock on three seeds, but its skew at the tree stage
-ranges from 17.9 to 30.0 ps over those placements, against 23.1 ps on the
-build.
+The figures are those of the release build (run r35). Revision C's
+synthesis takes the longest search and keeps the best of four draws
+(``SYNTH_SEARCH=long`` and ``SYNTH_TRIES=4`` in its make), which brought
+its starting utilization under the layout check's 65% after the register
+port change of record r34 (record r35). The seventh level is the branch of
+the AXI request gate, which stands behind the clock divider's gate, and
+the branches of gates that the builder leaves small with a buffer behind
+them. The tree passes the shape test of section Clock on three seeds, with
+skew at the tree stage from 20.2 to 29.4 ps over those placements, against
+21.5 ps on the build.
 
 The spare flops keep their clocks on the tree. ``flow/revc.tcl`` can put
 them behind one clock gate with its enable tied low (``spare_clocks

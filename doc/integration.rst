@@ -200,8 +200,9 @@ in the block's own runs keeps the reference register's arrival.
 The arrivals of revision A's final layout of release 1.2 (run r21) are given
 below, in ps after the clock edge at the ``clk`` port, with the derates of
 the constraints. Every layout since has its own in the headers of its
-views; sign-off's mean arrival of ``clk`` at the slow corner is 214.2 ps on
-release 1.6's revision A (run r33). Revision B's own figures are in the headers of its views. The
+views; sign-off's mean arrival of ``clk`` at the slow corner is 212.4 ps on
+release 1.7's revision A (run r35). Revision B's own figures are in the
+headers of its views. The
 planned clock tree of release 1.2 brings ``clk`` to its registers 109 ps
 earlier at the slow corner than release 1.1 did (334.9 ps), 71 ps earlier
 at the typical corner (237.4 ps) and 48 ps earlier at the fast corner
@@ -398,13 +399,12 @@ because your grid carries the block's whole current to the M9 pins over
 paths as long as the block's own, and the block's grid is sized to hold its
 half with the macros at their assumed power. Size your grid for the block
 while it reads, not for the workload run as a whole: over the stream of
-samples the block draws 89.0 mW at 1.35 GHz and 92.2 mW at 1.5 GHz, against
-76.1 mW and 77.4 mW over the whole run, most of which is firmware traffic
-with the datapath stopped. The block's own drop over the stream is 1.02% on
-VDD and 1.03% on VSS at 1.35 GHz, and 1.57% and 1.37% at 1.5 GHz, where
-VDD is over the block's share beside one output buffer at the east edge
-(run r33). These are the sign-off figures, which take power over the
-stream only.
+samples the block draws 88.6 mW at 1.35 GHz and 91.7 mW at 1.5 GHz, against
+75.9 mW and 77.1 mW over the whole run, most of which is firmware traffic
+with the datapath stopped. The block's own drop over the stream is 1.14% on
+VDD and 1.11% on VSS at 1.35 GHz, and 1.04% and 1.01% at 1.5 GHz, within
+the block's 1.5% share in both grades (run r35). These are the sign-off
+figures, which take power over the stream only.
 
 The drop analysis assumes 3 mW for each context macro during a swap and
 4 mW for each capture macro while it writes, on top of the Liberty power.
@@ -475,7 +475,7 @@ scan ports in shift mode (10 ns)          3 ns           3 ns
 The worst port slack of each group in the block's own runs, in ps, at the
 slow corner for setup and the fast corner for hold (the view check's
 reports, 1.35 GHz of run r21, 1.5 GHz of run r26). The layouts of release
-1.6 have their own in ``reports/views/views_check.rpt`` of each build
+1.7 have their own in ``reports/views/views_check.rpt`` of each build
 folder; their view check passes:
 
 ========================================= ============== ==============
@@ -493,9 +493,9 @@ AXI outputs, hold                         +55.7          +52.6
 ========================================= ============== ==============
 
 Each grade has a tree on a placement of its own, so balance your interface
-registers against that grade's own arrivals. In release 1.6 sign-off's mean
-arrival of ``clk`` at the slow corner is 214.0 ps at 1.5 GHz and 214.2 ps at
-1.35 GHz (run r33); the table gives the layouts of releases 1.2 and 1.3, in
+registers against that grade's own arrivals. In release 1.7 sign-off's mean
+arrival of ``clk`` at the slow corner is 222.1 ps at 1.5 GHz and 212.4 ps at
+1.35 GHz (run r35); the table gives the layouts of releases 1.2 and 1.3, in
 ps after the edge at the ``clk`` port with the constraints' derates, and
 each layout's views carry its own:
 
@@ -508,13 +508,12 @@ arrival, 1.35 GHz (r21) and 1.5 GHz (r26)   slow            typical         fast
 ``axi_clk``, mean at its registers          240.8, 234.8    178.0, 171.9    143.2, 136.1
 =========================================== =============== =============== ===============
 
-The standard cells of the 1.5 GHz grade draw 25.52 mW over the workload's
-stream against 22.32 mW at 1.35 GHz (sign-off, typical corner), and the
-block draws 92.2 mW with the macros' assumed power against 89.0 mW. Over
-the whole workload run the figures are 10.51 mW and 9.28 mW. Its static
-drop over the stream is 1.57% on VDD and 1.37% on VSS (run r33); VDD is
-0.07 points over the block's 1.5% share beside one output buffer at the east
-edge, so leave your grid that much more margin there.
+The standard cells of the 1.5 GHz grade draw 25.04 mW over the workload's
+stream against 21.92 mW at 1.35 GHz (sign-off, typical corner), and the
+block draws 91.7 mW with the macros' assumed power against 88.6 mW. Over
+the whole workload run the figures are 10.22 mW and 9.02 mW. Its static
+drop over the stream is 1.04% on VDD and 1.01% on VSS (run r35), within the
+block's 1.5% share.
 
 Revision B
 ----------
@@ -561,14 +560,14 @@ order from its own netlist: the chain registers of the filters hold other
 carry-save words than revision B's whenever a tap's coefficient is zero, and
 the spare cells and chains are placed anew.
 
-Over the workload's stream its standard cells draw 19.64 mW against
-revision B's 22.32 mW (sign-off, typical corner), and the block 86.33 mW
-with the macros' assumed power against 89.01 mW. While the engine is
+Over the workload's stream its standard cells draw 19.47 mW against
+revision B's 21.92 mW (sign-off, typical corner), and the block 86.16 mW
+with the macros' assumed power against 88.61 mW. While the engine is
 stopped and the ADC inputs hold still, the filters' pipeline and the loops
 are not clocked, so over the whole workload run the standard cells draw
-3.77 mW against 9.29 mW. Its static drop over the stream is 0.93% on VDD
-and 1.01% on VSS, within the block's 1.5% share. Its clock arrives at the
-registers at 245.8 ps at SS, 184.0 ps at TT and 149.1 ps at FF (sign-off's
-mean), later than revision A's 214.2, 159.6 and 129.1 ps; its SDC views
+3.67 mW against 9.03 mW. Its static drop over the stream is 1.03% on VDD
+and 1.02% on VSS, within the block's 1.5% share. Its clock arrives at the
+registers at 236.4 ps at SS, 175.8 ps at TT and 141.6 ps at FF (sign-off's
+mean), later than revision A's 212.4, 158.9 and 128.7 ps; its SDC views
 carry its own arrivals in their virtual clocks, as revision A's carry
-theirs (run r33).
+theirs (run r35).

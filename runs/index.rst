@@ -75,6 +75,18 @@ r33             18     sign-off  +20.0    0       +8.5    n/a        0     6,260
 r33   7f12ce8   18     place     +17.5    0       n/a     n/a        n/a   6,203 um2    :doc:`r33-release`, revision C
 r33             18     final     +16.1    0       +11.7   n/a        0     n/a
 r33             18     sign-off  +23.5    0       +13.1   n/a        0     6,529 um2
+r34   00dbb13   18     sign-off  +22.7    0       +10.7   n/a        0     6,186 um2    :doc:`r34-handshake-and-layout`, revision A
+r34   00dbb13   18     sign-off  +22.7    0       +10.7   n/a        0     6,186 um2    :doc:`r34-handshake-and-layout`, revision B
+r34   00dbb13   18     sign-off  +22.1    0       +13.5   n/a        0     n/a          :doc:`r34-handshake-and-layout`, 1.5 GHz
+r34   00dbb13   18     sign-off  +21.8    0       +7.4    n/a        0     n/a          :doc:`r34-handshake-and-layout`, revision C
+r35   663a389   18     sign-off  +22.7    0       +10.7   n/a        0     6,186 um2    :doc:`r35-release`, revision A
+r35   663a389   18     sign-off  +22.7    0       +10.7   n/a        0     6,186 um2    :doc:`r35-release`, revision B
+r35   663a389   18     place     +17.0    0       n/a     n/a        n/a   6,003 um2    :doc:`r35-release`, 1.5 GHz
+r35             18     final     +12.2    0       +13.1   n/a        0     n/a
+r35             18     sign-off  +21.7    0       +12.9   n/a        0     6,275 um2
+r35   663a389   18     place     +21.2    0       n/a     n/a        n/a   6,245 um2    :doc:`r35-release`, revision C
+r35             18     final     +11.8    0       +13.5   n/a        0     n/a
+r35             18     sign-off  +17.8    0       +13.3   n/a        0     6,555 um2
 ===== ========= ====== ========= ======== ======= ======= ========== ===== ============ ==================================
 
 Cell area is standard-cell area in um2, spares and taps included, at
@@ -183,3 +195,22 @@ IMAGE_STAGE=grid``, ``make fast-image IMAGE_STAGE=grid`` and ``make
 revc-image IMAGE_STAGE=final`` and reduced the same way. ``signoff.csv``
 holds the figures of its sign-off of all four configurations.
 
+
+Record r34 mends the AXI port's cut handshake in every configuration and
+gives the layout changes that brought back the figures that release 1.6
+had made worse: revisions A and B's whole-run power under its limit and
+the 1.5 GHz grade's drop at the stream under the block's share; revision
+C's tree and utilization and the 1.5 GHz grade's skew stayed open (*r34:
+the cut AXI handshake, and the figures that release 1.6 made worse*).
+
+Run r35 finds the causes of those three: revision C's netlist drawn by the
+register port change, the gate sizes held from release 1.5's placement,
+and the late-leaf step's reference. It built all four configurations anew
+from a clean checkout of commit 663a389 and signed them off with the
+release bars as release 1.7. ``rcfe-layout.png``, ``rcfe-fast-layout.png``
+and ``rcfe-revc-layout.png`` are now its layouts (revision A's is r34's),
+drawn from the working build, whose final DEFs are byte for byte the
+release build's, by ``make image IMAGE_STAGE=grid``, ``make fast-image
+IMAGE_STAGE=grid`` and ``make revc-image IMAGE_STAGE=final`` and reduced to
+720 pixels wide with 64 colours. ``signoff.csv`` holds the figures of its
+sign-off of all four configurations.
