@@ -228,5 +228,15 @@ Not run
 -------
 
 The router's path report (``make paths``) was not run on these layouts.
-No case tests a cut read, a cut capture-window or ``CAPTURE`` write, or a
-ready cycle whose valids a master drops without a reset.
+
+Two further edge cases were written and run, and not added: a read of
+``SERVO_WINDOW``, of a context word and of a capture word cut by a register
+reset of 1 to 4 AXI cycles (no response after the reset, and the next read
+returns the word), and a write of 1 to ``CAPTURE.arm`` cut the same way
+(``CAPTURE`` reads 0 and the next servo gate edge starts no capture). Both
+passed on revisions A and C, on this release's sources and on release
+1.6's, because the register reset clears the port's pending transfer and
+the registered write strobes before they act. No single change of the RTL
+that was tried made them fail, so they would be checks never seen to fail,
+and they stay out. No case tests a cut capture-window write or a ready
+cycle whose valids a master drops without a reset.
