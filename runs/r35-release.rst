@@ -236,7 +236,7 @@ returns the word), and a write of 1 to ``CAPTURE.arm`` cut the same way
 (``CAPTURE`` reads 0 and the next servo gate edge starts no capture). Both
 passed on revisions A and C, on this release's sources and on release
 1.6's, because the register reset clears the port's pending transfer and
-the registered write strobes before they act. No single change of the RTL
-that was tried made them fail, so they would be checks never seen to fail,
-and they stay out. No case tests a cut capture-window write or a ready
+the registered write strobes before they act. Reading the port's and the
+register port's code found no single change that would make them fail; no
+mutant was run. They would be checks never seen to fail, so they stay out. No case tests a cut capture-window write or a ready
 cycle whose valids a master drops without a reset.
