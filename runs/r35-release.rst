@@ -98,9 +98,15 @@ the longest search's netlist, and 401 buffers and 11,908 um with 40.7 ps
 on the usual one; the held sizes above gave 411 to 429 buffers. Record r34
 tried copies of every gate (268 buffers, 10,858 um, taken back because the
 own proof found no relation between 1,149 of the registers), the late-leaf
-step and the tree as built. The best figure with the skew within its aim
-is the final tree's 420 buffers and 12,374 um. The target stays listed as
-missed.
+step and the tree as built. After the release build, clusters of up to
+45 um instead of 30 um were tried on the final netlist, since the gated
+leaves held about 10 sinks each against the 64 allowed: 340 buffers and
+12,539 um of tree wire, 26.7 ps of skew at SS, 86.00 mW at the stream
+(sign-off's power check), but the shape test failed on seeds 3 and 7
+(mean arrival 10.4% earlier on seed 3; six levels and 15.6% more buffers
+on seed 7), so it was not taken. The best figure with the skew within its
+aim and the shape test passing is the final tree's 420 buffers and
+12,374 um. The target stays listed as missed.
 
 The 1.5 GHz grade's skew
 ------------------------
