@@ -227,8 +227,10 @@ Continuous integration
 
 ``.ci/run`` ran on commit 663a389 in a fresh clone with an empty ``HOME``,
 beside the release build, from 19:57 to 20:23 UTC (1,515 s), and passed
-with 260 pytest cases. The run of r34's commits had stopped at revision C's
-own layout check.
+with 260 pytest cases. It ran again on commit 41ed41f, which adds this
+record and the documents, from 21:33 to 22:12 UTC (2,350 s, beside layout
+trials), and passed with 260 pytest cases. The run of r34's commits had
+stopped at revision C's own layout check.
 
 Not run
 -------
