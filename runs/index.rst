@@ -214,3 +214,8 @@ release build's, by ``make image IMAGE_STAGE=grid``, ``make fast-image
 IMAGE_STAGE=grid`` and ``make revc-image IMAGE_STAGE=final`` and reduced to
 720 pixels wide with 64 colours. ``signoff.csv`` holds the figures of its
 sign-off of all four configurations.
+
+Run r36 times release 1.7's layouts of revision A, the 1.5 GHz grade and
+revision C in the router's path report, one mode and corner a session,
+without a new run of the flow, and finds on revision C the carry-cell term
+of r24 again (:doc:`r36-path-report`).

@@ -1,0 +1,114 @@
+r36: the router's path report on release 1.7's layouts
+======================================================
+
+Release 1.7 (run r35) was signed off without a run of the router's path
+report (``make paths``, ``flow/report_paths.tcl``). Run r36 ran it on the
+working build of commit 6213545, whose final DEFs are byte for byte those of
+the release build (MD5 3b5022c3 for revision A, 865a69c5 for the 1.5 GHz
+grade, 4b5a395b for revision C), with ``make paths``, ``make fast-paths`` and
+``make revc-paths``. Each mode and corner is a session of its own, with the
+mode's constraints read as sign-off reads them, so ``scan_en`` is held at 0
+in the functional mode. No layout was built and no sign-off check was run.
+Revision B has no path report target; its layout is revision A's with the
+metal-only change, and it was not timed here.
+
+Worst slacks
+------------
+
+Slacks in ps from the path report, against the flow's final report of the
+same layout (``scan_en`` free, flow extraction) and sign-off's (run r35,
+sign-off extraction), all at the slow corner for setup and the fast corner
+for hold:
+
+=============== =========== =========== ========== ========== ============
+configuration   path group  report      flow       sign-off   report hold
+                            setup       setup      setup      (fast)
+=============== =========== =========== ========== ========== ============
+revision A      ``clk``     +15.9       +15.9      +22.7      +10.6
+revision A      ``axi_clk`` +72.3       n/a        n/a        +9.5
+1.5 GHz grade   ``clk``     +12.2       +12.2      +21.7      +13.1
+1.5 GHz grade   ``axi_clk`` +71.6       n/a        n/a        +15.2
+revision C      ``clk``     +5.2        +11.8      +17.8      +13.5
+revision C      ``axi_clk`` +66.7       n/a        n/a        +15.8
+=============== =========== =========== ========== ========== ============
+
+Shift mode at the slow corner has over 6,500 ps of setup slack in all
+three. Its hold slack at the slow, typical and fast corners is +25.9 /
++18.3 / +10.6 ps in revision A, +27.4 / +19.5 / +13.1 ps in the 1.5 GHz
+grade and +26.0 / +19.7 / +13.5 ps in revision C.
+Every mode and corner meets.
+
+Revision A and the 1.5 GHz grade
+--------------------------------
+
+The path report's worst ``clk`` path is the flow's: in revision A
+``u_context/slicer_level[0]`` to ``u_timing_loop/phase_error[17]``, in the
+1.5 GHz grade ``u_fir_1/group_odd[0][0]`` to
+``u_fir_1/g_pair[0].odd_sum_held[12]``. Holding ``scan_en`` changes
+nothing on these paths, and the difference to sign-off is the extraction
+alone (:doc:`r24-router-report`).
+
+Revision C
+----------
+
+The path report's worst ``clk`` path runs from ``u_context/lms_mu[2]`` to
+``u_fir_0/g_tap[4].u_tap/word[19]`` and ends in the carry chain of a tap's
+word, two full adders and a majority gate, as in :doc:`r24-router-report`:
+
+.. code-block:: text
+
+                21.3    0.2  712.4 v _57662_/CI (FAx1_ASAP7_75t_L)
+     2    2.5   93.2   54.4  766.8 ^ _57662_/CON (FAx1_ASAP7_75t_L)
+                93.2    0.1  766.8 ^ _57677_/C (MAJx2_ASAP7_75t_L)
+     1    1.9   23.2   52.5  819.3 ^ _57677_/Y (MAJx2_ASAP7_75t_L)
+                23.2    0.1  819.4 ^ _57678_/A (FAx1_ASAP7_75t_L)
+     1    1.5   66.2   40.6  860.0 v _57678_/CON (FAx1_ASAP7_75t_L)
+                               5.2   slack (MET)
+
+The same endpoint timed in one session of the router's timer on the same
+database, constraints and extraction, first as the report reads them and
+then with ``scan_en`` freed by ``unset_case_analysis``:
+
+========================================== =========== ============
+endpoint                                   ``scan_en`` setup slack
+========================================== =========== ============
+``u_fir_0/g_tap[4].u_tap/word[19]``        held        +5.2 ps
+``u_fir_0/g_tap[4].u_tap/word[19]``        free        +41.6 ps
+``u_fir_0/g_pair[5].odd_sum_held[5]``      free        +11.8 ps
+========================================== =========== ============
+
+The last row is the worst ``clk`` endpoint with ``scan_en`` free, the
+flow's worst path.
+
+So the 6.6 ps between the path report and the flow on revision C is the
+router's model of simultaneous input switching on the carry cells, which
+acts only while ``scan_en`` is held (36.4 ps on this path), found in r24 on
+tap 5 of revision A. The flow closes to its own timing, with ``scan_en``
+free, and sign-off reads +17.8 ps. The session's commands were these,
+with the build's settings (``BUILD_DIR`` at revision C's build and
+``LAYOUT_SETTINGS=flow/revc.tcl``); the script was not committed:
+
+.. code-block:: tcl
+
+   source flow/settings.tcl
+   source $flow_dir/common.tcl
+   set ::clock_tree_built 1
+   read_views slow
+   read_db $build_dir/final.odb
+   read_sdc $grade_file
+   read_sdc $root_dir/constraints/rcfe_func.sdc
+   read_spef $build_dir/final.spef
+   set ep [get_pins -of_objects [get_cells {u_fir_0/g_tap[4].u_tap/word[19]$_DFF_P_}] \
+       -filter "direction == input && lib_pin_name == D"]
+   report_checks -path_delay max -to $ep -format end -digits 1
+   report_checks -path_delay max -group_path_count 1 -digits 1 -format end
+   unset_case_analysis [get_ports scan_en]
+   report_checks -path_delay max -to $ep -format end -digits 1
+   report_checks -path_delay max -group_path_count 1 -digits 1 -format end
+
+Not done
+--------
+
+- Revision B was not timed in the router's path report.
+- The model's term was not switched off on revision C to show it alone;
+  r24 did that on revision A's tap 5 and found the same three cells.
