@@ -10,7 +10,8 @@ grade, 4b5a395b for revision C), with ``make paths``, ``make fast-paths`` and
 mode's constraints read as sign-off reads them, so ``scan_en`` is held at 0
 in the functional mode. No layout was built and no sign-off check was run.
 Revision B has no path report target; its layout is revision A's with the
-metal-only change, and it was not timed here.
+metal-only change, and it was not timed here. The same run wrote revision
+A's Liberty views again without the clock port's driving cell.
 
 Worst slacks
 ------------
@@ -106,9 +107,29 @@ with the build's settings (``BUILD_DIR`` at revision C's build and
    report_checks -path_delay max -to $ep -format end -digits 1
    report_checks -path_delay max -group_path_count 1 -digits 1 -format end
 
+The hand-off Liberty views
+--------------------------
+
+Two traps of the timer's model writer were checked on revision A's views
+(``build/rcfe/final_slow.lib`` and ``final_fast.lib``, written by
+``flow/timing_model.tcl``). With several corners loaded, the fast view can
+take the slow corner's clock-to-output; ``make final`` writes each corner's
+view in a session of its own, with that corner's Liberty alone. The model
+writer can also count the clock port's driving cell into every arc. Each
+view was written again in a session that read the same database,
+extraction and flow constraints, with the functional constraints'
+``set_driving_cell`` kept off ``clk`` and applied to every other input.
+Both views came out byte for byte those of the flow, so the clock port's
+driver is not in the views' arcs. The views of revision B, the
+1.5 GHz grade and revision C were not written again.
+
 Not done
 --------
 
 - Revision B was not timed in the router's path report.
+- The session that wrote the views without the clock port's driver is not
+  committed. It read ``constraints/rcfe_func.sdc`` without its
+  ``set_driving_cell`` line through the flow's ``read_flow_constraints``
+  and then set the driving cell on every input but ``clk``.
 - The model's term was not switched off on revision C to show it alone;
   r24 did that on revision A's tap 5 and found the same three cells.
