@@ -123,6 +123,13 @@ Both views came out byte for byte those of the flow, so the clock port's
 driver is not in the views' arcs. The views of revision B, the
 1.5 GHz grade and revision C were not written again.
 
+The flow's repair stages load both corners in one session, where a divided
+clock can take the slow corner's latency at the fast one too. A session
+with both corners loaded and each corner's extraction read gives revision
+A's final layout the same worst hold at the fast corner as one corner
+alone (``clk`` +10.6 ps, ``axi_clk`` +9.5 ps), so ``axi_clk``, which the
+divider's gate makes, is timed there as sign-off times it.
+
 Not done
 --------
 
