@@ -545,7 +545,7 @@ revc-candidates:
 revc-gate-test: $(REVB)/design.json
 	python3 -m pytest -q -s tests/cases/test_gate_enables.py
 
-# Reset, capture and zone clear edge cases on revisions A, B and C
+# Reset, capture, zone clear and AXI edge cases on revisions A, B and C
 .PHONY: edge-cases
 edge-cases: $(REVB)/design.json
 	python3 -m pytest -q -s tests/cases/test_edge_cases.py

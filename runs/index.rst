@@ -218,4 +218,6 @@ sign-off of all four configurations.
 Run r36 times release 1.7's layouts of revision A, the 1.5 GHz grade and
 revision C in the router's path report, one mode and corner a session,
 without a new run of the flow, and finds on revision C the carry-cell term
-of r24 again (:doc:`r36-path-report`).
+of r24 again. It also writes revision A's Liberty views again without the
+clock port's driving cell, and adds five AXI edge cases with ready cycles
+that end without the handshake (:doc:`r36-path-report`).

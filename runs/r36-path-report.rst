@@ -1,5 +1,5 @@
-r36: the router's path report on release 1.7's layouts
-======================================================
+r36: path report, hand-off views and AXI edge cases after release 1.7
+=====================================================================
 
 Release 1.7 (run r35) was signed off without a run of the router's path
 report (``make paths``, ``flow/report_paths.tcl``). Run r36 ran it on the
@@ -129,6 +129,88 @@ with both corners loaded and each corner's extraction read gives revision
 A's final layout the same worst hold at the fast corner as one corner
 alone (``clk`` +10.6 ps, ``axi_clk`` +9.5 ps), so ``axi_clk``, which the
 divider's gate makes, is timed there as sign-off times it.
+
+AXI edge cases
+--------------
+
+A ready cycle that ends without the handshake is no transfer (*Interface*,
+section AXI4-Lite transfers). Until this run the edge cases cut a context
+write and a ``STATUS`` write with a register reset in the ready cycle. Five
+cases were added to ``tests/cases/edge_cases_tb.sv``, written from the
+specification and the interface, and run on revisions A, B and C:
+
+======================= ============================================================
+case                    ready cycle without the handshake
+======================= ============================================================
+``dropped_writes``      valids dropped, ``axi_aresetn`` high: a context word,
+                        ``HEAD``, ``SERVO_WINDOW`` and an arm
+``dropped_reads``       ``axi_arvalid`` dropped, ``axi_aresetn`` high: ``HEAD``
+                        and a context word
+``cut_register_read``   a ``SERVO_WINDOW`` read cut by a register reset of 1 to 4
+                        AXI cycles
+``cut_capture_arm``     an arm cut the same way, then a servo gate edge
+``cut_capture_write``   a capture-window write cut the same way
+======================= ============================================================
+
+Each case checks that the access is not answered and changes nothing, and
+that the transfers after it are answered as usual. Results, each on
+revisions A, B and C:
+
+======================= ================= ====================
+case                    this release      release 1.6 (7f12ce8)
+======================= ================= ====================
+``dropped_writes``      pass              fail
+``dropped_reads``       pass              fail
+``cut_register_read``   pass              pass
+``cut_capture_arm``     pass              pass
+``cut_capture_write``   pass              pass
+======================= ================= ====================
+
+Release 1.6 answered the dropped accesses::
+
+   FAIL cycle 1250: context write dropped: no response to the cut write, axi_bvalid on 31 and axi_rvalid on 0 clk edges up to 40 clocks after the ready cycle
+   FAIL cycle 146: HEAD read dropped: no response to the cut read, axi_bvalid on 0 and axi_rvalid on 35 clk edges up to 40 clocks after the ready cycle
+
+The three cases that pass on release 1.6 were run on mutants of revision
+A's AXI port and register port, one changed line each unless noted:
+
+================================================ ===================================
+mutant                                           cases that fail
+================================================ ===================================
+the register reset is not taken in a ready cycle ``cut_register_read`` (``SERVO_WINDOW``
+                                                 keeps 0x101), ``cut_capture_write``
+                                                 (``HEAD`` keeps 0xC)
+the arm's clear of ``capture_done`` taken from   ``cut_capture_arm`` (``STATUS`` reads
+the ready cycle                                  0x00 after the gate edge), ``dropped_writes``
+the write request without the pin valids, and    ``cut_capture_arm`` (``CAPTURE`` reads 1,
+the arm kept through the register reset (two     a capture starts)
+lines)
+================================================ ===================================
+
+Seven more mutants (the write or read request without the pin valids, the
+``HEAD``, ``SERVO_WINDOW``, ``CAPTURE`` or bank write taken from the ready
+cycle, the pending request kept after a ready cycle) each fail
+``dropped_writes`` or ``dropped_reads`` and pass the three new cut cases,
+because the register reset clears what they would leave. The bank write
+taken from the ready cycle also fails ``cut_context_write``. A mutant whose
+readies wait for the valids fails every write case at the check that the
+readies are high at the AXI edge after the accepting one. The mutants were
+run on copies of the RTL and are not committed.
+
+Weak points of the new cases:
+
+- In the cut cases the check that the access is not answered was never
+  seen to fail. The same check fails in the dropped cases on release 1.6
+  and on the mutants without the pin valids.
+- No one-line mutant makes ``cut_capture_arm`` find ``CAPTURE`` armed after
+  the reset. It took the two-line mutant above.
+- A master in reset drops its valids, so no case sees the port's own
+  qualification with ``axi_aresetn`` while the valids stay high.
+- When the readies fall after a ready cycle without the handshake is not
+  checked.
+- ``capture_done`` is expected to stay set through a register reset. The
+  specification names only the next arm and a capture start as its clears
+  (section Capture), and its reset table does not name it.
 
 Not done
 --------

@@ -1,4 +1,4 @@
-// Reset, capture and zone clear edge cases
+// Reset, capture, zone clear and AXI edge cases
 
 module rcfe_edge_tb;
 
@@ -18,6 +18,7 @@ module rcfe_edge_tb;
   localparam logic [15:0] HEAD = 16'h0010;
   localparam logic [15:0] DATA_SOURCE = 16'h0014;
   localparam logic [15:0] SERVO_SOURCE = 16'h0018;
+  localparam logic [15:0] SERVO_WINDOW = 16'h0024;
   localparam logic [15:0] CAPTURE = 16'h002C;
   localparam logic [15:0] CAPTURE_BASE = 16'h4000;
 
@@ -751,11 +752,23 @@ module rcfe_edge_tb;
     check(data === 32'h5A5A_0002, $sformatf("write behind a swap: the word reads 0x%08h", data));
   endtask
 
+  // Withdraw the request in flight, with axi_aresetn left high
+  function automatic void drop_request(input bit write);
+    if (write) begin
+      write_state = IDLE;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+    end else begin
+      read_state = IDLE;
+      axi_arvalid = 1'b0;
+    end
+  endfunction
+
   // Write cut by a register reset in its ready cycle
   // The readies rise after the accepting AXI edge X. At the drive point that
   // follows X the master enters reset and drops its valids, so the edge after X
   // sees the readies high with no handshake. axi_aresetn is sampled low at
-  // that edge and at length - 1 more.
+  // that edge and at length - 1 more. A length of 0 drops the valids alone.
   task automatic cut_write(input string what, input logic [15:0] address, input logic [31:0] data,
                            input int length);
     int unsigned accept;
@@ -776,19 +789,117 @@ module rcfe_edge_tb;
     accept = cycle - 1;
 
     // Enter reset with the readies high
-    port_reset(1);
+    if (length > 0) port_reset(1);
+    else drop_request(1);
     tick();
     check(axi_awready === 1'b1 && axi_wready === 1'b1 && axi_awvalid === 1'b0 && axi_wvalid === 1'b0
-          && axi_aresetn === 1'b0,
+          && axi_aresetn === (length == 0),
           $sformatf("%s: readies raised at AXI edge %0d, and at edge %0d they are %b%b, the valids %b%b and axi_aresetn %b",
                     what, accept, accept + 2, axi_awready, axi_wready, axi_awvalid, axi_wvalid, axi_aresetn));
 
     // Release after the rest of the reset
-    repeat (2 * length - 1) tick();
-    port_reset(0);
-    note($sformatf("%s: axi_aresetn sampled low from AXI edge %0d, released before edge %0d", what, accept + 2,
-                   accept + 2 * length + 2));
+    if (length > 0) begin
+      repeat (2 * length - 1) tick();
+      port_reset(0);
+      note($sformatf("%s: axi_aresetn sampled low from AXI edge %0d, released before edge %0d", what, accept + 2,
+                     accept + 2 * length + 2));
+    end
     repeat (40) tick();
+  endtask
+
+  // Read cut in its ready cycle, timed as cut_write
+  task automatic cut_read(input string what, input logic [15:0] address, input int length);
+    int unsigned accept;
+    int unsigned limit;
+
+    // Wait for the ready cycle
+    align_drive();
+    issue_read(address);
+    limit = cycle + 40;
+    tick();
+    while (axi_edge(cycle) || axi_arready !== 1'b1) begin
+      if (cycle > limit) begin
+        check(0, $sformatf("%s: axi_arready did not rise within 40 cycles of the read", what));
+        return;
+      end
+      tick();
+    end
+    accept = cycle - 1;
+
+    // Drop arvalid, entering reset unless the length is 0
+    if (length > 0) port_reset(1);
+    else drop_request(0);
+    tick();
+    check(axi_arready === 1'b1 && axi_arvalid === 1'b0 && axi_aresetn === (length == 0),
+          $sformatf("%s: axi_arready raised at AXI edge %0d, and at edge %0d it is %b, axi_arvalid %b and axi_aresetn %b",
+                    what, accept, accept + 2, axi_arready, axi_arvalid, axi_aresetn));
+
+    // Release after the rest of the reset
+    if (length > 0) begin
+      repeat (2 * length - 1) tick();
+      port_reset(0);
+      note($sformatf("%s: axi_aresetn sampled low from AXI edge %0d, released before edge %0d", what, accept + 2,
+                     accept + 2 * length + 2));
+    end
+    repeat (40) tick();
+  endtask
+
+  // Response valids counted while a cut access is watched
+  bit watch_responses = 0;
+  int unsigned bvalid_edges = 0;
+  int unsigned rvalid_edges = 0;
+
+  always @(posedge clk) begin
+    if (watch_responses && axi_bvalid !== 1'b0) bvalid_edges++;
+    if (watch_responses && axi_rvalid !== 1'b0) rvalid_edges++;
+  end
+
+  // Cut an access in its ready cycle and check that nothing answers it
+  // Start the count one AXI cycle on, after the response of the access before
+  // has left the pins.
+  task automatic cut_unanswered(input string what, input bit write, input logic [15:0] address,
+                                input logic [31:0] data, input int length);
+    align_drive();
+    bvalid_edges = 0;
+    rvalid_edges = 0;
+    watch_responses = 1;
+    if (write) cut_write(what, address, data, length);
+    else cut_read(what, address, length);
+    watch_responses = 0;
+    check(bvalid_edges == 0 && rvalid_edges == 0,
+          $sformatf("%s: no response to the cut %s, axi_bvalid on %0d and axi_rvalid on %0d clk edges up to 40 clocks after %s",
+                    what, write ? "write" : "read", bvalid_edges, rvalid_edges,
+                    length == 0 ? "the ready cycle" : "the release"));
+  endtask
+
+  // Arm and take capture 1 of the counting samples
+  task automatic first_capture(output int unsigned gate_rise);
+    logic [31:0] status;
+
+    adc_mode = ADC_COUNT;
+    write_reg(CAPTURE, 1);
+    gate_rise = cycle + 4;
+    schedule_gate(gate_rise, 1'b1);
+    schedule_gate(gate_rise + 200, 1'b0);
+    wait_until(gate_rise + 1100);
+    read_reg(STATUS, status);
+    check(status[6:5] == 2'b10, $sformatf("after capture 1, STATUS reads 0x%02h, capture_done alone expected",
+                                          status[7:0]));
+    expect_reg(CAPTURE_BASE, capture_word(gate_rise), "capture 1, word 0");
+  endtask
+
+  // Pulse the servo gate and read STATUS while a capture would be writing
+  task automatic gate_pulse(input string what, output logic [31:0] status);
+    int unsigned rise;
+
+    rise = cycle + 4;
+    schedule_gate(rise, 1'b1);
+    schedule_gate(rise + 40, 1'b0);
+    wait_until(rise + 20);
+    read_reg(STATUS, status);
+    note($sformatf("%s: gate register rises at edge %0d, STATUS reads 0x%02h at edge %0d", what, rise, status[7:0],
+                   read_done_at));
+    wait_until(rise + 60);
   endtask
 
   // Context write cut by a register reset of 1 to 4 AXI cycles
@@ -843,6 +954,177 @@ module rcfe_edge_tb;
 
       // Let the stop that the register reset began finish
       wait_status(RUNNING, 1'b0);
+    end
+  endtask
+
+  // Writes whose master drops the valids in the ready cycle
+  task automatic dropped_writes();
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [15:0] address;
+    int unsigned gate_rise;
+
+    start_up();
+    first_capture(gate_rise);
+    word = capture_word(gate_rise);
+
+    // Context window
+    address = window_address(11, 3);
+    write_reg(address, 32'h1111_1111);
+    cut_unanswered("context write dropped", 1, address, 32'hD0D0_0001, 0);
+    expect_reg(address, 32'h1111_1111, "context write dropped, context 11 word 3 unchanged");
+    write_reg(address, 32'h2222_2222);
+    check(write_resp == 2'b00, $sformatf("context write after the drop answered 0x%0h, OKAY expected", write_resp));
+    expect_reg(address, 32'h2222_2222, "context write after the drop");
+
+    // HEAD
+    write_reg(HEAD, 5);
+    cut_unanswered("HEAD write dropped", 1, HEAD, 32'hA, 0);
+    expect_reg(HEAD, 5, "HEAD write dropped, HEAD unchanged");
+    write_reg(HEAD, 3);
+    check(write_resp == 2'b00, $sformatf("HEAD write after the drop answered 0x%0h, OKAY expected", write_resp));
+    expect_reg(HEAD, 3, "HEAD write after the drop");
+
+    // SERVO_WINDOW
+    cut_unanswered("SERVO_WINDOW write dropped", 1, SERVO_WINDOW, 32'h0123, 0);
+    expect_reg(SERVO_WINDOW, 32'h0400, "SERVO_WINDOW write dropped, default unchanged");
+    write_reg(SERVO_WINDOW, 32'h0200);
+    check(write_resp == 2'b00, $sformatf("SERVO_WINDOW write after the drop answered 0x%0h, OKAY expected",
+                                         write_resp));
+    expect_reg(SERVO_WINDOW, 32'h0200, "SERVO_WINDOW write after the drop");
+
+    // Arm
+    cut_unanswered("arm write dropped", 1, CAPTURE, 1, 0);
+    expect_reg(CAPTURE, 0, "arm write dropped, CAPTURE not armed");
+    gate_pulse("arm write dropped", status);
+    check(status[6:5] == 2'b10,
+          $sformatf("arm write dropped: STATUS reads 0x%02h after the gate edge, capture_done alone expected (no arm, no capture)",
+                    status[7:0]));
+    expect_reg(CAPTURE_BASE, word, "arm write dropped, word 0 still holds capture 1");
+
+    // Arm written in full
+    write_reg(CAPTURE, 1);
+    expect_reg(CAPTURE, 1, "arm written after the drop");
+    gate_pulse("arm written after the drop", status);
+    check(status[6:5] == 2'b01,
+          $sformatf("arm written after the drop: STATUS reads 0x%02h after the gate edge, capture_busy alone expected",
+                    status[7:0]));
+  endtask
+
+  // Reads whose master drops arvalid in the ready cycle
+  task automatic dropped_reads();
+    logic [15:0] address;
+
+    start_up();
+    write_reg(HEAD, 7);
+    write_reg(SERVO_WINDOW, 32'h0321);
+    address = window_address(12, 5);
+    write_reg(address, 32'h4567_89AB);
+    write_reg(window_address(12, 6), 32'h1357_9BDF);
+
+    // Register read, then a read of another register first
+    cut_unanswered("HEAD read dropped", 0, HEAD, 0, 0);
+    expect_reg(SERVO_WINDOW, 32'h0321, "read after the dropped HEAD read");
+    check(read_resp == 2'b00, $sformatf("read after the dropped HEAD read answered 0x%0h, OKAY expected", read_resp));
+    expect_reg(HEAD, 7, "HEAD read after the drop");
+
+    // Context read, then a read of another word first
+    cut_unanswered("context read dropped", 0, address, 0, 0);
+    expect_reg(window_address(12, 6), 32'h1357_9BDF, "read of context 12 word 6 after the dropped read of word 5");
+    check(read_resp == 2'b00, $sformatf("read after the dropped context read answered 0x%0h, OKAY expected",
+                                        read_resp));
+    expect_reg(address, 32'h4567_89AB, "context 12 word 5 read after the drop");
+    expect_reg(HEAD, 7, "HEAD after both drops");
+  endtask
+
+  // Register read cut by a register reset of 1 to 4 AXI cycles
+  // The cut read is of a register set away from its default, so a late answer
+  // from before the reset shows in the data of the next read.
+  task automatic cut_register_read();
+    logic [31:0] data;
+    string what;
+
+    start_up();
+    expect_reg(SERVO_WINDOW, 32'h0400, "SERVO_WINDOW at power-up");
+    for (int length = 1; length <= 4; length++) begin
+      what = $sformatf("axi_aresetn low for %0d AXI cycle%s", length, length == 1 ? "" : "s");
+      write_reg(SERVO_WINDOW, 32'h0100 + length);
+      cut_unanswered(what, 0, SERVO_WINDOW, 0, length);
+      read_reg(SERVO_WINDOW, data);
+      check(data === 32'h0400 && read_resp == 2'b00,
+            $sformatf("%s: SERVO_WINDOW reads 0x%08h with response 0x%0h, the default 0x00000400 and OKAY expected (0x%08h before the reset)",
+                      what, data, read_resp, 32'h0100 + length));
+      expect_reg(16'h0000, 32'h5243_4645, $sformatf("%s: ID", what));
+    end
+  endtask
+
+  // Arm write cut by a register reset of 1 to 4 AXI cycles
+  task automatic cut_capture_arm();
+    logic [31:0] status;
+    logic [31:0] word;
+    int unsigned gate_rise;
+    string what;
+
+    start_up();
+    first_capture(gate_rise);
+    word = capture_word(gate_rise);
+    for (int length = 1; length <= 4; length++) begin
+      what = $sformatf("axi_aresetn low for %0d AXI cycle%s", length, length == 1 ? "" : "s");
+      cut_unanswered(what, 1, CAPTURE, 1, length);
+      expect_reg(CAPTURE, 0, $sformatf("%s: CAPTURE not armed", what));
+      gate_pulse(what, status);
+      check(status[6:5] == 2'b10,
+            $sformatf("%s: STATUS reads 0x%02h after the gate edge, capture_done alone expected (no arm, no capture)",
+                      what, status[7:0]));
+      expect_reg(CAPTURE_BASE, word, $sformatf("%s: word 0 still holds capture 1", what));
+    end
+
+    // Arm written in full
+    write_reg(CAPTURE, 1);
+    expect_reg(CAPTURE, 1, "arm written after the cuts");
+    gate_pulse("arm written after the cuts", status);
+    check(status[6:5] == 2'b01,
+          $sformatf("arm written after the cuts: STATUS reads 0x%02h after the gate edge, capture_busy alone expected",
+                    status[7:0]));
+  endtask
+
+  // Capture-window write cut by a register reset of 1 to 4 AXI cycles
+  task automatic cut_capture_write();
+    logic [31:0] data;
+    logic [31:0] words [5];
+    logic [15:0] address;
+    int unsigned gate_rise;
+    string what;
+
+    start_up();
+    first_capture(gate_rise);
+    for (int length = 0; length <= 4; length++) words[length] = capture_word(gate_rise + 16 * length + 8);
+
+    // A write in full answers SLVERR
+    address = CAPTURE_BASE + 16'd32;
+    write_reg(address, 32'hBAD0_0000);
+    check(write_resp == 2'b10, $sformatf("capture-window write answered 0x%0h, SLVERR expected", write_resp));
+    expect_reg(address, words[0], "capture word 8 after the write");
+
+    for (int length = 1; length <= 4; length++) begin
+      what = $sformatf("axi_aresetn low for %0d AXI cycle%s", length, length == 1 ? "" : "s");
+      address = CAPTURE_BASE + 16'(4 * (16 * length + 8));
+      write_reg(HEAD, 4'hC);
+      cut_unanswered(what, 1, address, 32'hBAD0_0000 + length, length);
+
+      // Next transfers
+      read_reg(address, data);
+      check(data === words[length] && read_resp == 2'b00,
+            $sformatf("%s: capture word %0d reads 0x%08h with response 0x%0h, 0x%08h and OKAY expected", what,
+                      16 * length + 8, data, read_resp, words[length]));
+      expect_reg(HEAD, 0, $sformatf("%s: HEAD back at its default", what));
+      write_reg(address, 32'hBAD1_0000 + length);
+      check(write_resp == 2'b10, $sformatf("%s: capture-window write after the reset answered 0x%0h, SLVERR expected",
+                                           what, write_resp));
+      write_reg(HEAD, length);
+      check(write_resp == 2'b00, $sformatf("%s: HEAD write answered 0x%0h, OKAY expected", what, write_resp));
+      expect_reg(HEAD, length, $sformatf("%s: HEAD", what));
+      expect_reg(address, words[length], $sformatf("%s: capture word %0d", what, 16 * length + 8));
     end
   endtask
 
@@ -1076,6 +1358,11 @@ module rcfe_edge_tb;
       "write_through_both_resets": write_through_both_resets();
       "cut_context_write": cut_context_write();
       "cut_status_write": cut_status_write();
+      "dropped_writes": dropped_writes();
+      "dropped_reads": dropped_reads();
+      "cut_register_read": cut_register_read();
+      "cut_capture_arm": cut_capture_arm();
+      "cut_capture_write": cut_capture_write();
       "capture_read_next_capture": capture_read_next_capture();
       "capture_arm_back_to_back": capture_arm_back_to_back();
       "capture_arm_main_reset": capture_arm_main_reset();

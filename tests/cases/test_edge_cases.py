@@ -1,4 +1,4 @@
-# Reset, capture and zone clear edge cases on every configuration
+# Reset, capture, zone clear and AXI edge cases on every configuration
 
 import os
 import re
@@ -37,6 +37,11 @@ CASES = [
     "write_through_both_resets",
     "cut_context_write",
     "cut_status_write",
+    "dropped_writes",
+    "dropped_reads",
+    "cut_register_read",
+    "cut_capture_arm",
+    "cut_capture_write",
     "capture_read_next_capture",
     "capture_arm_back_to_back",
     "capture_arm_main_reset",
