@@ -212,6 +212,14 @@ Weak points of the new cases:
   specification names only the next arm and a capture start as its clears
   (section Capture), and its reset table does not name it.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed on commit 872f30c in a fresh clone with an empty home
+folder in 2,151 s, with 275 pytest cases (260 before the new edge cases).
+Its final DEFs of all four configurations are byte for byte those named
+above and revision B's (MD5 b4917c0b).
+
 Not done
 --------
 
