@@ -220,4 +220,5 @@ revision C in the router's path report, one mode and corner a session,
 without a new run of the flow, and finds on revision C the carry-cell term
 of r24 again. It also writes revision A's Liberty views again without the
 clock port's driving cell, and adds five AXI edge cases with ready cycles
-that end without the handshake (:doc:`r36-path-report`).
+that end without the handshake and one with a read behind a held window
+write (:doc:`r36-path-report`).

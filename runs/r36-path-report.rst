@@ -212,6 +212,30 @@ Weak points of the new cases:
   specification names only the next arm and a capture start as its clears
   (section Capture), and its reset table does not name it.
 
+A register read behind a held window write
+------------------------------------------
+
+A read waiting behind a window write that the main reset holds waits with
+it (*Interface*, section AXI4-Lite transfers). The case
+``read_behind_held_write`` holds ``rst_n`` low for 80 clocks, reads
+``STATUS`` and ``HEAD`` alone (answered as out of reset, in 13 cycles),
+then issues a context-window write and, 6 clocks later while it waits, a
+``HEAD`` read. Neither is accepted in the reset. On revision A the write
+is accepted 5 edges after ``rst_n`` rises and answered, and the read is
+accepted and answered after it with the right data. The case passes on
+revisions A, B and C and on release 1.6's sources, which had the same
+write-first rule. Two mutants of the AXI port's read accept on a copy of
+revision A's RTL fail it: one lets a read pass a held window write, one
+drops the write-first rule::
+
+   FAIL cycle 163: HEAD read behind the held write accepted at edge 132 and answered at edge 138 in reset
+
+The case checks only the order of the handshakes and answers; the
+documents do not say whether the read may be accepted between the write's
+handshake and its response. A register write behind a held write, a write
+held because the main domain still finishes an access from before a
+register reset, and a read that starts waiting first are not tested.
+
 Continuous integration
 ----------------------
 

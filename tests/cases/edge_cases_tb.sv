@@ -676,6 +676,83 @@ module rcfe_edge_tb;
     window_in_reset("capture read", 0, CAPTURE_BASE + 16'd8, 0);
   endtask
 
+  // Register read waiting behind a context-window write held by the main reset
+  task automatic read_behind_held_write();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [15:0] address;
+    int unsigned usual;
+    int unsigned fall;
+    int unsigned rise;
+
+    start_up();
+    address = window_address(13, 4);
+    write_reg(HEAD, 9);
+    write_reg(address, 32'h1111_1111);
+
+    // Time a HEAD read out of reset
+    align_drive();
+    read_reg(HEAD, data);
+    usual = read_done_at - read_issued;
+    note($sformatf("HEAD read out of reset answered %0d cycles after it was issued", usual));
+
+    // Register reads alone in the main reset
+    align_drive();
+    fall = cycle;
+    rise = fall + 80;
+    rst_n = 1'b0;
+    wait_until(fall + 8);
+    read_reg(STATUS, status);
+    check(status[MAIN_RESET] === 1'b1, $sformatf("STATUS read in reset has main_reset %b", status[MAIN_RESET]));
+    align_drive();
+    read_reg(HEAD, data);
+    check(data === 32'd9 && read_resp == 2'b00 && read_done_at - read_issued == usual,
+          $sformatf("HEAD read alone in reset returns 0x%08h with response 0x%0h in %0d cycles, 9 and OKAY in %0d expected",
+                    data, read_resp, read_done_at - read_issued, usual));
+
+    // Window write first, then a HEAD read while it waits
+    align_drive();
+    issue_write(address, 32'hB0B0_0013);
+    repeat (6) tick();
+    issue_read(HEAD);
+    note($sformatf("window write issued %0d cycles after rst_n fell, HEAD read %0d cycles later", write_issued - fall,
+                   read_issued - write_issued));
+    while (axi_arvalid !== 1'b1) tick();
+    check(axi_awvalid === 1'b1 && axi_wvalid === 1'b1 && write_handshake == 0,
+          $sformatf("axi_arvalid raised with the write waiting: axi_awvalid %b, axi_wvalid %b, write %s",
+                    axi_awvalid, axi_wvalid,
+                    write_handshake == 0 ? "not accepted" : $sformatf("accepted at edge %0d", write_handshake)));
+
+    // Hold both until rst_n rises
+    wait_until(rise);
+    check(write_handshake == 0,
+          write_handshake == 0 ? "window write not accepted while the main domain is in reset"
+          : $sformatf("window write accepted in reset at edge %0d, %0d edges after rst_n fell", write_handshake,
+                      write_handshake - fall));
+    check(read_handshake == 0 && !read_done,
+          read_handshake == 0 ? "HEAD read behind the held write neither accepted nor answered in reset"
+          : $sformatf("HEAD read behind the held write accepted at edge %0d and %s in reset", read_handshake,
+                      read_done ? $sformatf("answered at edge %0d", read_done_at) : "not answered"));
+    rst_n = 1'b1;
+    note($sformatf("rst_n high from cycle %0d", rise));
+
+    // Write answered first, then the read
+    wait_write();
+    wait_read();
+    check(write_handshake >= rise + 2 && write_resp == 2'b00,
+          $sformatf("window write accepted at edge %0d, %0d edges after rst_n rose, and answered 0x%0h, OKAY expected",
+                    write_handshake, int'(write_handshake) - int'(rise), write_resp));
+    check(read_handshake > write_handshake && read_done_at > write_done_at,
+          $sformatf("HEAD read accepted at edge %0d and answered at edge %0d, the write at edges %0d and %0d",
+                    read_handshake, read_done_at, write_handshake, write_done_at));
+    check(read_data === 32'd9 && read_resp == 2'b00,
+          $sformatf("HEAD read behind the write returns 0x%08h with response 0x%0h, 9 and OKAY expected", read_data,
+                    read_resp));
+
+    wait_status(MAIN_RESET, 1'b0);
+    expect_reg(address, 32'hB0B0_0013, "context 13 word 4 after the held write");
+  endtask
+
   // Context write accepted just before a register reset
   task automatic write_before_port_reset();
     logic [31:0] data;
@@ -1354,6 +1431,7 @@ module rcfe_edge_tb;
       "power_up_phase": power_up_phase();
       "rearm_clears_done": rearm_clears_done();
       "window_held_in_reset": window_held_in_reset();
+      "read_behind_held_write": read_behind_held_write();
       "write_before_port_reset": write_before_port_reset();
       "write_through_both_resets": write_through_both_resets();
       "cut_context_write": cut_context_write();

@@ -33,6 +33,7 @@ CASES = [
     "power_up_phase",
     "rearm_clears_done",
     "window_held_in_reset",
+    "read_behind_held_write",
     "write_before_port_reset",
     "write_through_both_resets",
     "cut_context_write",
