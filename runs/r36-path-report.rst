@@ -240,9 +240,10 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` passed on commit 872f30c in a fresh clone with an empty home
-folder in 2,151 s, with 275 pytest cases (260 before the new edge cases).
-Its final DEFs of all four configurations are byte for byte those named
-above and revision B's (MD5 b4917c0b).
+folder in 2,151 s, with 275 pytest cases (260 before the new edge cases),
+and on commit be3779d in 2,170 s, with 278. In both, the final DEFs of all
+four configurations are byte for byte those named above and revision B's
+(MD5 b4917c0b).
 
 Not done
 --------
