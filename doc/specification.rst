@@ -398,9 +398,9 @@ the block by a clock gate whose enable is the port register of
 the two domains is synchronous and timed. The AXI4-Lite port and the register
 file run on ``axi_clk``. The port's request address, data and strobes load
 only at the edge that accepts a transfer (gate ``u_axi.u_request_gate``), and
-the register file's copy of a context-window access only at its handshake
-(``u_regs.u_bank_copy_gate``). In shift mode ``scan_en`` opens every clock
-gate.
+the register file's copy of a context-window access at the edge that ends its
+ready cycle (``u_regs.u_bank_copy_gate``), which only a completed handshake
+passes to the engine. In shift mode ``scan_en`` opens every clock gate.
 
 ``rst_n`` (asynchronous, active low) resets the main domain through a two-flop
 synchronizer, as a synchronous reset two to three edges after it falls; the
