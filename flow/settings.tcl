@@ -134,7 +134,16 @@ if {![info exists clock_gate_sizes]} {
         {u_regs\/u_bank_copy_gate\/u_icg} ICGx8DC_ASAP7_75t_SL
     }
 }
-set clock_cluster_diameter 30
+# Leaf clusters at most 30 um across, and leaves aimed at 55 ps at the
+# registers at the slow corner (tools/hooks/cts_start.tcl passes the aim to
+# the builder), which keeps the typical corner under its 60 ps bar. A
+# configuration's settings may give values of their own (revision C).
+if {![info exists clock_cluster_diameter]} {
+    set clock_cluster_diameter 30
+}
+if {![info exists clock_slew_aim]} {
+    set clock_slew_aim 55
+}
 set clock_tree_options {}
 # Late gated leaves (flow/clock_leaves.tcl): a register that a clock gate
 # drives directly counts as gated, so the leaves are compared with the
