@@ -37,3 +37,13 @@ set clock_gate_sizes {}
 if {[llength $clock_gate_sizes]} {
     lappend stage_end(place) clock_gate_sizes.tcl
 }
+
+# Leaf slew aim and cluster span
+# Behind revision C's 121 clock gates the leaves reach the slew aim long
+# before the 64 sinks that a cluster may hold: with 55 ps at the slow corner
+# they drove about 10 registers each. An aim of 75 ps fills them further,
+# which takes leaves and the wire above them off the tree, and clusters at
+# most 22 um across instead of 30 um keep the leaf nets short. At the typical
+# corner the slew stays under the 60 ps bar (record r37).
+set clock_slew_aim 75
+set clock_cluster_diameter 22
