@@ -268,9 +268,11 @@ output and input to output for each pair of launching and capturing clocks,
 and the bound on ``rst_n``. It fails on a view that needs Tcl or another
 file, on a view of another corner, on a timer error, on a group that only
 one of the two sessions has, on any difference between register paths and
-on a port path that differs by more than 3 ps. The tolerance allows for the
+on a port path that differs by more than 5 ps. The tolerance allows for the
 choice of the reference register, which the router's session that measures
-the arrivals and the timer each make from their own list of registers. It
+the arrivals and the timer each make from their own list of registers; the
+registers nearest the mean arrival differ by up to 4.5 ps in their late
+arrival on revision C's tree (record r37). It
 also counts, in both sessions, the registers and macros whose clock pin no
 clock reaches with the edge that the register acts on, and fails if one
 session leaves any of them untimed. A register behind a gate that passes

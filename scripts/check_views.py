@@ -25,10 +25,11 @@ INTERNAL_TOLERANCE_PS = 0.05
 # A port path may differ by the choice of the reference register, which the
 # router's session and the timer each make from their own list of sinks. The
 # registers within 0.05 ps of the mean at the slow corner differ by up to
-# 2.9 ps in their late arrival, and the view rounds to 0.1 ps. A wrong
+# 2.9 ps in their late arrival on revision A's tree and by up to 4.5 ps on
+# revision C's (record r37), and the view rounds to 0.1 ps. A wrong
 # reference moves a port by 29 ps or more. Both modes reach every register
 # in the timer, so both take their reference from the same list.
-PORT_TOLERANCE_PS = 3.0
+PORT_TOLERANCE_PS = 5.0
 
 # Timer sessions at once, one thread each
 MAXIMUM_JOBS = 4

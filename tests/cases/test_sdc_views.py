@@ -336,12 +336,12 @@ def test_check_fails_without_a_register_count(tmp_path):
 def test_check_fails_beyond_the_tolerance(tmp_path):
     views = write_views(tmp_path)
     view = views / "rcfe_shift_typical.sdc"
-    view.write_text(re.sub(r"-late [0-9.]+ \[get_clocks clk_inputs\]", "-late 303.5 [get_clocks clk_inputs]", view.read_text()))
+    view.write_text(re.sub(r"-late [0-9.]+ \[get_clocks clk_inputs\]", "-late 305.5 [get_clocks clk_inputs]", view.read_text()))
     completed = run(CHECK, "--grade", GRADE, "--views", views, "--out", tmp_path / "check", "--timer", fake_timer(tmp_path),
                     "--modes", "shift", "--corners", "typical", "--jobs", "1")
     assert completed.returncode != 0
-    assert "shift typical setup input clk>clk: view 146.5, own 150.0 ps" in completed.stdout
-    assert re.search(r"shift\s+typical\s+setup\s+clk>clk\s+input\s+146\.5\s+150\.0\s+-3\.5\s+FAIL, over 3 ps", completed.stdout)
+    assert "shift typical setup input clk>clk: view 144.5, own 150.0 ps" in completed.stdout
+    assert re.search(r"shift\s+typical\s+setup\s+clk>clk\s+input\s+144\.5\s+150\.0\s+-5\.5\s+FAIL, over 5 ps", completed.stdout)
 
 
 def test_check_fails_on_a_view_of_the_earlier_form(tmp_path):
