@@ -135,8 +135,10 @@ item                            plan
 root                            LVT ``BUFx12`` beside the ``clk`` pin
 trunk and branches              LVT ``BUFx8``, ``BUFx12`` and ``BUFx16f`` on M5 and M6
 leaves                          RVT ``BUFx8``
-sink clusters                   up to 64 sinks, at most 30 um across
-slew aim at the registers       55 ps at the slow corner (60 ps bar at typical)
+sink clusters                   up to 64 sinks, at most 30 um across (22 um
+                                in revision C)
+slew aim at the registers       55 ps at the slow corner (60 ps bar at typical);
+                                75 ps in revision C
 clock gates                     moved to the middle of their sinks
 late gated leaves               LVT ``BUFx8``
 levels                          5 to 7 from the pin to a register
@@ -411,21 +413,31 @@ one placement of the shape test and seven on the others, and without them
 the tree has seven levels on the build and on every placement of the shape
 test (record r35).
 
+Behind its gates the leaves reach the slew aim long before the 64 sinks
+that a cluster may hold: at 55 ps they drove about 10 registers each, and
+every leaf needs an upper net to reach it. Revision C aims its leaves at
+75 ps at the slow corner and keeps its clusters within 22 um
+(``clock_slew_aim`` and ``clock_cluster_diameter`` in ``flow/revc.tcl``),
+which fills the gated leaves and keeps the leaf nets short. Its clock pins
+then see 46.6 ps at the typical corner in sign-off, under the 60 ps bar
+(record r37).
+
 =================================== ================ ================
 item                                revision A       revision C
 =================================== ================ ================
 synthesized cells                   34,847           37,803
 placed cells, utilization           43,576, 61.2%    46,934, 64.8%
-final cells (no fill, decap, tap)   43,951           47,524
-SLVT, LVT, RVT of the final cells   8.6, 27.0, 64.5% 11.7, 30.6, 57.6%
+final cells (no fill, decap, tap)   43,951           47,494
+SLVT, LVT, RVT of the final cells   8.6, 27.0, 64.5% 11.5, 30.3, 58.2%
 clock gates                         62               121
-clock buffers, routed tree wire     362, 9,189 um    420, 12,374 um
-levels, pin to register             4 to 6           5 to 7
-skew at SS and FF (own report)      28.5, 24.9 ps    24.8, 17.7 ps
-static drop at the stream, VDD, VSS 1.14%, 1.11%     1.03%, 1.02%
+clock buffers, routed tree wire     362, 9,189 um    357, 11,709 um
+levels, pin to register             4 to 6           6 to 7
+skew at SS and FF (own report)      28.5, 24.9 ps    22.1, 18.4 ps
+static drop at the stream, VDD, VSS 1.14%, 1.11%     0.95%, 1.01%
 =================================== ================ ================
 
-The figures are those of the release build (run r35). Revision C's
+The figures are those of the release builds of runs r35 (revision A,
+whose layout release 1.8 keeps) and r37 (revision C). Revision C's
 synthesis takes the longest search and keeps the best of four draws
 (``SYNTH_SEARCH=long`` and ``SYNTH_TRIES=4`` in its make), which brought
 its starting utilization under the layout check's 65% after the register
@@ -433,8 +445,8 @@ port change of record r34 (record r35). The seventh level is the branch of
 the AXI request gate, which stands behind the clock divider's gate, and
 the branches of gates that the builder leaves small with a buffer behind
 them. The tree passes the shape test of section Clock on three seeds, with
-skew at the tree stage from 20.2 to 29.4 ps over those placements, against
-21.5 ps on the build.
+skew at the tree stage from 21.3 to 28.0 ps over those placements, against
+20.3 ps on the build.
 
 The spare flops keep their clocks on the tree. ``flow/revc.tcl`` can put
 them behind one clock gate with its enable tied low (``spare_clocks

@@ -222,3 +222,15 @@ of r24 again. It also writes revision A's Liberty views again without the
 clock port's driving cell, and adds five AXI edge cases with ready cycles
 that end without the handshake and one with a read behind a held window
 write (:doc:`r36-path-report`).
+
+Record r37 finds that revision C's leaves behind its 121 clock gates stop at
+the slew aim with about 10 registers each, gives revision C a leaf slew aim
+of 75 ps and clusters of at most 22 um, which take its tree from 420 to 357
+buffers and from 12,374 to 11,709 um, widens the view check's port
+tolerance to 5 ps for the reference register's choice on that tree, and
+runs the 1.5 GHz grade's shape test on release 1.7's tree. It built all
+four configurations anew from a clean checkout of commit 8da59ec and signed
+them off with the release bars as release 1.8 (*r37: revision C's clock
+tree, and release 1.8*). ``rcfe-revc-layout.png`` is now its revision C,
+drawn from the working build by ``make revc-image IMAGE_STAGE=final`` and
+reduced to 720 pixels wide with 64 colours; the other pictures stand.

@@ -59,16 +59,16 @@ rcfe-revc,bench_adc_to_phase_clocks,10
 rcfe-revc,bench_cycles,71817
 rcfe-revc,bench_eq_samples_per_clock,2
 rcfe-revc,bench_gate_to_context_clocks,4
-rcfe-revc,cell_area_um2,6554.86
+rcfe-revc,cell_area_um2,6529.23
 rcfe-revc,core_area_um2,17253.4
 rcfe-revc,die_area_um2,18475.8
 rcfe-revc,excepted_endpoints,157
 rcfe-revc,exceptions,12
-rcfe-revc,hold_slack_ns,0.013292
+rcfe-revc,hold_slack_ns,0.013291
 rcfe-revc,max_delays_ns,0.74
 rcfe-revc,period_ns,0.7405
-rcfe-revc,power_mw,86.1599
-rcfe-revc,setup_slack_ns,0.017818
+rcfe-revc,power_mw,85.8585
+rcfe-revc,setup_slack_ns,0.015102
 rcfe-revc,synth_cells,37803
 rcfe-revc,timed_endpoints,27084
-rcfe-revc,wire_length_um,407611
+rcfe-revc,wire_length_um,405651
