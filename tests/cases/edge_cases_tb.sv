@@ -18,7 +18,9 @@ module rcfe_edge_tb;
   localparam logic [15:0] HEAD = 16'h0010;
   localparam logic [15:0] DATA_SOURCE = 16'h0014;
   localparam logic [15:0] SERVO_SOURCE = 16'h0018;
+  localparam logic [15:0] SERVO_SAM = 16'h0020;
   localparam logic [15:0] SERVO_WINDOW = 16'h0024;
+  localparam logic [15:0] SERVO_FORMAT = 16'h0028;
   localparam logic [15:0] CAPTURE = 16'h002C;
   localparam logic [15:0] CAPTURE_BASE = 16'h4000;
 
@@ -778,6 +780,47 @@ module rcfe_edge_tb;
     end
   endtask
 
+  // Register defaults after a register reset that follows a write
+  // The port keeps the data of its last accepted transfer through the reset.
+  // That data sets every field of every register to other than its default,
+  // so a register that takes it in the first AXI cycle after the reset reads
+  // back wrong. The registers are first written to other values, so each
+  // default read afterwards comes from the reset.
+  task automatic register_reset_after_write();
+    start_up();
+    write_reg(HEAD, 32'h0000_0005);
+    write_reg(DATA_SOURCE, 32'h0000_0007);
+    write_reg(SERVO_SOURCE, 32'h0000_0009);
+    write_reg(SERVO_SAM, 32'h0003_1234);
+    write_reg(SERVO_WINDOW, 32'h0000_0123);
+    write_reg(SERVO_FORMAT, 32'h0000_0A06);
+    expect_reg(HEAD, 32'h0000_0005, "before the register reset: HEAD written");
+    expect_reg(DATA_SOURCE, 32'h0000_0007, "before the register reset: DATA_SOURCE written");
+    expect_reg(SERVO_SOURCE, 32'h0000_0009, "before the register reset: SERVO_SOURCE written");
+    expect_reg(SERVO_SAM, 32'h0003_1234, "before the register reset: SERVO_SAM written");
+    expect_reg(SERVO_WINDOW, 32'h0000_0123, "before the register reset: SERVO_WINDOW written");
+    expect_reg(SERVO_FORMAT, 32'h0000_0A06, "before the register reset: SERVO_FORMAT written");
+
+    // Last transfer: a context word of all ones, every strobe set
+    write_reg(window_address(9, 3), 32'hFFFF_FFFF);
+    align_drive();
+    port_reset(1);
+    note("axi_aresetn low after a context write of 0xFFFFFFFF");
+    repeat (8) tick();
+    port_reset(0);
+    note("axi_aresetn high; the master may raise a valid from the next AXI edge");
+
+    expect_reg(CONTROL, 32'h0000_0000, "after the register reset: CONTROL default");
+    expect_reg(HEAD, 32'h0000_0000, "after the register reset: HEAD default");
+    expect_reg(DATA_SOURCE, 32'h0000_0000, "after the register reset: DATA_SOURCE default");
+    expect_reg(SERVO_SOURCE, 32'h0000_0000, "after the register reset: SERVO_SOURCE default");
+    expect_reg(SERVO_SAM, 32'h0000_E5B3, "after the register reset: SERVO_SAM default");
+    expect_reg(SERVO_WINDOW, 32'h0000_0400, "after the register reset: SERVO_WINDOW default");
+    expect_reg(SERVO_FORMAT, 32'h0000_0804, "after the register reset: SERVO_FORMAT default");
+    expect_reg(CAPTURE, 32'h0000_0000, "after the register reset: CAPTURE default");
+    expect_reg(window_address(9, 3), 32'hFFFF_FFFF, "after the register reset: the context word kept");
+  endtask
+
   // Context write waiting through a register reset
   task automatic write_through_both_resets();
     logic [31:0] data;
@@ -1434,6 +1477,7 @@ module rcfe_edge_tb;
       "read_behind_held_write": read_behind_held_write();
       "write_before_port_reset": write_before_port_reset();
       "write_through_both_resets": write_through_both_resets();
+      "register_reset_after_write": register_reset_after_write();
       "cut_context_write": cut_context_write();
       "cut_status_write": cut_status_write();
       "dropped_writes": dropped_writes();

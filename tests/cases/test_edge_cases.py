@@ -36,6 +36,7 @@ CASES = [
     "read_behind_held_write",
     "write_before_port_reset",
     "write_through_both_resets",
+    "register_reset_after_write",
     "cut_context_write",
     "cut_status_write",
     "dropped_writes",
@@ -58,9 +59,16 @@ REVISIONS_OF_CASE = {
 RUNS = [(case, configuration) for case in CASES for configuration in sorted(CONFIGURATIONS)
         if configuration in REVISIONS_OF_CASE.get(case, CONFIGURATIONS)]
 
-# Clear of capture_done taken at the second edge of the arm write instead of the first
-REARM_MUTANT = ("rcfe_capture.sv", "end else if (rearm && !rearm_last) begin",
-                "end else if (rearm && rearm_last) begin")
+# Mutants of revision A that a case must fail: file, text as written, text as
+# mutated, the case, a word of the failed check, and what the mutant does
+MUTANTS = [
+    ("rcfe_capture.sv", "end else if (rearm && !rearm_last) begin",
+     "end else if (rearm && rearm_last) begin",
+     "rearm_at_capture_end", "capture_done", "the late clear of capture_done"),
+    ("rcfe_regs.sv", "data_source_write_strobe <= 1'b0;",
+     "data_source_write_strobe <= 1'b1;",
+     "register_reset_after_write", "DATA_SOURCE", "the DATA_SOURCE write strobe set by the register reset"),
+]
 
 file_lists = {}
 
@@ -174,9 +182,10 @@ def test_edge_case(case, configuration):
     assert passed, f"{case} on {label}: {verdict}"
 
 
-# The late clear of capture_done must fail the case that sees an arm at the capture's last edge
-def test_rearm_mutant_fails(tmp_path):
-    name, original, replacement = REARM_MUTANT
+# Each mutant must fail its case, on the check that it names
+@pytest.mark.parametrize("mutant", MUTANTS, ids=[mutant[3] for mutant in MUTANTS])
+def test_mutant_fails(mutant, tmp_path):
+    name, original, replacement, case, word, what = mutant
     rtl_list = rtl_root() / CONFIGURATIONS["A"]
     entries = rtl_files(rtl_list)
     sources = [entry for entry in entries if Path(entry).name == name]
@@ -187,19 +196,18 @@ def test_rearm_mutant_fails(tmp_path):
         pytest.fail(f"{sources[0]}: '{original}' found {text.count(original)} times, expected once")
 
     # Mutate a copy and point the file list at it
-    mutant = tmp_path / name
-    mutant.write_text(text.replace(original, replacement))
+    mutated = tmp_path / name
+    mutated.write_text(text.replace(original, replacement))
     print(f"\nmutant: {name}: {original} -> {replacement}", flush=True)
     files = tmp_path / "files.f"
-    files.write_text("\n".join([str(mutant) if entry == sources[0] else entry for entry in entries]
+    files.write_text("\n".join([str(mutated) if entry == sources[0] else entry for entry in entries]
                                + bench_files()) + "\n")
 
-    case = "rearm_at_capture_end"
-    label = "revision A with the late clear of capture_done"
+    label = f"revision A with {what}"
     log = output_folder("A_mutant") / f"{case}.log"
     returncode, lines, seconds = run_case(files, case, label, log)
     failed = [line for line in lines if line.startswith("FAIL")]
-    caught = bool(lines) and lines[-1] == "CASE FAIL" and any("capture_done" in line for line in failed)
+    caught = bool(lines) and lines[-1] == "CASE FAIL" and any(word in line for line in failed)
     verdict = f"case failed as it should, {failed[0]}" if caught else \
         f"not caught, {failure_reason(returncode, lines)}"
     print(f"edge case {case} on {label}: {verdict} ({seconds:.1f} s, log {log})", flush=True)
