@@ -239,7 +239,7 @@ Record r38 adds the edge case ``register_reset_after_write``, which reads
 every writable register's default after a register reset that follows a
 write, for a fault of the register port that passed every test: the
 ``DATA_SOURCE`` write strobe set to 1 by the register reset. It gives a
-probe of the other lines of that reset and the fifteen that no output can
+probe of the other lines of that reset and the fourteen that no output can
 show, and signs all four configurations off again from a clean checkout of
 commit b023129 as release 1.9, with the final layouts of release 1.8 byte
 for byte (*r38: the registers after a register reset, and release 1.9*).

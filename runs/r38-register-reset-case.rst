@@ -92,7 +92,8 @@ other edge cases that the suite runs on revision A, which leaves out
      - passes
      - pass
      - passes
-   * - 129: the ``STATUS`` write strobe
+   * - 129: the ``STATUS`` write strobe (revision A; see below for B
+       and C)
      - 1
      - passes
      - pass
@@ -112,19 +113,40 @@ other edge cases that the suite runs on revision A, which leaves out
 The new case fails each of the eight write strobes at both alignments, on
 that register's default.
 
-No output that the specification defines can show the fifteen that pass.
-Each is high only at the first AXI edge after the register reset, and there
-it raises the register port's response for one AXI cycle (with
-``response_error`` for the error strobe). The AXI port takes a response
-only for a transfer that it holds, and it holds none at the next edge: its
-handshake registers are cleared while the reset pin is low and for one edge
-after, and a master may raise a valid only after the first edge at which
-it sees ``axi_aresetn`` high, so the earliest acceptance is one edge too
-late. The new case reads in the first AXI cycle that allows it. The read
-selects also load the read data register, so ``axi_rdata`` changes while
-``axi_rvalid`` is low; AXI4-Lite leaves the data undefined there, and
-neither the *Interface* page nor the specification defines it. These
-fifteen are listed in the README.
+The probe above ran revision A's sources only, where ``STATUS`` bit 7
+reads 0, and so it left out ``cut_status_write``. In revisions B and C the
+``STATUS`` write strobe clears ``swap_overrun``, which the register reset
+alone must leave. With line 129 set to 1 the strobe is 1 for the whole
+register reset, and the flag, in the main clock domain, clears at the
+first ``clk`` edge of the strobe when bit 7 and strobe 0 of the write data
+that the AXI port kept from its last accepted transfer are set. The same
+line set to 1 in revision B's sources (line 135 of the sources that
+``make revb-src`` writes) and in revision C's (``revc/rtl/rcfe_regs.sv``,
+line 139) fails ``cut_status_write`` at each of its four reset lengths;
+without the fault the case passes on both. This was run by hand with the
+simulator on commit 80e30c7, not committed:
+
+.. code-block:: text
+
+   FAIL cycle 1140: axi_aresetn low for 1 AXI cycle: STATUS reads 0x00, swap_overrun expected still set (0x80)
+   FAIL cycle 1294: axi_aresetn low for 2 AXI cycles: STATUS reads 0x00, swap_overrun expected still set (0x80)
+   FAIL cycle 1450: axi_aresetn low for 3 AXI cycles: STATUS reads 0x00, swap_overrun expected still set (0x80)
+   FAIL cycle 1608: axi_aresetn low for 4 AXI cycles: STATUS reads 0x00, swap_overrun expected still set (0x80)
+   CASE FAIL
+
+No output that the specification defines can show the other fourteen that
+pass. Each is high through the register reset and acts only at the first
+AXI edge after it, and there it raises the register port's response for one
+AXI cycle (with ``response_error`` for the error strobe). The AXI port
+takes a response only for a transfer that it holds, and it holds none at
+the next edge: its handshake registers are cleared while the reset pin is
+low and for one edge after, and a master may raise a valid only after the
+first edge at which it sees ``axi_aresetn`` high, so the earliest
+acceptance is one edge too late. The new case reads in the first AXI cycle
+that allows it. The read selects also load the read data register, so
+``axi_rdata`` changes while ``axi_rvalid`` is low; AXI4-Lite leaves the
+data undefined there, and neither the *Interface* page nor the
+specification defines it. These fourteen are listed in the README.
 
 Release build
 -------------
@@ -193,4 +215,4 @@ Not run
 
 No layout flow, proof or power run was repeated outside the release build,
 and no trial layout was made, since no RTL, constraint or flow file
-changed. The fifteen one-line faults that pass every test have no test.
+changed. The fourteen one-line faults that pass every test have no test.
